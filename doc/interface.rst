@@ -270,8 +270,9 @@ Each quad is **halted** or **running**. Reset and the DMA command ``HALT`` halt 
 quad, and only the command ``START`` runs it. A running quad is either
 **executing** or **done**.
 
-* ``START`` makes the quads that it names executing, at program counter 0, from
-  the cycle after the command.
+* ``START`` makes the quads that it names executing from address 0. A quad
+  fetches and decodes each instruction word before it executes it, so its
+  first word executes a few cycles after the command.
 * A quad executes one instruction word (four 16-bit instructions) a cycle, at
   addresses 0, 1, 2 and so on. The address wraps from 255 to 0.
 * A quad whose instruction has the sleep bit set becomes done after that
@@ -279,7 +280,8 @@ quad, and only the command ``START`` runs it. A running quad is either
 * When every running quad is done, and data is waiting for the quads (an entry
   in the word switch's C output, or in any byte switch's Q output), every
   running quad becomes executing at address 0 in the next cycle. This begins
-  the next evaluation.
+  the next evaluation. A done quad has already fetched address 0, so the
+  restart costs no cycle.
 
 Evaluation restart does not depend on the clock gate. Loader words and bytes
 that pass through the byte switches from one link to another never restart a
