@@ -1,0 +1,343 @@
+Design plan
+===========
+
+The dataflow processing tile (``dpc_tile``) is one block of a 16x16 training
+accelerator mesh. It holds four identical 16-element clusters, hardened once
+as the partition ``dpc_cluster`` and placed four times in R0 as a 2x2 grid, and
+a top level with the AXI4 manager, the code loader and its 8 KB staging buffer,
+sleep and wake control, the APB register block and the clock and reset roots.
+It is built in ASAP7 and runs fully synchronously at 900 MHz (1.111 ns), one
+eighth of the 7.2 Gb/s HBM3E pin rate, so that the tiles and the memory
+controllers share one clock.
+
+The processing cluster follows the one described in "Wave Accelerates Deep
+Learning" (Microprocessor Report, October 2016), section on the processing
+cluster, which is self-timed. This design keeps its organization (quads of
+8-bit elements with their own instruction and data memories, byte adders,
+shared ALUs and bit-manipulation units, and byte and word switches to the
+neighbours) and replaces the self-timed handshakes with a single clock, credit
+links and a cluster-wide interlock.
+
+The ports, protocols, instruction set and registers are specified in the
+interface specification. This document explains how the tile is built and why
+its sizes, budgets and margins are what they are.
+
+Cluster
+-------
+
+Units
+~~~~~
+
+=====================  =====  ==================================================================
+Unit                   Count  Function
+=====================  =====  ==================================================================
+``dpc_element``        16     8-bit shift, rotate, compare and logic unit, 8-entry register file,
+                              result register
+``dpc_quad``           4      Four elements in lockstep, sequencer, fetch and decode,
+                              auto-increment unit, two byte adders, one instruction and one
+                              data memory
+``dpc_byte_adder``     8      8-bit add and subtract of an element pair's results
+``dpc_alu``            2      32-bit INT8 and INT16 SIMD, saturating INT16 multiply-accumulate
+                              into 32 bits on a 16x16 multiplier, stochastic rounding
+``dpc_bmu``            2      32-bit shift, rotate, field extract and insert
+``dpc_byte_switch``    4      One per quad, ports N, S, E, W and Q
+``dpc_word_switch``    1      Ports N, S, E, W and C (the quads)
+``dpc_cluster_dma``    1      Loader port engine: memories of halted quads, configuration
+``dpc_cluster_clock``  1      Root clock gate, its enable register and the test bypass
+=====================  =====  ==================================================================
+
+ALU 0 and BMU 0 serve quads 0 and 1, ALU 1 and BMU 1 quads 2 and 3. A quad
+supplies a 32-bit operand as its four result registers, and reads the unit's
+result as four byte lanes. The word switch's C port joins the two halves and
+the mesh to the quads: any quad can send its four results as one word, and the
+word at the head of the C output is an operand for every element.
+
+Pipeline
+~~~~~~~~
+
+Each quad has a three-stage pipeline.
+
+==========  ==========================================================================
+Stage       Work
+==========  ==========================================================================
+Fetch       The instruction memory (fakeram_256x64) reads one 64-bit row, one 16-bit
+            instruction per element
+Decode      The row is decoded into one-hot operand selects and control bits, and
+            registered, so the 218 ps access time never reaches the execute loop
+Execute     Each element selects an operand, computes and writes its result register
+==========  ==========================================================================
+
+The execute loop is the cluster's critical path: a result register, the
+32-way operand select of another element of the same quad, the logic unit and
+the result select, back to the result register, in one cycle. The four
+elements of a quad are placed as one tight group beside their memories.
+
+The data memory (fakeram_256x128) is addressed by the auto-increment unit and
+gives each element a 32-bit lane. Its read data is registered before use, so a
+read takes two cycles, as the reference's figure of the processing element
+notes for its data RAM. The ALU registers its operands, multiplies in the
+next stage and accumulates in the third, so two ALUs give two INT16 MACs a
+cycle. Every element issues every cycle, and the sequencer wraps from 255 to 0
+with no bubble, which gives 16 element operations and 8 byte adds a cycle. A
+quad that has executed its sleep instruction fetches address 0 while it waits,
+so an evaluation restarts with no bubble either.
+
+Interlock
+~~~~~~~~~
+
+A static schedule cannot know when a neighbour's credits return or how long a
+wake takes, so the quads interlock. The stall is computed from registered
+state only (each quad's decoded instruction register and the switches'
+registered empty and full flags), so it reaches every hold enable early in the
+cycle. All four quads stall together. Stalling only the two quads of an ALU
+pair would keep the pair's operands matched, but the other pair would then
+reach the shared C port out of schedule order, and one quad would take
+another's word.
+
+In a stalled cycle every pipeline register of the quads, adders, ALUs and BMUs
+holds, and no instruction has a side effect. The instruction memory repeats
+its last read, so its output still holds the instruction in decode when the
+stall ends. Latencies therefore count executed cycles, and a program gives
+the same result whatever the stalls.
+
+Links and switches
+~~~~~~~~~~~~~~~~~~
+
+Every link carries data and ``valid`` forward and a one-cycle ``credit`` back.
+The hop is one cycle flop to flop in both directions. The credit loop is four
+cycles (send, capture, forward, credit), so ``LINK_DEPTH`` entries sustain
+``LINK_DEPTH / 4`` words a cycle, up to one. The architects accept 2 to 8
+entries, but the locked link throughput of one word a cycle needs at least 4,
+so the depth is chosen from 4 to 8 after the first synthesis as the value that
+brings the cluster nearest its planned size.
+
+Routes are static and written through the DMA engine, which the loader reaches
+on its own port outside the routes. A misrouted C port therefore never locks
+the loader out.
+
+Sleep and wake
+~~~~~~~~~~~~~~
+
+A sleeping cluster stops its quads, adders, ALUs, BMUs, byte-switch routing,
+DMA engine and memories behind one clock gate at the root of its tree. The
+word switch and the link ends of every byte switch keep running on the
+free-running branch, so a neighbour can send to a sleeping cluster at any time
+and no credit is lost. The sleep controller in the top stops the gated branch
+only when the cluster asks to sleep (every quad halted or done) and reports
+that no work remains inside the gated domain. Work arriving for the gated
+domain raises ``pm_wake_req``.
+
+Three decisions keep the two branches consistent:
+
+* Every register that a neighbour or the loader writes, and every credit
+  counter and credit-return register, is on the free-running branch.
+* A transfer between the branches is decided combinationally and qualified by
+  the root gate's enable register, which shows in each cycle whether the
+  closing edge reaches the gated registers. Both sides act on the same edge.
+* No valid or credit register sits in the gated domain, so the gate can never
+  freeze a pulse high.
+
+Waking the clock and starting an evaluation are separate. Loader words and
+bytes that only pass through a byte switch run the clock but never restart a
+quad. An evaluation restarts when every running quad is done and data waits
+for the quads, whether or not the clock has stopped.
+
+Top level
+---------
+
+=========================  ==========================================================
+Unit                       Function
+=========================  ==========================================================
+``dpc_axi_station``        Full register slice on each AXI4 channel, at the south edge
+``dpc_axi_manager``        128-bit AXI4 manager: INCR bursts of up to 16 beats, up to
+                           four reads outstanding
+``dpc_loader``             Descriptor queue, staging-buffer fill, broadcast to the
+                           clusters' loader ports, data blocks both ways
+``dpc_staging_buffer``     Two 256x128 memories used as halves
+``dpc_sleep_ctrl``         One sleep and wake state machine per cluster
+``dpc_apb_regs``           APB interface on ``pclk``, registers on ``clk``
+``dpc_clock_root``         Test muxes for ``clk`` and ``pclk``
+=========================  ==========================================================
+
+Memories and wrappers
+---------------------
+
+==================  ===================================  =====================================
+Wrapper             Macro                                Use
+==================  ===================================  =====================================
+``dpc_sram_256x64``   ``fakeram_256x64`` (16.72 x 42 um)   16 instruction memories, one per quad
+``dpc_sram_256x128``  ``fakeram_256x128`` (16.72 x 84 um)  16 data memories and 2 staging halves
+==================  ===================================  =====================================
+
+That is 34 macros. Memories, clock gates (``dpc_clock_gate`` on ICGx1), clock
+muxes (``dpc_clock_mux``) and synchronizers (``dpc_sync``, ``dpc_reset_sync``)
+are used only through their wrappers. The fakeram views are typical-only, so
+every figure that rests on them is an estimate, and they are timed with a 10%
+derate.
+
+Clocks and resets
+-----------------
+
+=============  ========  =================================================================
+Clock          Period    Source
+=============  ========  =================================================================
+``clk``        1.111 ns  One pin at the middle of the south edge
+``pclk``       10 ns     Asynchronous to ``clk``
+``scan_clk``   10 ns     Selected by ``scan_mode`` in the test mux at each clock root
+=============  ========  =================================================================
+
+The modes are ``func`` and ``shift``. In ``shift`` every register is clocked by
+``scan_clk``, and the clock at a cluster's ``clk`` port is named ``scan_clk`` in
+the cluster's constraints, so that each mode is held to its own period.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-stage synchronizer at the top. ASAP7 scan flops have no asynchronous reset,
+so every other register resets synchronously. The synchronized core reset is
+distributed through one register in the top and one in each cluster, so no
+reset path is longer than a cycle.
+
+Floorplan
+---------
+
+Cluster
+~~~~~~~
+
+The cluster is square at 54% utilization (cells, taps and macros over the
+core). The eight macros cover 8,427 um2 (four of 16.72 x 42 um and four of
+16.72 x 84 um). With the cell area ``A`` from synthesis, the side is
+
+.. math::
+
+   P = \sqrt{(A + 8427) / 0.54}
+
+which gives about 154 um for the plan's estimate of 4,300 um2 of cells. The
+side is set from the first synthesis, and the run records give the value.
+
+The macros stand in four columns of 126 um, one per quad, each holding the
+data memory above the instruction memory. All fakeram pins are on the macro's
+left edge, so the columns form two facing pairs: quad 0's column is mirrored
+(MY) at the west edge and faces quad 1's column (R0) across the west channel,
+and quad 2's column (MY) faces quad 3's column (R0) across the east channel.
+Quads 0 and 1 with ALU 0 and BMU 0 are placed in the west channel, and quads
+2 and 3 with ALU 1 and BMU 1 in the east one, so every macro's pins face its
+own quad's logic. The word switch, the DMA engine and the clock root sit in the
+south margin under the middle, beside the loader and ``pm_`` pins.
+
+Mesh pins are centred on each edge, E and W on M4 and M6, N and S on M3 and
+M5, and each edge's pins mirror the opposite edge's, so that a straight wire
+joins two neighbouring clusters and two neighbouring tiles.
+
+Tile
+~~~~
+
+The tile is square so that tiles abut at a fixed pitch. Its side is ``2P + 36``
+um (about 344 um):
+
+==================  ======  ===============================================================
+Strip               Width   Contents
+==================  ======  ===============================================================
+West and east       6 um    Mesh port buffers
+North and south     12 um   South: AXI stations, APB block, clock and reset roots at the
+                            middle; both: mesh port buffers
+Between the rows    12 um   Cluster-to-cluster word and byte links
+Spine               24 um   The loader, the sleep controller and the two staging memories
+                            (16.72 um wide), pins facing a 7 um logic strip
+==================  ======  ===============================================================
+
+No plain strip (one that carries only wires) is wider than 12 um. The clusters
+are placed in R0 at (6, 12), (P + 30, 12), (6, P + 24) and (P + 30, P + 24). A
+word hop therefore crosses the 12 um channel, the spine, or the tile edge (12 um
+east and west, 24 um north and south). Clusters route on M1 to M6, the top on
+M1 to M7, and M8 and M9 carry power.
+
+Clock tree
+----------
+
+The top tree runs from the south pin, through the test mux, up the spine and
+out to each cluster's clock pin at the middle of its south edge. Inside a
+cluster the gated branch (quads, adders, ALUs, BMUs, byte-switch routing, DMA
+engine and eight memories) and the free-running branch (word switch, link
+ends, ``pm_`` logic) leave the root through cells of equal delay and are
+balanced against each other. The memories' clock pins join the register tree,
+not a separate macro tree. The root gate's enable is driven straight from its
+register, with no logic between.
+
+Insertion delay and skew are shared between the levels, because the cluster
+is hardened first:
+
+=====================  ==========  =========================================================
+Level                  Budget      Scope
+=====================  ==========  =========================================================
+Cluster                400 ps      Clock pin to every register and memory clock pin, skew
+                                   at most 70 ps
+Top                    195 ps      Tile pin (test mux included) to the four cluster pins
+                                   and the top's own sinks, matched within 30 ps
+Tile                   595 ps      Any register or memory clock pin, skew at most 100 ps
+                                   across the partitions, the top and the macros
+=====================  ==========  =========================================================
+
+The top's own registers and memories are padded to the clusters' insertion.
+
+Power
+-----
+
+Clusters have M1 rails and M5 and M6 straps, with their supply pins on M6. The
+memories' M4 supply pins are joined by M5 straps over them. The top adds M7
+straps to reach the clusters' pins, and M8 and M9 for power, fed at bump sites
+on M9. The static IR budget of 3% per rail is split as 1% inside a cluster and
+2% at the top, because the drops of the two levels add. For IR analysis each
+active 256x64 memory draws 1.5 mW and each 256x128 memory 2.5 mW (estimates on
+abstract models).
+
+Timing budgets
+--------------
+
+The tile's port budgets are the specification's, counted from the mean clock
+arrival at the registers:
+
+============  ========  ==========================================================
+Ports         Budget    Derivation
+============  ========  ==========================================================
+Mesh inputs   390 ps    The neighbour tile abuts
+Mesh outputs  688 ps    The neighbour is this same design, so its 390 ps input
+              outside   delay is our output's arrival: 1,111 - 390 - 33 = 688 ps
+AXI4          555 ps    In and out
+APB           5 ns      In and out, on ``pclk``
+============  ========  ==========================================================
+
+A hop across the tile edge then fits one cycle: 390 ps to the pin on one
+side, 390 ps from the pin on the other, with 331 ps left for the register
+setup, the uncertainty and the wire.
+
+Each cluster gets its own budget from these, so that a one-cycle hop across the
+channel, the spine or the tile edge closes flat:
+
+==================  ========  =================================================================
+Cluster ports       Arrival   Derivation
+==================  ========  =================================================================
+Mesh outputs        300 ps    Leaves 90 ps for the tile's port buffer and the wire to the tile
+                              pin (390 ps), and 160 ps for a channel or spine crossing
+Mesh inputs         460 ps    390 ps at the tile pin plus the port buffer and wire
+``ld_i``, ``pm_``   500 ps    Driven from the top's registers over the spine
+``ld_o``, ``pm_``   300 ps    Registered in the top after the spine
+==================  ========  =================================================================
+
+The constraints document gives the output and input delays that follow.
+
+Size
+----
+
+The requirements estimate about 27,000 placed cells per cluster and about
+15,000 of the top's own, 123,000 for the tile. The planned sizes in the locked
+limits are twice these, as ceilings. The first synthesis counts the cells, and
+the run records keep the count at each ``LINK_DEPTH`` tried.
+
+Scan
+----
+
+Each cluster has four balanced scan chains and the top has four. Scan flops
+replace the plain flops after synthesis, and the chains are stitched by
+location, with lockup latches where the clock edge or tree differs. No chain
+ends on a synchronizer's first stage, and the reset synchronizers' flops are
+left out of the chains. Chain ``i`` of the tile runs through chain ``i`` of the
+top and then chain ``i`` of clusters 0, 1, 2 and 3.
