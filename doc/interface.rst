@@ -221,8 +221,11 @@ so four entries sustain one word a cycle on every link.
 
 While a cluster or the tile is in reset, its links return no credit, drop every
 arriving word, and drive ``valid`` and ``credit`` low. Because the core reset is
-chip-wide, both ends of every link leave reset in the same cycle with full
-counters and empty buffers.
+chip-wide, every link leaves reset with full counters and empty buffers. The
+top's logic leaves reset one cycle before the clusters', which register the
+reset once more. One cycle of skew between the two ends of a link is safe,
+because no word can reach the receiver before the cycle after the sender leaves
+reset, and the link-credit model shows that two cycles would lose a word.
 
 Switches
 --------
@@ -243,10 +246,13 @@ Forwarding rules:
   that one output cannot take stalls that input only. Other inputs and outputs
   are not blocked.
 * Entries of one input leave in arrival order on every output.
-* A route change takes effect in the cycle after the write. Change a route only
-  while the inputs it touches are empty. Otherwise which output an entry
-  already at the head goes to is undefined, but no entry is duplicated or lost
-  on an output that keeps its route.
+* A route change takes effect in the cycle after the write. The output then
+  starts with the head of its new input, even if it had already taken the head
+  of its old one, and the old input's head no longer waits for it. To move a
+  stream without losing or repeating an entry, change a route only while the
+  inputs it touches are empty.
+* Room is judged from registers at the start of the cycle: a credit or a free
+  entry that arrives in a cycle can be used in the next one.
 
 A word or byte that enters an output with no route, or an input that no output
 selects, stays in its buffer. Its link then runs out of credit, which a program
