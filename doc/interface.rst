@@ -638,7 +638,9 @@ Core reset
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer at the top, then one distribution register in the top and one in
-each cluster. All registers of the ``clk`` domain are reset. Hold ``rst_n`` low for at
+each cluster. Every control register of the ``clk`` domain is reset. Datapath
+pipeline registers of the ALUs and BMUs are not, because they are read only
+behind a valid bit that is reset. Hold ``rst_n`` low for at
 least 16 ``clk`` cycles, because the gated domain takes its synchronous reset
 from a running gated clock, which the enable register gives from its own reset. After reset every
 quad is halted, every buffer is empty, every credit counter is full, every route

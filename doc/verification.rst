@@ -1,0 +1,379 @@
+Verification
+============
+
+The tile is verified at its ports. A self-checking testbench, ``dpc_tile_tb``, drives every port of
+``dpc_tile`` and compares what comes out against a reference model written from the interface
+specification. The model never looks at the RTL and the testbench never reaches inside ``dut``.
+
+The model (``model/dpc_model.py``) executes the instruction set of every quad, the switches and
+routes, the DMA commands of the loader port and the loader descriptors. It works at the level of
+executed cycles and message order. Its buffers are unbounded and a cluster blocks when it reads an
+empty input, so stalls and credit timing change nothing in it, as the specification promises for
+the hardware. The vector generator (``model/gen_vectors.py``) runs the model alongside a script for
+each run and writes both into ``tb/vectors/NAME.hex``. The testbench then plays the script against
+the RTL and checks every stream, register and memory image that the model predicted.
+
+Running the testbench
+---------------------
+
+Build and run every run from the repository root with the bench target of ``tb/bench.mk``::
+
+    make bench
+
+The bench is built with Verilator under ``build/bench/``. Each run writes ``build/bench/NAME.log``
+and the target closes with a line such as ``11 passed, 0 failed``. A single run is started by hand
+with its plusargs::
+
+    build/bench/obj/Vdpc_tile_tb +test=sleep +period_ns=1.111
+
+``+seed=N`` changes the random ready pattern of the memory model. ``+trace_link=N`` prints every
+item sent or received on link ``N``, which helps when a stream check fails.
+
+The vectors are committed. After a change to the model or to a run, regenerate them and run the
+model's own checks::
+
+    python3 model/gen_vectors.py
+    python3 -m pytest model
+
+``python3 model/gen_vectors.py sleep idle`` regenerates only the named runs. The generator is
+deterministic, so unchanged runs give identical files.
+
+Testbench
+---------
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` takes its period from ``+period_ns``. ``pclk`` runs at 100 MHz with its own phase. The
+testbench samples the tile's outputs and drives its inputs a tenth of a period after each rising
+edge of ``clk`` (and 0.5 ns after each edge of ``pclk``), so every input behaves like the output of
+a neighbour's register and no race with the gated clocks inside the tile is possible.
+
+Mesh neighbours
+~~~~~~~~~~~~~~~
+
+Every one of the 40 edge links in each direction has a neighbour model. Links are numbered by edge
+position (``n0``, ``n1``, ``s0``, ``s1``, ``e0``, ``e1``, ``w0``, ``w1``) times five, plus 0 for the
+word link and 1 to 4 for byte links 0 to 3.
+
+The sending side starts with ``LINK_DEPTH`` credits when reset ends, drives ``valid`` only with a
+credit in hand, and uses a returned credit from the next cycle on. A credit that the tile returns
+beyond ``LINK_DEPTH`` fails the run. A send can wait a given number of cycles before its first item
+and between items.
+
+The receiving side compares each item with the head of the expected stream for that link and
+fails on a mismatch, on an item that nothing expects, and on an item sent while the tile holds no
+credit. It returns each credit after a selectable delay, or holds all credits. It never grants
+more credits than the expected stream still needs, so a stream closes exactly at its end.
+
+While the tile is in reset, from the fourth ``clk`` edge after ``rst_n`` falls until the third edge
+after it rises, every link ``valid`` and ``credit`` and every AXI ``valid`` and ``ready`` output must
+be low. The neighbours leave reset at the fourth edge after ``rst_n`` rises, which is when the
+clusters leave it, and the first word they send is captured at the fifth.
+
+Memory model
+~~~~~~~~~~~~
+
+``tb/tb_axi_memory.sv`` holds 128 KB, seen at address 0 and at one more 4 GB page that a run can
+name. Any other address answers ``DECERR`` with zero data. A run can mark one read window and one
+write window as erroneous, answering ``SLVERR`` or ``DECERR``. Read data in an error window is the
+stored data, and writes in an error window are not stored. The ready and response valid signals
+are random with a selectable probability.
+
+The model checks every request against the manager rules of the specification: ID, size, burst
+type, cache, protection, lock, QoS and region, at most 16 beats, no 4 KB crossing, full strobes,
+``WLAST`` on the last beat only, at most four read bursts outstanding, one write burst at a time,
+and requests held stable until accepted.
+
+APB driver and reset sequences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB driver uses ordinary setup and access phases and samples ``apb_pready`` at the falling
+edge of ``pclk``. A transfer that waits 400 ``pclk`` cycles fails.
+
+The core reset sequence asserts ``rst_n`` between ticks, drives one word into ``mesh_w0`` while the
+tile is in reset (it must be dropped), and checks an APB access while the core is in reset. It then
+releases ``rst_n`` shortly after a ``pclk`` edge P0, so that the core synchronizer releases before
+the next edge P1 and the APB flag clears at P2. Variant 1 places the first access cycle of a read
+in the ``pclk`` cycle that ends at P2 and expects an error response in that cycle. Variant 2 starts
+the access phase at P2 and expects a normal read of ``ID``. A word queued during the reset is sent
+in the first cycle after it.
+
+The APB reset sequence asserts ``presetn`` during the access phase of a write that repeats the
+register's value, checks that ``apb_pready`` and ``irq`` stay low and that mesh items keep
+arriving, and starts a read of ``ID`` in the same ``pclk`` cycle in which ``presetn`` rises.
+
+Scripts
+~~~~~~~
+
+Each ``tb/vectors/NAME.hex`` begins with a comment that names the generator. Word 0 is the
+watchdog limit in cycles. Each operation after it is one word with the code in bits 31:24 and a
+small argument in bits 23:0, followed by its data. The testbench prints each step as it reaches a
+note in the script.
+
+====  ===================  ========================================================
+Code  Operation            Data
+====  ===================  ========================================================
+00    end                  Checks that every stream is complete
+01    note                 Text to print
+02    APB write            Address in the argument, then the value
+03    APB read             Expected value and mask
+04    APB error            A transfer that must complete with ``apb_pslverr``
+05    APB poll             Mask, value and a time limit
+06    memory write         Beats in the argument, 40-bit address, data
+07    memory check         As above, compared with the memory model
+08    send                 Link, count, first delay and gap, items
+09    expect               Link, count, items
+0A    send pattern         Link, count, timing and seed
+0B    expect pattern       Link, count and seed
+0C    wait for streams     Time limit
+0D    wait                 Cycles
+0E    credit delay         Link (FF for all), delay (FFFF holds credits)
+0F    memory settings      Ready percentage, error windows and responses, extra page
+10    wait for items       Link, total count, time limit
+11    window start         Prints ``*_start_ns`` for the workload and idle windows
+12    window end           Prints ``*_end_ns`` and the items of every link
+13    figure               Prints a rate figure over the window
+14    rate check           Fails when a link carried fewer items a cycle than given
+15    core reset           Variant, and a word to send in the first cycle after
+16    APB reset            Address and value of the abandoned write
+17    clear links          Drops every queued and expected item
+18    check irq            Expected level
+19    check count          Exact number of items received on a link
+1A    check credits        Links whose credits must all have returned
+====  ===================  ========================================================
+
+Byte links pack four items into each data word, item 0 in bits 7:0. A pattern item ``i`` is
+``seed ^ (i * 0x9E3779B1)``, cut to the link's width.
+
+Reference model and assembler
+-----------------------------
+
+The assembler (``model/asm.py``) turns one line per row into instruction words. A line holds the four
+element instructions separated by ``|``, then ``;`` and the quad controls::
+
+    quad 0
+      MOV D0 | XOR E0 R1 | SHL ONES 3 | ST ONE R4 ; add0=add dmem=read send bsend=E2 alu=MAC
+      4 * NOP | NOP | NOP | NOP
+      NOP | NOP | NOP | NOP ; sleep
+
+The controls are ``add0`` and ``add1`` (``add``, ``sub``), ``dmem`` (``read``, ``write``,
+``ptr``), ``send``, ``sleep``, ``bsend=E0`` to ``E3``, ``alu=`` an ALU operation in quads 0 and 2,
+and ``bmu=`` a BMU operation in quads 1 and 3. ``N *`` repeats a row.
+
+The model raises an error when a program fetches an unwritten instruction row or reads an
+unwritten data row, since the sign-off simulations fill memories with random data. It also flags
+the two rounding cases that the specification leaves open (see `Decisions`_), and the generator
+changes the program so that they never occur.
+
+Runs
+----
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints ``FIGURE cycles``. Together the runs
+take about 5 s on RTL.
+
+==============  ============================================================  ===========================
+Run             Covers                                                        Review finding
+==============  ============================================================  ===========================
+workload        Sustained throughput and the activity for power               DR-4, DR-7
+loader          Descriptors, broadcast, data blocks each way, writes to a     DR-3
+                running quad, status and interrupt
+backpressure    Slow and immediate credit return, interlock                   DR-6
+sleep           Traffic into and through sleeping clusters                    DR-1, DR-2, DR-3
+idle            Through traffic at a quarter of the link rate, all asleep     Idle power target
+core_reset      Core reset alone in mid-traffic                               DR-11
+apb_reset       APB reset alone in mid-traffic
+axi_error       ``SLVERR`` and ``DECERR`` on reads and writes
+routes          Rerouted C port, C port between pairs, blocked multicast      DR-5, DR-7
+stalls          Stalls and their invisibility, ``SEND_CONFLICT``, DMA to a
+                running quad
+isa             Every operation, source and control value
+==============  ============================================================  ===========================
+
+workload
+~~~~~~~~
+
+One 256-row program per quad is broadcast to all four clusters, with 32 data rows per quad. Every
+row of every quad has an operation in all four elements, adds in both adders, reads the data
+memory (one row in 32 reloads the pointer instead), sends one byte, and starts the pair unit. Quads
+0 and 2 issue ``MAC`` in every row, and quads 1 and 3 a BMU operation. One quad in each row sends
+its results as a word, so every cluster sends one word a cycle from its C input to a tile edge,
+and each quad one byte a cycle on its byte link. Four through streams cross two clusters each at
+one word a cycle. The program has no sleep row and wraps, and it reads one word from the mesh
+each time it passes row 0.
+
+All 24 output streams are checked item by item for 900 executed cycles. The figures are measured
+over a window of 400 cycles from the items that reach the edge. Executed cycles are counted from
+the C and byte streams, because the program sends one word and four bytes in every executed cycle.
+
+==================================  ======================================================
+Figure                              Measured as
+==================================  ======================================================
+``element_ops_per_cluster_cycle``   16 times the slowest C or byte stream's items a cycle
+``byte_adds_per_cluster_cycle``     8 times the same rate
+``int16_macs_per_cluster_cycle``    2 times the same rate
+``words_per_link_cycle``            Slowest word stream (C streams and through streams)
+``workload_start_ns``               Start of the window, for the power run
+``workload_end_ns``                 End of the window
+==================================  ======================================================
+
+The run also fails when any of these streams carries less than one item a cycle in the window.
+
+loader
+~~~~~~
+
+The run reads every APB register after reset, writes all ones to each descriptor register and
+checks the implemented bits, and expects error responses from unmapped offsets. One image is
+broadcast to quads 0 and 2 of clusters 0, 1 and 3 from an address above 4 GB, and another to quad
+1. The data blocks go in with ``LOAD_DMEM``. The programs copy and transform data rows, send bytes
+and words, and the results come back with ``STORE_DMEM`` and are compared with the model's memory
+image. ``RSTAT`` results, ``DONE``, ``irq`` with ``IRQ_EN`` and the ``SLEEP`` register are checked
+on the way.
+
+Quad 1 of cluster 2 is then started on a program that waits for a byte. A broadcast to quads 1 and
+2 of clusters 1 and 2 and a ``LOAD_DMEM`` to that quad must answer with an error from cluster 2
+only (``ERROR``, ``ERR_KIND`` 2, ``ERR_CLUSTERS`` 4). The running quad then gets its byte and must
+still run its own program, and its data memory must hold its old contents. A ``WCFG`` of a
+register that does not exist must also answer with an error. Finally two long broadcasts fill the
+descriptor queue, ``QUEUE_FULL`` is seen, and a third ``START`` sets ``ERROR`` with ``ERR_KIND`` 3.
+
+backpressure
+~~~~~~~~~~~~
+
+Word and byte streams cross every cluster while the edge receivers return credits nine cycles
+late, then again with credits returned at once. With slow credits the run checks that no link
+ever sends without a credit and that every item arrives in order. With immediate credits every
+through link must carry one item a cycle over a window of 300 cycles, which needs the full credit
+loop of ``LINK_DEPTH`` entries.
+
+In the second part a sender in cluster 0 reads mesh words that the bench sends only 200 cycles after
+the quads start, with gaps, and feeds bytes to a receiver in cluster 1 that reads a byte every few
+rows. Both edges towards the bench return credits slowly. The words, bytes and ALU results that
+come out must equal the model's, which has no timing at all.
+
+sleep
+~~~~~
+
+Cluster 1 runs one evaluation and sleeps. The run then sends four bytes and four words into the
+sleeping cluster and checks the four evaluations that follow, in order. The same byte link is
+then routed through clusters 1 and 0 and must carry one byte a cycle. Through bytes follow with
+every gap from 0 to 15 cycles, so that some arrive as the cluster enters sleep and a transfer
+meets the last gated edge. Every credit must return and no item may be repeated.
+
+Next the run waits for each evaluation's result and sends the next byte and word from 0 to 11
+cycles later, which places them between the sleep instruction and the clock stop. A loader
+command (``RSTAT`` and ``WCFG``) and a through byte then reach the sleeping cluster, and the run
+checks that no result appears and that the quad stays done. Last, a ``STORE_DMEM`` of 64 rows from
+halted quad 3 runs while an evaluation of quad 0 starts and ends, and the memory image must be
+complete.
+
+idle
+~~~~
+
+Every quad runs a two-row evaluation and sleeps. The four through streams of the workload then
+cross every cluster with one word every fourth cycle, while ``SLEEP`` shows every cluster asleep.
+The run prints ``idle_start_ns`` and ``idle_end_ns`` for a window of 1,600 cycles and checks that
+each stream kept its rate.
+
+core_reset
+~~~~~~~~~~
+
+All clusters run a word-fed evaluation loop, the four through streams run, and a 256-row broadcast
+has just started when ``rst_n`` falls. The run checks the quiet outputs during reset, the dropped
+word, an APB error response during reset, and the variant 2 APB probe after the flag edge. The
+word sent in the first cycle after reset must be accepted. After reset every register reads its
+reset value, every quad is halted, the accepted word leaves at ``mesh_s0`` once a route is set, and
+every credit returns. The tile then runs the traffic again. A second reset uses the variant 1 probe
+before the flag edge.
+
+apb_reset
+~~~~~~~~~
+
+Traffic runs, ``DONE`` and ``IRQ_EN`` are set so that ``irq`` is high, every descriptor register
+holds a known value, and a broadcast is running when ``presetn`` falls. After the reset the first
+transfer must complete normally, the broadcast must finish, the streams must be complete, and
+every register, ``STATUS`` and ``irq`` must be as before.
+
+axi_error
+~~~~~~~~~
+
+The memory model answers ``SLVERR`` to the reads of an image, ``DECERR`` to the reads of a data
+block, ``DECERR`` and then ``SLVERR`` to the writes of ``STORE_DMEM``, and ``DECERR`` to reads and
+writes outside its address range, with half the ready cycles random. Each descriptor must still
+finish with ``DONE``, ``ERROR`` and ``ERR_KIND`` 1 and no cluster in ``ERR_CLUSTERS``. The image
+and data read with an error response must be stored as they arrived, which the run shows by
+running the image and storing the data block to a clean address.
+
+routes
+~~~~~~
+
+The word switch of cluster 0 routes its C output from ``mesh_w0`` and its C input to ``mesh_w0``.
+After a program has run with that route, a new image is broadcast to clusters 0 and 1 and must
+run. Next, quad 0 of cluster 0 sends ALU 0 results as words to its own C output and to cluster 1
+in one multicast, and quads 2 and 3 of both clusters read them and return bytes. Last, a word
+stream from ``mesh_w1`` is multicast by cluster 3 to ``mesh_n1`` and ``mesh_e1`` while
+``mesh_n1`` holds its credits. ``mesh_n1`` must then have exactly ``LINK_DEPTH`` words and
+``mesh_e1`` exactly one more, while another stream through cluster 3 completes. When the credits
+return, both outputs must carry the whole stream in order.
+
+stalls
+~~~~~~
+
+In cluster 0, quad 0 reads a byte that the bench sends 150 cycles after the start, quad 2 reads a
+word that comes 320 cycles after the start, and the byte and word links towards the bench return
+credits slowly, so the Q and C inputs fill. ALU 0 accumulates across the stall and its results are
+read across it, quad 1 uses BMU results across it, and the instruction after each stall must
+execute once. All results must equal the model's. Quads 1 and 2 of cluster 2 then send a word in
+the same row. Only quad 1's word may leave, ``RSTAT`` must show ``SEND_CONFLICT``, and a second
+``RSTAT`` must show it cleared. Last, ``STORE_DMEM`` from a running quad of cluster 3 must answer
+with an error and write zeros over a memory region filled beforehand.
+
+isa
+~~~
+
+Two rounds of random programs run on all 16 quads, with a different 64-row program in every quad
+of every cluster. The generator draws every element operation, every source including the
+reserved codes, every adder, data memory, send and pair-unit value, and places at least some
+``BYTE`` and ``WORD`` reads. The last three rows start no unit operation or data access, so each
+evaluation ends settled. Each program runs two evaluations, the second started by waiting input.
+Byte and word streams, ``RSTAT`` of every cluster, and the data memories of two clusters per round
+are compared with the model. ``SEED`` differs in every cluster.
+
+Decisions
+---------
+
+Where the interface specification leaves a point open, the model and the runs take the reading
+below. Runs avoid the cases that the table marks as avoided.
+
+=================================================  =====================================================
+Point                                              Reading
+=================================================  =====================================================
+Rounding sum ``x + R`` beyond 32 bits (``NAR16``)  Not defined, avoided by the generator
+or 16 bits (``NAR8``)
+Register file after reset                          0, like every other ``clk`` register
+``{R7, R6, R5, R4}`` for a data write              Values at the start of the row
+Quad status of a halted quad                       Halted bit set, done bit clear
+Unit results when every quad is done or halted     Complete, as ``pm_idle`` requires
+ALU, BMU or data read results across a sleep or    Avoided: evaluations end three quiet rows early
+halt while later rows read them
+``NOP`` with the ``BYTE`` or ``WORD`` source       Avoided: the assembler writes no source for ``NOP``
+Descriptor queue of two                            Counts the descriptor being executed
+Route change with entries waiting on an            Not relied on, except one word that waits in
+unrouted input                                     ``mesh_w0`` after the core reset and must leave
+                                                   on the new route
+``STORE_DMEM`` from a running quad                 The zero words are written to memory
+Unused bits of APB registers                       Read 0
+``rst_n`` release timing                           Clusters run from the fifth ``clk`` edge after
+                                                   ``rst_n`` rises
+=================================================  =====================================================
+
+Memory models
+-------------
+
+The kit's ``fakeram`` models OR a write into the old word. The loader rewrites its staging halves
+on every descriptor and programs rewrite data rows, so the testbench uses its own models of
+``fakeram_256x64`` and ``fakeram_256x128`` with plain writes
+(``tb/cells/sram_256x64_model.v`` and ``tb/cells/sram_256x128_model.v``). The sign-off
+simulations correct the kit's models themselves, so those two files must not be listed for them.
+The other files in ``tb/cells/`` model the clock gate, inverter and AND-OR cells that the
+wrappers use.

@@ -1,0 +1,113 @@
+// Byte switch
+
+module dpc_byte_switch (
+  input  logic            clk,
+  input  logic            gclk,
+  input  logic            rst,
+  input  logic            gate_en,
+  input  logic [14:0]     route,
+  input  logic [3:0][7:0] link_i_data,
+  input  logic [3:0]      link_i_valid,
+  output logic [3:0]      link_i_credit,
+  output logic [3:0][7:0] link_o_data,
+  output logic [3:0]      link_o_valid,
+  input  logic [3:0]      link_o_credit,
+  input  logic [7:0]      send_data,
+  input  logic            send,
+  output logic            send_full,
+  output logic [7:0]      recv_data,
+  output logic            recv_valid,
+  input  logic            recv_pop,
+  output logic            busy,
+  output logic            wake
+);
+
+  logic [4:0][7:0] in_data;
+  logic [4:0]      in_valid;
+  logic [4:0]      in_pop;
+  logic [4:0][7:0] out_data;
+  logic [4:0]      out_room;
+  logic [4:0]      out_take;
+  logic            local_full;
+
+  // Receive the mesh links on the free-running clock
+  for (genvar d = 0; d < 4; d++) begin : g_link_in
+    dpc_link_rx #(
+      .WIDTH (8)
+    ) u_rx (
+      .clk        (clk),
+      .rst        (rst),
+      .in_data    (link_i_data[d]),
+      .in_valid   (link_i_valid[d]),
+      .in_credit  (link_i_credit[d]),
+      .head_data  (in_data[d]),
+      .head_valid (in_valid[d]),
+      .pop        (in_pop[d] & gate_en)
+    );
+  end
+
+  // Hold bytes sent by the quad
+  dpc_switch_buffer #(
+    .WIDTH (8)
+  ) u_local_in (
+    .clk        (gclk),
+    .rst        (rst),
+    .push_data  (send_data),
+    .push       (send),
+    .full       (send_full),
+    .head_data  (in_data[4]),
+    .head_valid (in_valid[4]),
+    .pop        (in_pop[4])
+  );
+
+  // Forward on the gated clock
+  dpc_switch_router #(
+    .WIDTH (8)
+  ) u_router (
+    .clk      (gclk),
+    .rst      (rst),
+    .route    (route),
+    .in_data  (in_data),
+    .in_valid (in_valid),
+    .in_pop   (in_pop),
+    .out_room (out_room),
+    .out_data (out_data),
+    .out_take (out_take)
+  );
+
+  // Send on the mesh links on the free-running clock
+  for (genvar d = 0; d < 4; d++) begin : g_link_out
+    dpc_link_tx #(
+      .WIDTH (8)
+    ) u_tx (
+      .clk        (clk),
+      .rst        (rst),
+      .data       (out_data[d]),
+      .send       (out_take[d] & gate_en),
+      .ready      (out_room[d]),
+      .out_data   (link_o_data[d]),
+      .out_valid  (link_o_valid[d]),
+      .out_credit (link_o_credit[d])
+    );
+  end
+
+  // Hold bytes for the quad
+  dpc_switch_buffer #(
+    .WIDTH (8)
+  ) u_local_out (
+    .clk        (gclk),
+    .rst        (rst),
+    .push_data  (out_data[4]),
+    .push       (out_take[4]),
+    .full       (local_full),
+    .head_data  (recv_data),
+    .head_valid (recv_valid),
+    .pop        (recv_pop)
+  );
+
+  assign out_room[4] = ~local_full;
+
+  assign busy = (|in_valid) | recv_valid;
+  assign wake = |in_valid[3:0];
+
+endmodule

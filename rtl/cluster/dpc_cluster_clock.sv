@@ -1,0 +1,28 @@
+// Cluster clock root
+
+module dpc_cluster_clock (
+  input  logic clk,
+  input  logic rst,
+  input  logic pm_clk_en,
+  input  logic scan_mode,
+  output logic gclk,
+  output logic gate_en
+);
+
+  // Keep the gated clock running in reset so the gated registers see it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gate_en <= 1'b1;
+    end else begin
+      gate_en <= pm_clk_en;
+    end
+  end
+
+  dpc_clock_gate u_root_gate (
+    .clk_in      (clk),
+    .enable      (gate_en),
+    .test_enable (scan_mode),
+    .clk_out     (gclk)
+  );
+
+endmodule

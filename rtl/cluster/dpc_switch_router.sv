@@ -1,0 +1,64 @@
+// Switch forwarding
+
+module dpc_switch_router #(
+  parameter int WIDTH = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [14:0]           route,
+  input  logic [4:0][WIDTH-1:0] in_data,
+  input  logic [4:0]            in_valid,
+  output logic [4:0]            in_pop,
+  input  logic [4:0]            out_room,
+  output logic [4:0][WIDTH-1:0] out_data,
+  output logic [4:0]            out_take
+);
+
+  logic [4:0][4:0] select;
+  logic [4:0][4:0] selected_by;
+  logic [4:0]      taken;
+  logic [4:0]      taken_next;
+  logic [4:0]      done;
+  logic [14:0]     route_last;
+  logic [4:0]      rerouted;
+  logic [4:0]      taken_now;
+
+  for (genvar o = 0; o < 5; o++) begin : g_output
+    logic [4:0][WIDTH-1:0] term;
+
+    // Decode the route field into a one-hot input select
+    for (genvar i = 0; i < 5; i++) begin : g_input
+      assign select[o][i] = (route[3*o +: 3] == 3'(i + 1));
+      assign selected_by[i][o] = select[o][i];
+      assign term[i] = {WIDTH{select[o][i]}} & in_data[i];
+    end
+
+    // Forget a taken head when the output's route changes, so the new input's head is not skipped
+    assign rerouted[o] = (route[3*o +: 3] != route_last[3*o +: 3]);
+    assign taken_now[o] = taken[o] & ~rerouted[o];
+
+    // Take each head once
+    assign out_take[o] = (|(select[o] & in_valid)) & out_room[o] & ~taken_now[o];
+    assign done[o] = taken_now[o] | out_take[o];
+    assign out_data[o] = term[0] | term[1] | term[2] | term[3] | term[4];
+
+    // Wait for a multicast to finish once the head is taken
+    assign taken_next[o] = done[o] & ~(|(select[o] & in_pop));
+  end
+
+  // Release a head once every output that selects it has taken it
+  for (genvar i = 0; i < 5; i++) begin : g_release
+    assign in_pop[i] = in_valid[i] & (|selected_by[i]) & (&(done | ~selected_by[i]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= '0;
+      route_last <= '0;
+    end else begin
+      taken <= taken_next;
+      route_last <= route;
+    end
+  end
+
+endmodule
