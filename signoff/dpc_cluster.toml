@@ -25,3 +25,34 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after synthesis and chains are stitched by location"
+
+# Port budgets derived from the tile's, so that a one-cycle word hop closes flat across the channel,
+# the spine and the tile edge: outputs arrive at the cluster pin by 300 ps, mesh inputs by 460 ps.
+[[timing.port]]
+name = ["mesh_*"]
+modes = ["func"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = ["ld_*", "pm_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

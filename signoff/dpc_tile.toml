@@ -32,3 +32,11 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "outside resets, asserted asynchronously and released through synchronizers"
 modes = ["func"]
+
+# Scan data ports carry nothing in function, and keep 40% of the period on each side so that their
+# paths stay timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]

@@ -445,8 +445,10 @@ module dpc_loader
 
   // Gather four lanes into a staging row
   always_ff @(posedge clk) begin
-    if (reply_taken && reply_index[1:0] != 2'd3) begin
-      reply_row[32*reply_index[1:0] +: 32] <= reply_word;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (reply_taken && reply_index[1:0] == 2'(lane)) begin
+        reply_row[32*lane +: 32] <= reply_word;
+      end
     end
   end
 

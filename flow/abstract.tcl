@@ -1,0 +1,15 @@
+# Cluster views for the tile
+
+set input_db $::env(BUILD_DIR)/place.odb
+
+# Read the constraints without their driving cell, which the timing model would count into every arc
+proc set_driving_cell {args} {}
+source flow/load.tcl
+source flow/rc.tcl
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/$top.lef
+} else {
+  estimate_parasitics -placement
+  write_timing_model -library_name ${top}_$corner -cell_name $top $build/$top.$corner.lib
+}

@@ -1,0 +1,93 @@
+# Implementation flow
+
+LEVEL ?= dpc_cluster
+THREADS ?= 4
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+RTL_dpc_cluster = $(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv))
+RTL_dpc_tile = $(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv rtl/top/*.sv))
+BLOCKS_dpc_cluster =
+BLOCKS_dpc_tile = build/dpc_cluster/dpc_cluster.lef build/dpc_cluster/dpc_cluster.slow.lib
+
+SETTINGS = flow/flow.mk flow/platform.tcl flow/settings/$$*.tcl
+OPENROAD_SCRIPTS = flow/load.tcl constraints/$$*.func.sdc
+FLOOR_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/session.py flow/pins.py flow/macros.py flow/scan.py \
+  flow/pdn.tcl
+RUN = LEVEL=$* BUILD_DIR=build/$* THREADS=$(THREADS)
+OPENROAD = openroad -no_init -threads $(THREADS)
+
+.PHONY: synth floorplan global place abstract ci-place check-floorplan FORCE
+.SECONDEXPANSION:
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+synth: build/$(LEVEL)/synth.v
+floorplan: build/$(LEVEL)/floorplan.odb
+global: build/$(LEVEL)/global.odb
+place: build/$(LEVEL)/place.odb
+abstract: build/dpc_cluster/dpc_cluster.lef $(foreach corner,slow typical fast,build/dpc_cluster/dpc_cluster.$(corner).lib)
+
+FORCE:
+
+# Stamp a stage with the hash of its inputs, and touch the stamp only when they change
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $@ changed"; fi
+endef
+
+# Synthesis
+build/%/synth.hash: $$(RTL_$$*) flow/synth.tcl $(SETTINGS) FORCE
+	$(stamp)
+
+build/%/synth.v: build/%/synth.hash
+	$(RUN) RTL_FILES="$(RTL_$*)" yosys -c flow/synth.tcl -q -l build/$*/synth.log
+	@tail -n 6 build/$*/synth_stat.txt
+
+# Floorplan, pins, macros, scan flops, taps and power grid
+build/%/floorplan.hash: build/%/synth.v $$(BLOCKS_$$*) $(FLOOR_SCRIPTS) $(OPENROAD_SCRIPTS) $(SETTINGS) FORCE
+	$(stamp)
+
+build/%/floorplan.odb: build/%/floorplan.hash
+	$(RUN) $(OPENROAD) -python -exit flow/floorplan.py 2>&1 | tee build/$*/floorplan.log
+
+# Global placement
+build/%/global.hash: build/%/floorplan.odb $$(BLOCKS_$$*) flow/place.tcl flow/rc.tcl $(OPENROAD_SCRIPTS) $(SETTINGS) FORCE
+	$(stamp)
+
+build/%/global.odb: build/%/global.hash
+	$(RUN) $(OPENROAD) -exit flow/place.tcl 2>&1 | tee build/$*/global.log
+
+# Repair and detailed placement
+build/%/place.hash: build/%/global.odb $$(BLOCKS_$$*) flow/detail_place.tcl flow/rc.tcl $(OPENROAD_SCRIPTS) $(SETTINGS) FORCE
+	$(stamp)
+
+build/%/place.odb: build/%/place.hash
+	$(RUN) $(OPENROAD) -exit flow/detail_place.tcl 2>&1 | tee build/$*/place.log
+
+# Cluster views for the tile, one corner per session
+build/dpc_cluster/abstract.hash: build/dpc_cluster/place.odb flow/abstract.tcl flow/load.tcl flow/rc.tcl \
+    constraints/dpc_cluster.func.sdc flow/flow.mk flow/platform.tcl flow/settings/dpc_cluster.tcl FORCE
+	$(stamp)
+
+build/dpc_cluster/dpc_cluster.lef: build/dpc_cluster/abstract.hash
+	LEVEL=dpc_cluster BUILD_DIR=build/dpc_cluster THREADS=$(THREADS) CORNER=slow VIEW=lef \
+	  $(OPENROAD) -exit flow/abstract.tcl 2>&1 | tee build/dpc_cluster/abstract_lef.log
+
+build/dpc_cluster/dpc_cluster.%.lib: build/dpc_cluster/abstract.hash
+	LEVEL=dpc_cluster BUILD_DIR=build/dpc_cluster THREADS=$(THREADS) CORNER=$* VIEW=lib \
+	  $(OPENROAD) -exit flow/abstract.tcl 2>&1 | tee build/dpc_cluster/abstract_$*.log
+
+# Checks that CI holds the cluster to, through global placement
+ci-place: build/dpc_cluster/global.odb
+	LEVEL=dpc_cluster BUILD_DIR=build/dpc_cluster THREADS=$(THREADS) MODE=func \
+	  $(OPENROAD) -exit flow/check_global.tcl 2>&1 | tee build/dpc_cluster/check_func.log
+	LEVEL=dpc_cluster BUILD_DIR=build/dpc_cluster THREADS=$(THREADS) MODE=shift \
+	  $(OPENROAD) -exit flow/check_global.tcl 2>&1 | tee build/dpc_cluster/check_shift.log
+
+# Floorplan and scan targets on the globally placed level
+check-floorplan: build/$(LEVEL)/global.odb
+	LEVEL=$(LEVEL) $(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  build/$(LEVEL)/floorplan.odb build/$(LEVEL)/global.odb 2>&1 | tee build/$(LEVEL)/check_floorplan.log

@@ -1,0 +1,102 @@
+# Macro placement
+
+import math
+import re
+
+
+def snap_down(value, step):
+    return int(value // step) * step
+
+
+def place_cluster_memories(session):
+    block = session.design.getBlock()
+    core = block.getCoreArea()
+    dbu = block.getDbUnitsPerMicron()
+    pattern = re.compile(session.setting("macro_quad_pattern"))
+    edge_margin = float(session.setting("macro_edge_margin")) * dbu
+    pair_gap = float(session.setting("macro_pair_gap")) * dbu
+    top_margin = float(session.setting("macro_top_margin")) * dbu
+
+    # Sort the memories into quads, data above instruction
+    columns = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        match = pattern.search(inst.getName())
+        if not match:
+            raise RuntimeError(f"macros: no quad index in {inst.getName()}")
+        quad = int(match.group(1))
+        columns.setdefault(quad, []).append(inst)
+    if sorted(columns) != [0, 1, 2, 3]:
+        raise RuntimeError(f"macros: expected quads 0 to 3, found {sorted(columns)}")
+
+    # Lay out four columns as two facing pairs around their channels
+    width = max(inst.getMaster().getWidth() for insts in columns.values() for inst in insts)
+    channel = (core.dx() - 2 * edge_margin - pair_gap - 4 * width) / 2
+    if channel <= 0:
+        raise RuntimeError("macros: core too narrow for four columns")
+    site = block.getRows()[0].getSite()
+    m4_pitch = block.getTech().findLayer("M4").getPitch()
+    left = [
+        core.xMin() + edge_margin,
+        core.xMin() + edge_margin + width + channel,
+        core.xMin() + edge_margin + 2 * width + channel + pair_gap,
+        core.xMin() + edge_margin + 3 * width + 2 * channel + pair_gap,
+    ]
+    print(f"macros: column width {width / dbu:.2f} um, channels {channel / dbu:.2f} um")
+
+    # Stack each column down from the top margin, on rows and with the macro pins on M4 tracks
+    step = math.lcm(site.getHeight(), m4_pitch)
+    for quad, insts in sorted(columns.items()):
+        # Pins sit on the left edge, so the west column of each pair is mirrored to face its channel
+        orient = "MY" if quad % 2 == 0 else "R0"
+        y = core.yMax() - top_margin
+        for inst in sorted(insts, key=lambda inst: -inst.getMaster().getHeight()):
+            y -= inst.getMaster().getHeight()
+            x = snap_down(left[quad], site.getWidth())
+            y = snap_down(y, step)
+            inst.setOrient(orient)
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("FIRM")
+            print(f"macros: {inst.getName()} {inst.getMaster().getName()} quad {quad} "
+                  f"at ({x / dbu:.3f}, {y / dbu:.3f}) {orient}")
+
+
+def place_tile_blocks(session):
+    block = session.design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    side = block.getDb().findMaster("dpc_cluster").getWidth() / dbu
+    west = float(session.setting("tile_west_margin"))
+    south = float(session.setting("tile_south_strip"))
+    spine = float(session.setting("tile_spine"))
+    channel = float(session.setting("tile_row_channel"))
+    halo = float(session.setting("macro_halo"))
+    pattern = re.compile(session.setting("cluster_index_pattern"))
+
+    # Clusters as a 2x2 grid in R0, index 0 south-west, 1 south-east, 2 north-west, 3 north-east
+    clusters = [inst for inst in block.getInsts() if inst.getMaster().getName() == "dpc_cluster"]
+    for inst in clusters:
+        index = int(pattern.search(inst.getName()).group(1))
+        x = west + (index % 2) * (side + spine)
+        y = south + (index // 2) * (side + channel)
+        session.tcl(
+            f"place_macro -macro_name {{{inst.getName()}}} -location {{{x} {y}}} -orientation R0")
+        inst.setPlacementStatus("FIRM")
+        print(f"macros: {inst.getName()} cluster {index} at "
+              f"({inst.getLocation()[0] / dbu:.3f}, {inst.getLocation()[1] / dbu:.3f})")
+
+    # Staging memories in the spine, one per half, pins facing the logic strip on the west side.
+    # A halo stays open on the east side, where the cluster's M4 mesh pins need room to leave.
+    memories = [inst for inst in block.getInsts()
+                if inst.getMaster().isBlock() and inst.getMaster().getName() != "dpc_cluster"]
+    memories.sort(key=lambda inst: inst.getName())
+    for half, inst in enumerate(memories):
+        height = inst.getMaster().getHeight() / dbu
+        x = west + side + spine - halo - inst.getMaster().getWidth() / dbu
+        y = south + half * (side + channel) + (side - height) / 2
+        session.tcl(
+            f"place_macro -macro_name {{{inst.getName()}}} -location {{{x} {y}}} -orientation R0")
+        inst.setPlacementStatus("FIRM")
+        print(f"macros: {inst.getName()} staging half {half} at "
+              f"({inst.getLocation()[0] / dbu:.3f}, {inst.getLocation()[1] / dbu:.3f})")

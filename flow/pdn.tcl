@@ -1,0 +1,55 @@
+# Power grid
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+
+if {$top eq "dpc_cluster"} {
+  # Rails and M5 and M6 straps, supply pins on the M6 straps
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.5
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.5 \
+    -extend_to_boundary
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Memories: M5 straps across their M4 supply bars
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} -halo $halo
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+  add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
+} else {
+  # Rails, M7 straps down to them, and the M8 and M9 mesh with its pins on M9
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0 -extend_to_boundary
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M7}
+
+  # Space the upper cuts as the rule deck wants
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Clusters: the M7 straps land on their M6 supply pins
+  define_pdn_grid -name clusters -voltage_domains CORE -macro -cells dpc_cluster
+  add_pdn_connect -grid clusters -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  # Staging memories: M5 across their M4 bars, M6 up to the M7 straps
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram_256x128 -halo $halo
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+  add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.5
+  add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
+  add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+pdngen

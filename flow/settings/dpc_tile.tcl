@@ -1,0 +1,39 @@
+# Tile settings
+
+# Synthesis
+set clock_period_ps 1111
+set synth_blackboxes {dpc_cluster}
+set clock_gate_min_flops 8
+
+# Views of hardened blocks
+set block_lefs {build/dpc_cluster/dpc_cluster.lef}
+set block_libs {build/dpc_cluster/dpc_cluster.slow.lib build/dpc_cluster/dpc_cluster.typical.lib
+  build/dpc_cluster/dpc_cluster.fast.lib}
+
+# Floorplan: 2P + 36 um square
+set core_margin 0.54
+set tile_west_margin 6.0
+set tile_south_strip 12.0
+set tile_row_channel 12.0
+set tile_spine 24.0
+set tile_extra 36.0
+set cluster_index_pattern {cluster(\d+)}
+
+# Macros
+set macro_halo 2.0
+
+# Pins
+set pin_pitch 0.144
+set pin_depth 0.192
+set pin_layers_north_south {M3 M5}
+set pin_layers_east_west {M4 M6}
+set pin_middle_window 0.25
+
+# Power grid
+set tap_distance 25
+set strap_pitch 10.8
+
+# Placement
+set place_density 0.65
+set place_max_displacement {100 100}
+set max_routing_layer M7
