@@ -121,9 +121,21 @@ module dpc_apb_regs
     .q   (irq_seen)
   );
 
+  // Mark the access cycles of a transfer that has neither reached the core nor been answered.
+  // Any cycle with psel high that ends no transfer leads into one, so a setup cycle that falls
+  // in the APB reset costs one wait state instead of being lost.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      access_phase <= 1'b0;
+    end else begin
+      access_phase <= apb_psel && !request && !pready_q && !reset_error && !transfer_start;
+    end
+  end
+
   // Answer an access at once while the core is in reset. The flag is read in the first access
   // cycle, so the edge at which it changes decides exactly which transfers get the error.
-  assign access_phase = apb_psel && apb_penable && !request && !pready_q;
+  // The answer is built from registers only, because a path from psel or penable to pready
+  // would have no time left between the 5 ns input and output budgets.
   assign reset_error = access_phase && core_in_reset;
 
   // Raise the request in the first access cycle.

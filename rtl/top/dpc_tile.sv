@@ -123,6 +123,7 @@ module dpc_tile (
   input  logic [31:0] mesh_w1_byte_i_data,
   input  logic [3:0]  mesh_w1_byte_i_valid,
   output logic [3:0]  mesh_w1_byte_i_credit,
+
   // AXI4 manager
   output logic [3:0]   m_axi_awid,
   output logic [39:0]  m_axi_awaddr,
@@ -238,6 +239,7 @@ module dpc_tile (
   logic [31:0] c3_west_byte_data;
   logic [3:0]  c3_west_byte_valid;
   logic [3:0]  c3_west_byte_credit;
+
   // loader ports and sleep control
   logic [3:0][31:0] ld_i_data;
   logic [3:0]       ld_i_valid;
