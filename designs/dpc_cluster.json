@@ -20,6 +20,7 @@
     "rtl/cluster/dpc_element.sv",
     "rtl/cluster/dpc_multiplier.sv",
     "rtl/cluster/dpc_quad.sv",
+    "rtl/cluster/dpc_stall.sv",
     "rtl/cluster/dpc_switch_buffer.sv",
     "rtl/cluster/dpc_switch_router.sv",
     "rtl/cluster/dpc_word_switch.sv"

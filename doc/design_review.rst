@@ -7,6 +7,7 @@ severity, the fix now in the plan and the specification, and the testbench run
 (``+test=NAME``) or flow run that covers it. Rows DR-1 to DR-11 come from the
 first review of the plan. Rows R2-1 to R2-6 come from a second reading of the
 plan, and each was checked against the specification and the RTL as built.
+Row C-1 records a change of the architecture made during implementation.
 
 First review
 ------------
@@ -152,3 +153,27 @@ Second review
      - The DMA reaches only halted quads, reads included. A read of a running
        quad returns zero words and the error response.
      - ``stalls``: a DMA read of a running quad
+
+Changes during implementation
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The stall, decided in its own cycle from registered state, drives
+       several thousand hold enables across the cluster, and the path misses
+       1.111 ns by 84 ps after global placement.
+     - Serious
+     - The stall is decided a cycle ahead from the next state and registered
+       in seven copies near their loads. The stalls at the ports are
+       unchanged.
+     - All eleven bench runs give identical logs before and after, and a
+       port-by-port comparison of both RTL versions over 100,633 cycles with
+       25,674 stalled cycles matched

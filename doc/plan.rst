@@ -86,13 +86,20 @@ Interlock
 ~~~~~~~~~
 
 A static schedule cannot know when a neighbour's credits return or how long a
-wake takes, so the quads interlock. The stall is computed from registered
-state only (each quad's decoded instruction register and the switches'
-registered empty and full flags), so it reaches every hold enable early in the
-cycle. All four quads stall together. Stalling only the two quads of an ALU
-pair would keep the pair's operands matched, but the other pair would then
-reach the shared C port out of schedule order, and one quad would take
-another's word.
+wake takes, so the quads interlock. All four quads stall together. Stalling
+only the two quads of an ALU pair would keep the pair's operands matched, but
+the other pair would then reach the shared C port out of schedule order, and
+one quad would take another's word.
+
+The stall of a cycle is itself a register. It is decided in the cycle before,
+from the next decoded instruction words (the held ones when that cycle stalls)
+and the next values of the switches' empty and full flags, and it is kept in
+seven copies: one beside each quad, one beside each ALU and BMU pair, and one
+for the C port's push and pop logic. Each copy then reaches its own hold
+enables through a short local tree. A stall decided from the registered flags
+in the same cycle would put its logic in series with a fanout of several
+thousand enables across the whole cluster, which missed the cycle by 84 ps
+after global placement.
 
 In a stalled cycle every pipeline register of the quads, adders, ALUs and BMUs
 holds, and no instruction has a side effect. The instruction memory repeats

@@ -29,6 +29,7 @@ module dpc_alu
 
   logic [KINDS-1:0] kind_next;
   logic        operation_valid;
+  logic        multiply_next;
   logic        subtract_next;
   logic        mode16_next;
 
@@ -40,6 +41,8 @@ module dpc_alu
   logic        issue_lfsr_step;
   logic [31:0] issue_a;
   logic [31:0] issue_b;
+  logic [15:0] multiply_a;
+  logic [15:0] multiply_b;
 
   logic [31:0] simd_b;
   logic [1:0]  low_carry;
@@ -62,6 +65,7 @@ module dpc_alu
   logic [15:0] lfsr;
 
   logic        stage_mac;
+  logic        mac_next;
   logic        stage_macz;
   logic        stage_narrow16;
   logic        stage_any;
@@ -70,6 +74,7 @@ module dpc_alu
   logic [4:0]  stage_shift;
 
   logic [31:0] accumulator;
+  logic [31:0] addend;
   logic [32:0] final_addend;
   logic [32:0] final_sum_bits;
   logic [32:0] final_carry_bits;
@@ -95,6 +100,7 @@ module dpc_alu
     kind_next[KIND_MAC] = (operation == ALU_MAC);
     kind_next[KIND_MACZ] = (operation == ALU_MACZ);
     operation_valid = |kind_next;
+    multiply_next = kind_next[KIND_MUL] | kind_next[KIND_MAC] | kind_next[KIND_MACZ];
     subtract_next = (operation == ALU_SUB8) || (operation == ALU_SUBS8) || (operation == ALU_SUB16) || (operation == ALU_SUBS16) || (operation == ALU_MAXS8);
     mode16_next = (operation == ALU_ADD16) || (operation == ALU_SUB16) || (operation == ALU_ADDS16) || (operation == ALU_SUBS16);
   end
@@ -119,11 +125,22 @@ module dpc_alu
     end
   end
 
+  // Give the multiplier separate operand registers, loaded only for a multiply. The Booth
+  // recoder puts a heavy load on the B operand, which slowed the lane adders and their
+  // saturation while the two shared one register. B is registered already inverted for a
+  // subtract, so that the lane adders start from flops.
   always_ff @(posedge clk) begin
-    if (advance && operation_valid) begin
+    if (advance && operation_valid && !multiply_next) begin
       issue_a <= operand_a;
-      issue_b <= operand_b;
+      issue_b <= operand_b ^ {32{subtract_next}};
       issue_round_mask <= round_mask_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && multiply_next) begin
+      multiply_a <= operand_a[15:0];
+      multiply_b <= operand_b[15:0];
     end
   end
 
@@ -133,15 +150,15 @@ module dpc_alu
 
   // Multiply in carry-save form
   dpc_multiplier u_multiplier (
-    .multiplicand  (issue_a[15:0]),
-    .multiplier    (issue_b[15:0]),
+    .multiplicand  (multiply_a),
+    .multiplier    (multiply_b),
     .product_sum   (multiply_sum),
     .product_carry (multiply_carry)
   );
 
   // Add byte lanes, chaining pairs for 16-bit lanes
   always_comb begin
-    simd_b = issue_b ^ {32{issue_subtract}};
+    simd_b = issue_b;
     for (int h = 0; h < 2; h++) begin
       {low_carry[h], lane_sum[2*h]} = {1'b0, issue_a[16*h +: 8]} + {1'b0, simd_b[16*h +: 8]} + 9'(issue_subtract);
       high_carry_in[h] = issue_mode16 ? low_carry[h] : issue_subtract;
@@ -164,7 +181,7 @@ module dpc_alu
         simd_saturate8[8*k +: 8] = lane_sum[k];
       end
       if (lane_sum[k][7] != lane_overflow8[k]) begin
-        simd_maximum[8*k +: 8] = issue_b[8*k +: 8];
+        simd_maximum[8*k +: 8] = issue_b[8*k +: 8] ^ {8{issue_subtract}};
       end else begin
         simd_maximum[8*k +: 8] = issue_a[8*k +: 8];
       end
@@ -246,7 +263,7 @@ module dpc_alu
 
   // Add the accumulator to the carry-save pair
   always_comb begin
-    final_addend = stage_mac ? {accumulator[31], accumulator} : 33'd0;
+    final_addend = {addend[31], addend};
     final_sum_bits = final_addend ^ stage_sum ^ stage_carry;
     final_carry_bits = ((final_addend & stage_sum) | (final_addend & stage_carry) | (stage_sum & stage_carry)) << 1;
     final_total = final_sum_bits + final_carry_bits;
@@ -298,6 +315,21 @@ module dpc_alu
   always_ff @(posedge clk) begin
     if (rst || result_load) begin
       result <= rst ? '0 : result_next;
+    end
+  end
+
+  // Hold the final adder's accumulator input in a register of its own: what the accumulator
+  // will hold when the next final stage is a MAC, and 0 otherwise. The adder then starts from
+  // flops, where gating the accumulator with stage_mac put an AND and a 33-way fanout first.
+  assign mac_next = advance ? issue_kind[KIND_MAC] : stage_mac;
+
+  always_ff @(posedge clk) begin
+    if (rst || !mac_next) begin
+      addend <= '0;
+    end else if (accumulator_load) begin
+      addend <= result_next;
+    end else begin
+      addend <= accumulator;
     end
   end
 

@@ -26,22 +26,21 @@ module dpc_bmu
   logic [OPS-1:0] op_next;
   logic        operation_valid;
   logic        rotate_left_next;
+  logic [5:0]  length_next;
+  logic [15:0] field_next;
 
   logic [OPS-1:0] issue_op;
   logic        issue_valid;
   logic [4:0]  issue_rotate;
   logic [31:0] issue_a;
   logic [4:0]  issue_position;
-  logic [4:0]  issue_length;
+  logic [5:0]  issue_length;
+  logic [5:0]  issue_last;
   logic [15:0] issue_field;
 
-  logic [4:0]  position;
-  logic [5:0]  length;
-  logic [6:0]  field_end;
   logic [31:0] rotate_input;
   logic [31:0] rotated;
   logic [31:0] field_mask;
-  logic [31:0] field_top;
   logic [31:0] upper_mask;
   logic [31:0] lower_mask;
   logic [31:0] end_mask;
@@ -60,6 +59,14 @@ module dpc_bmu
     rotate_left_next = (operation == BMU_SHL) || (operation == BMU_ROL) || (operation == BMU_INS);
   end
 
+  // Decode the field length, where 0 means 32, and mask the insert field ahead of the register
+  always_comb begin
+    length_next = (operand_b[12:8] == 5'd0) ? 6'd32 : {1'b0, operand_b[12:8]};
+    for (int j = 0; j < 16; j++) begin
+      field_next[j] = operand_b[16 + j] & (6'(j) < length_next);
+    end
+  end
+
   // Register the operation and its operands
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,43 +76,44 @@ module dpc_bmu
     end
   end
 
+  // Keep the rotate amount as a right rotation and the field's top bit as p + n - 1, so that
+  // the second stage needs no adder before its rotator, masks and sign bit.
   always_ff @(posedge clk) begin
     if (advance && operation_valid) begin
       issue_a <= operand_a;
       issue_position <= operand_b[4:0];
-      issue_length <= operand_b[12:8];
-      issue_field <= operand_b[31:16];
-      issue_rotate <= rotate_left_next ? operand_b[4:0] : 5'd0 - operand_b[4:0];
+      issue_length <= length_next;
+      issue_last <= {1'b0, operand_b[4:0]} + length_next - 6'd1;
+      issue_field <= field_next;
+      issue_rotate <= rotate_left_next ? 5'd0 - operand_b[4:0] : operand_b[4:0];
     end
   end
 
   assign issue_valid = |issue_op;
 
-  // Decode position and field length, where a length of 0 means 32
-  assign position = issue_position;
-  assign length = (issue_length == 5'd0) ? 6'd32 : {1'b0, issue_length};
-  assign field_end = {2'b00, position} + {1'b0, length};
-
-  // Build thermometer masks
+  // Build thermometer masks. Bit j of the lower mask is bit 31 - j of the upper mask.
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      field_mask[j] = (6'(j) < length);
-      field_top[j] = (6'(j) == length - 6'd1);
-      upper_mask[j] = (5'(j) >= position);
-      lower_mask[j] = (6'(j) < 6'd32 - {1'b0, position});
-      end_mask[j] = (7'(j) < field_end);
+      field_mask[j] = (6'(j) < issue_length);
+      upper_mask[j] = (5'(j) >= issue_position);
+      end_mask[j] = (6'(j) <= issue_last);
+    end
+    for (int j = 0; j < 32; j++) begin
+      lower_mask[j] = upper_mask[31 - j];
     end
     insert_mask = upper_mask & end_mask;
   end
 
   // Rotate once: left by p for SHL, ROL and INS, otherwise right by p
-  assign rotate_input = issue_op[INS] ? ({16'd0, issue_field} & field_mask) : issue_a;
-  assign rotated = 32'({rotate_input, rotate_input} >> (6'd32 - {1'b0, issue_rotate}));
+  assign rotate_input = issue_op[INS] ? {16'd0, issue_field} : issue_a;
+  assign rotated = 32'({rotate_input, rotate_input} >> issue_rotate);
 
   // Shape the rotated word for each operation
   assign logical_right = rotated & lower_mask;
   assign extracted = logical_right & field_mask;
-  assign extract_sign = |(extracted & field_top);
+
+  // Take the sign of an extracted field straight from A, and 0 when the field runs past bit 31
+  assign extract_sign = ~issue_last[5] & issue_a[issue_last[4:0]];
 
   always_comb begin
     result_next = ({32{issue_op[SHL]}} & rotated & upper_mask) | ({32{issue_op[SHR]}} & logical_right);

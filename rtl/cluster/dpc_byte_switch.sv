@@ -6,6 +6,7 @@ module dpc_byte_switch (
   input  logic            rst,
   input  logic            gate_en,
   input  logic [14:0]     route,
+  input  logic [4:0][4:0] select,
   input  logic [3:0][7:0] link_i_data,
   input  logic [3:0]      link_i_valid,
   output logic [3:0]      link_i_credit,
@@ -15,8 +16,10 @@ module dpc_byte_switch (
   input  logic [7:0]      send_data,
   input  logic            send,
   output logic            send_full,
+  output logic            send_full_next,
   output logic [7:0]      recv_data,
   output logic            recv_valid,
+  output logic            recv_valid_next,
   input  logic            recv_pop,
   output logic            busy,
   output logic            wake
@@ -29,6 +32,8 @@ module dpc_byte_switch (
   logic [4:0]      out_room;
   logic [4:0]      out_take;
   logic            local_full;
+  logic            send_full_edge;
+  logic            recv_valid_edge;
 
   // Receive the mesh links on the free-running clock
   for (genvar d = 0; d < 4; d++) begin : g_link_in
@@ -50,14 +55,16 @@ module dpc_byte_switch (
   dpc_switch_buffer #(
     .WIDTH (8)
   ) u_local_in (
-    .clk        (gclk),
-    .rst        (rst),
-    .push_data  (send_data),
-    .push       (send),
-    .full       (send_full),
-    .head_data  (in_data[4]),
-    .head_valid (in_valid[4]),
-    .pop        (in_pop[4])
+    .clk             (gclk),
+    .rst             (rst),
+    .push_data       (send_data),
+    .push            (send),
+    .full            (send_full),
+    .full_next       (send_full_edge),
+    .head_data       (in_data[4]),
+    .head_valid      (in_valid[4]),
+    .head_valid_next (),
+    .pop             (in_pop[4])
   );
 
   // Forward on the gated clock
@@ -67,6 +74,7 @@ module dpc_byte_switch (
     .clk      (gclk),
     .rst      (rst),
     .route    (route),
+    .select   (select),
     .in_data  (in_data),
     .in_valid (in_valid),
     .in_pop   (in_pop),
@@ -95,15 +103,21 @@ module dpc_byte_switch (
   dpc_switch_buffer #(
     .WIDTH (8)
   ) u_local_out (
-    .clk        (gclk),
-    .rst        (rst),
-    .push_data  (out_data[4]),
-    .push       (out_take[4]),
-    .full       (local_full),
-    .head_data  (recv_data),
-    .head_valid (recv_valid),
-    .pop        (recv_pop)
+    .clk             (gclk),
+    .rst             (rst),
+    .push_data       (out_data[4]),
+    .push            (out_take[4]),
+    .full            (local_full),
+    .full_next       (),
+    .head_data       (recv_data),
+    .head_valid      (recv_valid),
+    .head_valid_next (recv_valid_edge),
+    .pop             (recv_pop)
   );
+
+  // Report the quad flags of the next cycle, which hold when the gated edge is skipped
+  assign send_full_next = gate_en ? send_full_edge : send_full;
+  assign recv_valid_next = gate_en ? recv_valid_edge : recv_valid;
 
   assign out_room[4] = ~local_full;
 

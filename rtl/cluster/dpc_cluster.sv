@@ -101,8 +101,10 @@ module dpc_cluster (
   logic [3:0][7:0]      byte_send_data;
   logic [3:0]           byte_send;
   logic [3:0]           byte_send_full;
+  logic [3:0]           byte_send_full_next;
   logic [3:0][7:0]      byte_recv_data;
   logic [3:0]           byte_recv_valid;
+  logic [3:0]           byte_recv_valid_next;
   logic [3:0]           byte_recv_pop;
   logic [3:0]           byte_busy;
   logic [3:0]           byte_wake;
@@ -111,8 +113,10 @@ module dpc_cluster (
   logic [31:0] word_send_data;
   logic        word_send;
   logic        word_send_full;
+  logic        word_send_full_next;
   logic [31:0] word_recv_data;
   logic        word_recv_valid;
+  logic        word_recv_valid_next;
   logic        word_recv_pop;
   logic        word_busy;
   logic        word_wake;
@@ -124,11 +128,15 @@ module dpc_cluster (
   logic [3:0]       quad_halt;
   logic [3:0]       quad_start;
   logic [3:0]       stall_request;
+  logic [3:0][3:0]  stall_needs;
+  logic [3:0][3:0]  stall_needs_next;
   logic [3:0]       quad_word_pop;
   logic [3:0]       word_send_request;
   logic [3:0][31:0] quad_results;
   logic [3:0][3:0]  unit_operation;
-  logic             advance;
+  logic [3:0]       quad_advance;
+  logic [1:0]       pair_advance;
+  logic             switch_advance;
   logic             restart;
   logic             send_collision;
   logic             send_conflict;
@@ -141,20 +149,22 @@ module dpc_cluster (
   logic [1:0]       bmu_busy;
 
   // DMA
-  logic [3:0]        imem_write;
-  logic [7:0]        imem_address;
-  logic [63:0]       imem_write_data;
-  logic [3:0]        dmem_enable;
-  logic              dmem_write;
-  logic [7:0]        dmem_address;
-  logic [127:0]      dmem_write_data;
-  logic [3:0][127:0] dmem_read_data;
-  logic [3:0][14:0]  byte_route;
-  logic [14:0]       word_route;
-  logic [31:0]       seed;
-  logic              seed_write;
-  logic              dma_busy;
-  logic              dma_wake;
+  logic [3:0]           imem_write;
+  logic [7:0]           imem_address;
+  logic [63:0]          imem_write_data;
+  logic [3:0]           dmem_enable;
+  logic                 dmem_write;
+  logic [7:0]           dmem_address;
+  logic [127:0]         dmem_write_data;
+  logic [3:0][127:0]    dmem_read_data;
+  logic [3:0][14:0]     byte_route;
+  logic [3:0][4:0][4:0] byte_select;
+  logic [14:0]          word_route;
+  logic [4:0][4:0]      word_select;
+  logic [31:0]          seed;
+  logic                 seed_write;
+  logic                 dma_busy;
+  logic                 dma_wake;
 
   // Register the reset once more before use
   always_ff @(posedge clk) begin
@@ -168,6 +178,7 @@ module dpc_cluster (
     .clk       (clk),
     .rst       (rst),
     .pm_clk_en (pm_clk_en),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .gclk      (gclk),
     .gate_en   (gate_en)
@@ -202,8 +213,34 @@ module dpc_cluster (
     end
   end
 
-  // Stall every quad and unit together
-  assign advance = ~(|stall_request);
+  // Stall every quad and unit together, from copies of one register decided a cycle ahead
+  dpc_stall #(
+    .COPIES (7)
+  ) u_stall (
+    .clk                  (clk),
+    .gate_en              (gate_en),
+    .needs                (stall_needs),
+    .needs_next           (stall_needs_next),
+    .byte_recv_valid_next (byte_recv_valid_next),
+    .byte_send_full_next  (byte_send_full_next),
+    .word_recv_valid_next (word_recv_valid_next),
+    .word_send_full_next  (word_send_full_next),
+    .advance              ({switch_advance, pair_advance, quad_advance})
+  );
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  // Check every copy against the stall decoded from the current state
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && ({switch_advance, pair_advance, quad_advance} != {7{~(|stall_request)}})) begin
+      $error("dpc_cluster: stall register %b differs from the stall requests %b",
+             ~{switch_advance, pair_advance, quad_advance}, stall_request);
+    end
+  end
+`endif
 
   // Restart the done quads when data waits for them
   assign restart = ~(|quad_active) & (word_recv_valid | (|byte_recv_valid));
@@ -215,12 +252,14 @@ module dpc_cluster (
       .rst               (rst),
       .start             (quad_start[q]),
       .halt              (quad_halt[q]),
-      .advance           (advance),
+      .advance           (quad_advance[q]),
       .restart           (restart),
       .halted            (quad_halted[q]),
       .done              (quad_done[q]),
       .active            (quad_active[q]),
       .stall_request     (stall_request[q]),
+      .stall_needs       (stall_needs[q]),
+      .stall_needs_next  (stall_needs_next[q]),
       .byte_recv_data    (byte_recv_data[q]),
       .byte_recv_valid   (byte_recv_valid[q]),
       .byte_recv_pop     (byte_recv_pop[q]),
@@ -252,7 +291,7 @@ module dpc_cluster (
     dpc_alu u_alu (
       .clk        (gclk),
       .rst        (rst),
-      .advance    (advance),
+      .advance    (pair_advance[p]),
       .operation  (unit_operation[2*p]),
       .operand_a  (quad_results[2*p]),
       .operand_b  (quad_results[2*p+1]),
@@ -265,7 +304,7 @@ module dpc_cluster (
     dpc_bmu u_bmu (
       .clk       (gclk),
       .rst       (rst),
-      .advance   (advance),
+      .advance   (pair_advance[p]),
       .operation (unit_operation[2*p+1]),
       .operand_a (quad_results[2*p]),
       .operand_b (quad_results[2*p+1]),
@@ -284,9 +323,9 @@ module dpc_cluster (
     end
   end
 
-  assign word_send = advance & (|word_send_request);
+  assign word_send = switch_advance & (|word_send_request);
   assign word_recv_pop = |quad_word_pop;
-  assign send_collision = advance & ($countones(word_send_request) > 1);
+  assign send_collision = switch_advance & ($countones(word_send_request) > 1);
 
   // Keep SEND_CONFLICT until the status word is read. A collision in the cycle of the read wins over the clear.
   always_ff @(posedge gclk) begin
@@ -302,48 +341,54 @@ module dpc_cluster (
   // Byte switches
   for (genvar q = 0; q < 4; q++) begin : g_byte_switch
     dpc_byte_switch u_byte_switch (
-      .clk           (clk),
-      .gclk          (gclk),
-      .rst           (rst),
-      .gate_en       (gate_en),
-      .route         (byte_route[q]),
-      .link_i_data   (switch_i_data[q]),
-      .link_i_valid  (switch_i_valid[q]),
-      .link_i_credit (switch_i_credit[q]),
-      .link_o_data   (switch_o_data[q]),
-      .link_o_valid  (switch_o_valid[q]),
-      .link_o_credit (switch_o_credit[q]),
-      .send_data     (byte_send_data[q]),
-      .send          (byte_send[q]),
-      .send_full     (byte_send_full[q]),
-      .recv_data     (byte_recv_data[q]),
-      .recv_valid    (byte_recv_valid[q]),
-      .recv_pop      (byte_recv_pop[q]),
-      .busy          (byte_busy[q]),
-      .wake          (byte_wake[q])
+      .clk             (clk),
+      .gclk            (gclk),
+      .rst             (rst),
+      .gate_en         (gate_en),
+      .route           (byte_route[q]),
+      .select          (byte_select[q]),
+      .link_i_data     (switch_i_data[q]),
+      .link_i_valid    (switch_i_valid[q]),
+      .link_i_credit   (switch_i_credit[q]),
+      .link_o_data     (switch_o_data[q]),
+      .link_o_valid    (switch_o_valid[q]),
+      .link_o_credit   (switch_o_credit[q]),
+      .send_data       (byte_send_data[q]),
+      .send            (byte_send[q]),
+      .send_full       (byte_send_full[q]),
+      .send_full_next  (byte_send_full_next[q]),
+      .recv_data       (byte_recv_data[q]),
+      .recv_valid      (byte_recv_valid[q]),
+      .recv_valid_next (byte_recv_valid_next[q]),
+      .recv_pop        (byte_recv_pop[q]),
+      .busy            (byte_busy[q]),
+      .wake            (byte_wake[q])
     );
   end
 
   // Word switch
   dpc_word_switch u_word_switch (
-    .clk           (clk),
-    .rst           (rst),
-    .gate_en       (gate_en),
-    .route         (word_route),
-    .link_i_data   (word_i_data),
-    .link_i_valid  (word_i_valid),
-    .link_i_credit (word_i_credit),
-    .link_o_data   (word_o_data),
-    .link_o_valid  (word_o_valid),
-    .link_o_credit (word_o_credit),
-    .send_data     (word_send_data),
-    .send          (word_send),
-    .send_full     (word_send_full),
-    .recv_data     (word_recv_data),
-    .recv_valid    (word_recv_valid),
-    .recv_pop      (word_recv_pop),
-    .busy          (word_busy),
-    .wake          (word_wake)
+    .clk             (clk),
+    .rst             (rst),
+    .gate_en         (gate_en),
+    .route           (word_route),
+    .select          (word_select),
+    .link_i_data     (word_i_data),
+    .link_i_valid    (word_i_valid),
+    .link_i_credit   (word_i_credit),
+    .link_o_data     (word_o_data),
+    .link_o_valid    (word_o_valid),
+    .link_o_credit   (word_o_credit),
+    .send_data       (word_send_data),
+    .send            (word_send),
+    .send_full       (word_send_full),
+    .send_full_next  (word_send_full_next),
+    .recv_data       (word_recv_data),
+    .recv_valid      (word_recv_valid),
+    .recv_valid_next (word_recv_valid_next),
+    .recv_pop        (word_recv_pop),
+    .busy            (word_busy),
+    .wake            (word_wake)
   );
 
   // Loader port and DMA
@@ -371,7 +416,9 @@ module dpc_cluster (
     .dmem_write_data     (dmem_write_data),
     .dmem_read_data      (dmem_read_data),
     .byte_route          (byte_route),
+    .byte_select         (byte_select),
     .word_route          (word_route),
+    .word_select         (word_select),
     .seed                (seed),
     .seed_write          (seed_write),
     .send_conflict       (send_conflict),

@@ -4,10 +4,13 @@ module dpc_cluster_clock (
   input  logic clk,
   input  logic rst,
   input  logic pm_clk_en,
+  input  logic scan_en,
   input  logic scan_mode,
   output logic gclk,
   output logic gate_en
 );
+
+  logic test_enable;
 
   // Keep the gated clock running in reset so the gated registers see it
   always_ff @(posedge clk) begin
@@ -18,10 +21,14 @@ module dpc_cluster_clock (
     end
   end
 
+  // Open the gate for scan shift only, so that timing sees the clock through it in shift mode
+  // and capture follows the functional enable
+  assign test_enable = scan_mode & scan_en;
+
   dpc_clock_gate u_root_gate (
     .clk_in      (clk),
     .enable      (gate_en),
-    .test_enable (scan_mode),
+    .test_enable (test_enable),
     .clk_out     (gclk)
   );
 

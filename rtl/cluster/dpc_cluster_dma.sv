@@ -3,36 +3,38 @@
 module dpc_cluster_dma
   import dpc_pkg::*;
 (
-  input  logic              clk,
-  input  logic              gclk,
-  input  logic              rst,
-  input  logic              gate_en,
-  input  logic [31:0]       ld_i_data,
-  input  logic              ld_i_valid,
-  output logic              ld_i_credit,
-  output logic [31:0]       ld_o_data,
-  output logic              ld_o_valid,
-  input  logic              ld_o_credit,
-  input  logic [3:0]        quad_halted,
-  input  logic [3:0]        quad_done,
-  output logic [3:0]        quad_halt,
-  output logic [3:0]        quad_start,
-  output logic [3:0]        imem_write,
-  output logic [7:0]        imem_address,
-  output logic [63:0]       imem_write_data,
-  output logic [3:0]        dmem_enable,
-  output logic              dmem_write,
-  output logic [7:0]        dmem_address,
-  output logic [127:0]      dmem_write_data,
-  input  logic [3:0][127:0] dmem_read_data,
-  output logic [3:0][14:0]  byte_route,
-  output logic [14:0]       word_route,
-  output logic [31:0]       seed,
-  output logic              seed_write,
-  input  logic              send_conflict,
-  output logic              send_conflict_clear,
-  output logic              busy,
-  output logic              wake
+  input  logic                 clk,
+  input  logic                 gclk,
+  input  logic                 rst,
+  input  logic                 gate_en,
+  input  logic [31:0]          ld_i_data,
+  input  logic                 ld_i_valid,
+  output logic                 ld_i_credit,
+  output logic [31:0]          ld_o_data,
+  output logic                 ld_o_valid,
+  input  logic                 ld_o_credit,
+  input  logic [3:0]           quad_halted,
+  input  logic [3:0]           quad_done,
+  output logic [3:0]           quad_halt,
+  output logic [3:0]           quad_start,
+  output logic [3:0]           imem_write,
+  output logic [7:0]           imem_address,
+  output logic [63:0]          imem_write_data,
+  output logic [3:0]           dmem_enable,
+  output logic                 dmem_write,
+  output logic [7:0]           dmem_address,
+  output logic [127:0]         dmem_write_data,
+  input  logic [3:0][127:0]    dmem_read_data,
+  output logic [3:0][14:0]     byte_route,
+  output logic [3:0][4:0][4:0] byte_select,
+  output logic [14:0]          word_route,
+  output logic [4:0][4:0]      word_select,
+  output logic [31:0]          seed,
+  output logic                 seed_write,
+  input  logic                 send_conflict,
+  output logic                 send_conflict_clear,
+  output logic                 busy,
+  output logic                 wake
 );
 
   typedef enum logic [3:0] {
@@ -342,22 +344,35 @@ module dpc_cluster_dma
   assign dmem_address = mem_address;
   assign dmem_write_data = row_data;
 
-  // Write configuration registers
+  // Write configuration registers. Each route is also kept as one-hot input selects, so that
+  // the forwarding decisions, which feed the stall register, start from flops.
   always_ff @(posedge gclk) begin
     if (rst) begin
       byte_route <= '0;
+      byte_select <= '0;
       word_route <= '0;
+      word_select <= '0;
     end else if (state == CFG_VALUE && word_valid && !error) begin
       for (int b = 0; b < 4; b++) begin
         if (cfg_index == 3'(b)) begin
           byte_route[b] <= word[14:0];
+          byte_select[b] <= route_select(word[14:0]);
         end
       end
       if (cfg_index == CFG_WROUTE[2:0]) begin
         word_route <= word[14:0];
+        word_select <= route_select(word[14:0]);
       end
     end
   end
+
+  function automatic logic [4:0][4:0] route_select(input logic [14:0] route);
+    for (int o = 0; o < 5; o++) begin
+      for (int i = 0; i < 5; i++) begin
+        route_select[o][i] = (route[3*o +: 3] == 3'(i + 1));
+      end
+    end
+  endfunction
 
   // Pulse the quad controls and the seed load
   always_ff @(posedge gclk) begin

@@ -13,6 +13,8 @@ module dpc_quad
   output logic         done,
   output logic         active,
   output logic         stall_request,
+  output logic [3:0]   stall_needs,
+  output logic [3:0]   stall_needs_next,
   input  logic [7:0]   byte_recv_data,
   input  logic         byte_recv_valid,
   output logic         byte_recv_pop,
@@ -42,6 +44,7 @@ module dpc_quad
   logic         fetch_zero;
   logic         decode_zero;
   logic         running;
+  logic         running_next;
   logic [7:0]   fetch_address;
   logic [7:0]   fetch_next;
   logic         fetch_read;
@@ -65,6 +68,7 @@ module dpc_quad
   logic [3:0]   unit_op;
   logic         reads_byte;
   logic         reads_word;
+  logic [3:0]   needs_decoded;
 
   // Data path
   logic [63:0]  instruction;
@@ -100,25 +104,38 @@ module dpc_quad
       halted <= 1'b1;
       fetch_zero <= 1'b0;
       decode_zero <= 1'b0;
-      running <= 1'b0;
       done <= 1'b0;
     end else if (halt) begin
       halted <= 1'b1;
       fetch_zero <= 1'b0;
       decode_zero <= 1'b0;
-      running <= 1'b0;
       done <= 1'b0;
     end else if (start) begin
       halted <= 1'b0;
       fetch_zero <= 1'b1;
       decode_zero <= 1'b0;
-      running <= 1'b0;
       done <= 1'b0;
     end else begin
       fetch_zero <= 1'b0;
       decode_zero <= fetch_zero | (execute & sleep);
-      running <= (running & ~(execute & sleep)) | (decode_zero & ~done) | (done & restart);
       done <= (done & ~restart) | (execute & sleep);
+    end
+  end
+
+  // Keep the next running state visible, since the stall of the next cycle depends on it
+  always_comb begin
+    if (rst || halt || start) begin
+      running_next = 1'b0;
+    end else begin
+      running_next = (running & ~(execute & sleep)) | (decode_zero & ~done) | (done & restart);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+    end else begin
+      running <= running_next;
     end
   end
 
@@ -208,8 +225,22 @@ module dpc_quad
   assign reads_byte = controls[18];
   assign reads_word = controls[19];
 
-  // Request a stall from registered state only
+  // Request a stall from registered state only. The cluster's stall register decides the same
+  // stall a cycle ahead from the needs below, and simulation checks the two against each other.
   assign stall_request = running & ((reads_byte & ~byte_recv_valid) | (send_byte & byte_send_full) | (reads_word & ~word_recv_valid) | (send_word & word_send_full));
+
+  // Give the switch accesses that can stall, now and after the next edge: bit 0 reads BYTE,
+  // bit 1 sends a byte, bit 2 reads WORD and bit 3 sends a word. A stalled cycle keeps its word.
+  assign stall_needs = {4{running}} & {send_word, reads_word, send_byte, reads_byte};
+
+  always_comb begin
+    if (decode) begin
+      needs_decoded = {controls_next[7], controls_next[19], controls_next[9], controls_next[18]};
+    end else begin
+      needs_decoded = {send_word, reads_word, send_byte, reads_byte};
+    end
+    stall_needs_next = {4{running_next}} & needs_decoded;
+  end
 
   // Elements
   for (genvar e = 0; e < 4; e++) begin : g_element

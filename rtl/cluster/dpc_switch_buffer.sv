@@ -3,15 +3,18 @@
 module dpc_switch_buffer
   import dpc_pkg::*;
 #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
   input  logic [WIDTH-1:0] push_data,
   input  logic             push,
   output logic             full,
+  output logic             full_next,
   output logic [WIDTH-1:0] head_data,
   output logic             head_valid,
+  output logic             head_valid_next,
   input  logic             pop
 );
 
@@ -21,8 +24,11 @@ module dpc_switch_buffer
   logic [LINK_DEPTH-1:0][WIDTH-1:0] entry;
   logic [PTR_BITS-1:0]              write_ptr;
   logic [PTR_BITS-1:0]              read_ptr;
+  logic [PTR_BITS-1:0]              read_ptr_next;
   logic [COUNT_BITS-1:0]            count;
   logic [COUNT_BITS-1:0]            count_next;
+  logic                             last_entry;
+  logic                             one_free;
   logic                             load;
   logic                             take;
 
@@ -52,15 +58,13 @@ module dpc_switch_buffer
     end
   end
 
+  assign read_ptr_next = (read_ptr == PTR_BITS'(LINK_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr <= '0;
     end else if (take) begin
-      if (read_ptr == PTR_BITS'(LINK_DEPTH - 1)) begin
-        read_ptr <= '0;
-      end else begin
-        read_ptr <= read_ptr + 1'b1;
-      end
+      read_ptr <= read_ptr_next;
     end
   end
 
@@ -77,15 +81,46 @@ module dpc_switch_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-      head_valid <= 1'b0;
-      full <= 1'b0;
     end else begin
       count <= count_next;
-      head_valid <= (count_next != '0);
-      full <= (count_next == COUNT_BITS'(LINK_DEPTH));
     end
   end
 
-  assign head_data = entry[read_ptr];
+  // Give the flags after the next edge as outputs, for a stall decided a cycle ahead. They are
+  // decided from the count decoded ahead, so that no adder sits on that path.
+  assign last_entry = (count == COUNT_BITS'(1));
+  assign one_free = (count == COUNT_BITS'(LINK_DEPTH - 1));
+  assign head_valid_next = ~rst & (load | (head_valid & ~(take & last_entry)));
+  assign full_next = ~rst & ~take & (full | (load & one_free));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      full <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      full <= full_next;
+    end
+  end
+
+  // Read the head through the entry multiplexer, or from a register of its own where the
+  // readers are far away. The register takes the entry behind the head on a pop, and an
+  // arriving entry when the buffer is empty or about to be, so it matches the entry while
+  // head_valid is set.
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [WIDTH-1:0] head;
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        head <= last_entry ? push_data : entry[read_ptr_next];
+      end else if (load && !head_valid) begin
+        head <= push_data;
+      end
+    end
+
+    assign head_data = head;
+  end else begin : g_head_select
+    assign head_data = entry[read_ptr];
+  end
 
 endmodule

@@ -6,6 +6,7 @@ module dpc_switch_router #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic [14:0]           route,
+  input  logic [4:0][4:0]       select,
   input  logic [4:0][WIDTH-1:0] in_data,
   input  logic [4:0]            in_valid,
   output logic [4:0]            in_pop,
@@ -14,7 +15,6 @@ module dpc_switch_router #(
   output logic [4:0]            out_take
 );
 
-  logic [4:0][4:0] select;
   logic [4:0][4:0] selected_by;
   logic [4:0]      taken;
   logic [4:0]      taken_next;
@@ -26,9 +26,8 @@ module dpc_switch_router #(
   for (genvar o = 0; o < 5; o++) begin : g_output
     logic [4:0][WIDTH-1:0] term;
 
-    // Decode the route field into a one-hot input select
+    // Take the input select one-hot from its own register, decoded from the route field
     for (genvar i = 0; i < 5; i++) begin : g_input
-      assign select[o][i] = (route[3*o +: 3] == 3'(i + 1));
       assign selected_by[i][o] = select[o][i];
       assign term[i] = {WIDTH{select[o][i]}} & in_data[i];
     end
@@ -60,5 +59,18 @@ module dpc_switch_router #(
       route_last <= route;
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the selects against the route fields
+  always @(posedge clk) begin
+    for (int o = 0; o < 5; o++) begin
+      for (int i = 0; i < 5; i++) begin
+        if (!rst && select[o][i] != (route[3*o +: 3] == 3'(i + 1))) begin
+          $error("dpc_switch_router: select of output %0d does not match its route", o);
+        end
+      end
+    end
+  end
+`endif
 
 endmodule

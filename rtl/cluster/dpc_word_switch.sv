@@ -5,6 +5,7 @@ module dpc_word_switch (
   input  logic             rst,
   input  logic             gate_en,
   input  logic [14:0]      route,
+  input  logic [4:0][4:0]  select,
   input  logic [3:0][31:0] link_i_data,
   input  logic [3:0]       link_i_valid,
   output logic [3:0]       link_i_credit,
@@ -14,8 +15,10 @@ module dpc_word_switch (
   input  logic [31:0]      send_data,
   input  logic             send,
   output logic             send_full,
+  output logic             send_full_next,
   output logic [31:0]      recv_data,
   output logic             recv_valid,
+  output logic             recv_valid_next,
   input  logic             recv_pop,
   output logic             busy,
   output logic             wake
@@ -49,14 +52,16 @@ module dpc_word_switch (
   dpc_switch_buffer #(
     .WIDTH (32)
   ) u_local_in (
-    .clk        (clk),
-    .rst        (rst),
-    .push_data  (send_data),
-    .push       (send & gate_en),
-    .full       (send_full),
-    .head_data  (in_data[4]),
-    .head_valid (in_valid[4]),
-    .pop        (in_pop[4])
+    .clk             (clk),
+    .rst             (rst),
+    .push_data       (send_data),
+    .push            (send & gate_en),
+    .full            (send_full),
+    .full_next       (send_full_next),
+    .head_data       (in_data[4]),
+    .head_valid      (in_valid[4]),
+    .head_valid_next (),
+    .pop             (in_pop[4])
   );
 
   // Forward
@@ -66,6 +71,7 @@ module dpc_word_switch (
     .clk      (clk),
     .rst      (rst),
     .route    (route),
+    .select   (select),
     .in_data  (in_data),
     .in_valid (in_valid),
     .in_pop   (in_pop),
@@ -90,18 +96,21 @@ module dpc_word_switch (
     );
   end
 
-  // Hand words to the quads only on a gated edge
+  // Hand words to the quads only on a gated edge, from a head register because every quad reads it
   dpc_switch_buffer #(
-    .WIDTH (32)
+    .WIDTH         (32),
+    .HEAD_REGISTER (1'b1)
   ) u_local_out (
-    .clk        (clk),
-    .rst        (rst),
-    .push_data  (out_data[4]),
-    .push       (out_take[4]),
-    .full       (local_full),
-    .head_data  (recv_data),
-    .head_valid (recv_valid),
-    .pop        (recv_pop & gate_en)
+    .clk             (clk),
+    .rst             (rst),
+    .push_data       (out_data[4]),
+    .push            (out_take[4]),
+    .full            (local_full),
+    .full_next       (),
+    .head_data       (recv_data),
+    .head_valid      (recv_valid),
+    .head_valid_next (recv_valid_next),
+    .pop             (recv_pop & gate_en)
   );
 
   assign out_room[4] = ~local_full;
