@@ -118,41 +118,46 @@ Second review
      - An evaluation restarts when every running quad is done and data waits
        for the quads, independent of the clock gate.
      - ``sleep``: data arriving between the sleep instruction and the clock
-       stop
+       stop in cluster 1, and word and byte bursts around the clock stop in
+       every cluster
    * - R2-2
      - Quads 0 and 1 stall while 2 and 3 continue, and quad 2 takes the word at
        C that was scheduled for quad 0.
      - Serious
      - All four quads of a cluster stall together.
-     - ``stalls``
+     - ``stalls``: in every cluster quad 0 waits for a byte, then reads a
+       word, and quad 2 reads the next word
    * - R2-3
      - A loader word or a through byte wakes a sleeping cluster, whose quads
        restart and overwrite results.
      - Serious
      - Clock wake and evaluation start are separate. Only data for the quads
        restarts them.
-     - ``sleep``: a loader command and a through byte to a sleeping cluster
+     - ``sleep``: a loader command and a through byte to a sleeping cluster,
+       whose quad must stay done
    * - R2-4
      - A stall holds the instruction but not the ALU pipeline or the memory
        outputs, so a result is read a cycle late and an instruction runs twice.
      - Serious
      - Every pipeline holds in a stall, the stalled instruction has no side
        effect, and the instruction memory repeats its read.
-     - ``stalls``: ALU result, MAC and fetch across a stall
+     - ``stalls``: ALU and BMU results, MAC, data reads and fetch across
+       stalls in every cluster
    * - R2-5
      - The clock stops in the middle of a DMA read, and the loader waits for
        the remaining words forever.
      - Serious
      - ``pm_idle`` requires the DMA, the ALU and BMU pipelines and every switch
        buffer to be empty.
-     - ``sleep``: a DMA read in progress when the quads sleep
+     - ``sleep``: four evaluations start and end during a 64-row DMA read
    * - R2-6
      - A DMA read of a running quad's data memory meets the quad's own access
        on the single address.
      - Serious
      - The DMA reaches only halted quads, reads included. A read of a running
        quad returns zero words and the error response.
-     - ``stalls``: a DMA read of a running quad
+     - ``stalls``: a DMA read of a quad that reads and writes its data
+       memory in every row
 
 Changes during implementation
 -----------------------------

@@ -64,7 +64,10 @@ and between items.
 The receiving side compares each item with the head of the expected stream for that link and
 fails on a mismatch, on an item that nothing expects, and on an item sent while the tile holds no
 credit. It returns each credit after a selectable delay, or holds all credits. It never grants
-more credits than the expected stream still needs, so a stream closes exactly at its end.
+more credits than the expected stream still needs, so a stream closes exactly at its end. The last
+``LINK_DEPTH`` credits of a finished stream therefore stay with the bench until more items are
+expected, and a run that holds credits from the start of a descriptor first waits 40 cycles for
+them to return.
 
 While the tile is in reset, from the fourth ``clk`` edge after ``rst_n`` falls until the third edge
 after it rises, every link ``valid`` and ``credit`` and every AXI ``valid`` and ``ready`` output must
@@ -170,23 +173,26 @@ Runs
 ----
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints ``FIGURE cycles``. Together the runs
-take about 5 s on RTL.
+take about 7 s on RTL and about 10 s on the netlist that the mutant check builds, well inside the
+40 s that sign-off allows.
 
 ==============  ============================================================  ===========================
 Run             Covers                                                        Review finding
 ==============  ============================================================  ===========================
 workload        Sustained throughput and the activity for power               DR-4, DR-7
 loader          Descriptors, broadcast, data blocks each way, writes to a     DR-3
-                running quad, status and interrupt
-backpressure    Slow and immediate credit return, interlock                   DR-6
-sleep           Traffic into and through sleeping clusters                    DR-1, DR-2, DR-3
+                running quad, status and interrupt, register decode
+backpressure    Every link filled against held credits, slow and immediate    DR-6
+                credit return, interlock
+sleep           Traffic into and through sleeping clusters, data at the       DR-1, DR-2, DR-3, R2-1,
+                clock stop in every cluster, a DMA read across evaluations    R2-3, R2-5
 idle            Through traffic at a quarter of the link rate, all asleep     Idle power target
 core_reset      Core reset alone in mid-traffic                               DR-11
 apb_reset       APB reset alone in mid-traffic
 axi_error       ``SLVERR`` and ``DECERR`` on reads and writes
 routes          Rerouted C port, C port between pairs, blocked multicast      DR-5, DR-7
-stalls          Stalls and their invisibility, ``SEND_CONFLICT``, DMA to a
-                running quad
+stalls          Stalls in every cluster and their invisibility, full Q and C  DR-6, R2-2, R2-4, R2-6
+                inputs, ``SEND_CONFLICT``, DMA to a running quad
 isa             Every operation, source and control value
 ==============  ============================================================  ===========================
 
@@ -237,10 +243,27 @@ still run its own program, and its data memory must hold its old contents. A ``W
 register that does not exist must also answer with an error. Finally two long broadcasts fill the
 descriptor queue, ``QUEUE_FULL`` is seen, and a third ``START`` sets ``ERROR`` with ``ERR_KIND`` 3.
 
+Before that, with ``DONE`` and ``ERROR`` set and ``IRQ_EN`` clear, the run checks the register
+decode. Every offset that differs from a register offset in one of address bits 11:2 and maps to
+nothing (86 offsets, for example 0x10C and 0x04C next to ``OP``) gets a write of all ones and a
+read. Each must complete with ``apb_pslverr``, and the read must return 0. Every register is then
+read back and must hold its value, so a decoder that ignores an address bit shows as a changed
+register or a cleared status bit.
+
 backpressure
 ~~~~~~~~~~~~
 
-Word and byte streams cross every cluster while the edge receivers return credits nine cycles
+The run starts by filling every link of the tile. Each cluster routes its word switch and all four
+byte switches the same way, so that two paths (``w0`` through clusters 0, 1, 3, 2 and 0 to ``s0``,
+and ``e0`` through clusters 1, 0, 2, 3 and 1 to ``s1``) and the turns at the corners use every edge
+input, every edge output and both directions of each of the 40 links between clusters. The bench
+sends 24 items into each of the 40 edge inputs while every edge output holds its credits. After 150
+cycles each edge output must have delivered exactly ``LINK_DEPTH`` items. By then every receive
+buffer on the way is full and every sender inside the tile is out of credit, so a sender that
+starts with too many credits overwrites a full buffer. The credits then return slowly and at last
+at once, every buffer wraps several times, and all 40 streams must arrive whole and in order.
+
+Word and byte streams then cross every cluster while the edge receivers return credits nine cycles
 late, then again with credits returned at once. With slow credits the run checks that no link
 ever sends without a credit and that every item arrives in order. With immediate credits every
 through link must carry one item a cycle over a window of 300 cycles, which needs the full credit
@@ -263,9 +286,20 @@ meets the last gated edge. Every credit must return and no item may be repeated.
 Next the run waits for each evaluation's result and sends the next byte and word from 0 to 11
 cycles later, which places them between the sleep instruction and the clock stop. A loader
 command (``RSTAT`` and ``WCFG``) and a through byte then reach the sleeping cluster, and the run
-checks that no result appears and that the quad stays done. Last, a ``STORE_DMEM`` of 64 rows from
-halted quad 3 runs while an evaluation of quad 0 starts and ends, and the memory image must be
-complete.
+checks that no result appears and that the quad stays done. Then a ``STORE_DMEM`` of 64 rows from
+halted quad 3 starts, and the bench sends four bytes and words 60 cycles apart from 20 cycles after
+``CTRL.START``. Four evaluations of quad 0 start and end, and the cluster requests sleep between
+them, while the 256 words of the read are still leaving the cluster. The descriptor must finish and
+the memory image must be complete.
+
+Last, quads 0 and 1 of every cluster run a program that reads a word (quad 0) and a byte (quad 1)
+in each of its first four rows and then sleeps. The bench sends 25 bursts of four words and four
+bytes to each cluster, each burst back to back, with a gap before each burst that grows by one
+cycle from 0 to 24. Some bursts arrive in the cycle in which the sleep controller decides to stop the
+clock. The quads then restart and execute while the gated clock misses one edge, and a pop from
+the C or Q output in that cycle must wait for an edge that reaches the gated registers, as the
+specification requires for every transfer across the gate. Each evaluation must consume exactly
+its own burst.
 
 idle
 ~~~~
@@ -319,6 +353,23 @@ return, both outputs must carry the whole stream in order.
 stalls
 ~~~~~~
 
+The run starts with one 48-row image in all 16 quads. Elements 0 and 1 change their results in
+nearly every row with an operation that normally gives another value when it runs twice (rotate,
+invert, or XOR with a register that is not 0), so a stalled row that executes twice or a row that is
+skipped changes the streams. Elements 2 and 3 fold data-memory, ALU and BMU results into ``R3``
+every other row, and the quads send one word and four bytes in every row. Quads 0 and 2 issue every
+ALU operation, and ``MAC`` in the rows where quad 0 waits for data. Quads 1 and 3 issue every BMU
+operation. Quad 0 reads a byte, then a word, and quad 2 reads a word two rows later, so a pair that
+ran ahead of a stalled pair would take the word scheduled for quad 0. The bench feeds the clusters
+differently: cluster 0 gets its inputs at once, cluster 1 its bytes late, cluster 2 its words late,
+and cluster 3 both.
+
+The image runs six times. In the first evaluation every output of every cluster holds its credits,
+in the next four one byte link of each cluster does (a different quad each time, so that a single
+full Q input stalls its cluster), and in the last the word links do. After 250 cycles each held
+link must have delivered exactly ``LINK_DEPTH`` items. The credits then return at a different rate
+in each cluster. Every stream must equal the model's.
+
 In cluster 0, quad 0 reads a byte that the bench sends 150 cycles after the start, quad 2 reads a
 word that comes 320 cycles after the start, and the byte and word links towards the bench return
 credits slowly, so the Q and C inputs fill. ALU 0 accumulates across the stall and its results are
@@ -326,7 +377,10 @@ read across it, quad 1 uses BMU results across it, and the instruction after eac
 execute once. All results must equal the model's. Quads 1 and 2 of cluster 2 then send a word in
 the same row. Only quad 1's word may leave, ``RSTAT`` must show ``SEND_CONFLICT``, and a second
 ``RSTAT`` must show it cleared. Last, ``STORE_DMEM`` from a running quad of cluster 3 must answer
-with an error and write zeros over a memory region filled beforehand.
+with an error and write zeros over a memory region filled beforehand. The quad runs a 256-row
+program without a sleep that reads or writes its data memory in every row, so the request meets
+the quad's own accesses. Every pass writes the same values to the same rows, so after ``HALT`` a
+``STORE_DMEM`` of all 256 rows must equal the model's image after one pass.
 
 isa
 ~~~
@@ -338,6 +392,37 @@ reserved codes, every adder, data memory, send and pair-unit value, and places a
 evaluation ends settled. Each program runs two evaluations, the second started by waiting input.
 Byte and word streams, ``RSTAT`` of every cluster, and the data memories of two clusters per round
 are compared with the model. ``SEED`` differs in every cluster.
+
+Mutant check
+------------
+
+The sign-off mutant check left eight survivors on the first version of the runs. Each now fails
+the run below.
+
+================================================  ============  ===========================================
+Mutant, at the ports                              Run           First failure
+================================================  ============  ===========================================
+Q input of byte switch 0 in cluster 1 never full  stalls        Wrong bytes on ``s1.byte0`` once that Q
+                                                                input alone is full
+``OP`` decoded without address bit 8              loader        ``OP`` reads 7 after the write to 0x10C
+S receive buffer of byte switch 1 in cluster 3,   backpressure  Wrong bytes on ``s0.byte1``
+write pointer
+C output of cluster 0 popped while the gated      sleep         Wrong words on ``s0.word`` in the burst
+clock stops                                                     sweep
+ALU 0 of cluster 2, issue valid inverted          stalls        Wrong words on ``n0.word``
+Credit counter of byte switch 0 in cluster 3,     backpressure  Wrong bytes on ``s1.byte0``
+S output, starting at 6
+S receive buffer of byte switch 2 in cluster 0,   backpressure  Wrong bytes on ``w0.byte2``
+entry write
+Instruction register of element 0, quad 3,        stalls        Wrong words on ``s1.word``
+cluster 1, loading in stalled cycles
+================================================  ============  ===========================================
+
+The C output mutant was expected to be out of reach, because the clock is never stopped while a
+quad executes. The specification allows it, though. The controller decides from the registered
+``pm_sleep_req`` and ``pm_idle``, and an evaluation restarts without waiting for the gate, so a word
+that arrives in the cycle of that decision finds the quads executing while the gated clock misses
+its edge. The burst sweep of the ``sleep`` run reaches that cycle.
 
 Decisions
 ---------

@@ -29,6 +29,9 @@ HOLD = 0xFFFF
 ID, CTRL, STATUS, OP, CLUSTERS, QUADS, ROW, COUNT = 0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18, 0x1C
 ADDR_LO, ADDR_HI, CFG_INDEX, CFG_VALUE, RESULT, SLEEP = 0x20, 0x24, 0x28, 0x2C, 0x30, 0x34
 DESCRIPTOR_REGISTERS = (OP, CLUSTERS, QUADS, ROW, COUNT, ADDR_LO, ADDR_HI, CFG_INDEX, CFG_VALUE)
+REGISTERS = (ID, CTRL, STATUS) + DESCRIPTOR_REGISTERS + (RESULT, SLEEP)
+REGISTER_MASKS = {OP: 0x7, CLUSTERS: 0xF, QUADS: 0xF, ROW: 0xFF, COUNT: 0xFF, ADDR_LO: 0xFFFFFFF0, ADDR_HI: 0xFF,
+                  CFG_INDEX: 0xFF, CFG_VALUE: 0xFFFFFFFF}
 TILE_ID = 0x4450_4301
 
 # loader operations
@@ -185,6 +188,10 @@ class Scenario:
     def send(self, link, values, delay=0, gap=0):
         values = list(values)
         self.tile.mesh_input(link, values)
+        self.emit_send(link, values, delay, gap)
+
+    def emit_send(self, link, values, delay=0, gap=0):
+        """Script the send alone, for items that the model already holds."""
         if link % 5 == 0:
             words = values
         else:
@@ -252,7 +259,7 @@ class Scenario:
 
     def descriptor(self, op, clusters, quads=None, row=None, count=None, address=None, cfg_index=None,
                    cfg_value=None, check=True, clear=True, expect_clusters_error=0, comment=None,
-                   model_inputs=(), cycle_limit=None, patterns=None, check_memory=True):
+                   model_inputs=(), cycle_limit=None, patterns=None, check_memory=True, during=(), hold=()):
         values = {OP: op, CLUSTERS: clusters}
         if quads is not None:
             values[QUADS] = quads
@@ -289,8 +296,17 @@ class Scenario:
             raise AssertionError(f"{self.name}: unplanned cluster error {self.loader.err_clusters:#x}")
         for link, values in model_inputs:
             self.tile.mesh_input(link, values)
+        for link, values, delay, gap in during:
+            self.tile.mesh_input(link, values)
         self.last_outputs = self.expect_outputs(cycle_limit=cycle_limit, patterns=patterns)
+        if hold:
+            # Let the credits that closed the last streams return, even on a slow link, then hold
+            self.wait(40)
+            for link in hold:
+                self.credit(link, HOLD)
         self.emit(OP_APB_WRITE, CTRL, [1 | (self.irq_enable << 1)], comment="start the descriptor")
+        for link, values, delay, gap in during:
+            self.emit_send(link, values, delay, gap)
         if not check:
             return
         self.apb_poll(STATUS, BUSY | DONE, DONE, comment="wait for the descriptor")
@@ -511,6 +527,41 @@ def byte_echo_program():
     """)[0]
 
 
+def unmapped_neighbours():
+    """Offsets that differ from a register in one of address bits 11:2 and map to nothing."""
+    addresses = []
+    for offset in REGISTERS:
+        for bit in range(2, 12):
+            address = offset ^ (1 << bit)
+            if address not in REGISTERS and address not in addresses:
+                addresses.append(address)
+    return addresses
+
+
+def check_registers(scenario):
+    scenario.apb_read(ID, TILE_ID)
+    scenario.apb_read(CTRL, scenario.irq_enable << 1)
+    scenario.apb_read(STATUS, scenario.loader.status_word())
+    for register, mask in REGISTER_MASKS.items():
+        scenario.apb_read(register, scenario.registers[register] & mask)
+    scenario.apb_read(RESULT, scenario.loader.result)
+
+
+def apb_decode_sweep(scenario):
+    """Write ones to and read every unmapped neighbour of a register, then read every register back."""
+    addresses = unmapped_neighbours()
+    scenario.note(f"loader: {len(addresses)} unmapped offsets next to the registers, with DONE and ERROR set")
+    scenario.apb_write(CTRL, 0)
+    assert scenario.loader.status & (DONE | ERROR) == DONE | ERROR
+    for register, mask in REGISTER_MASKS.items():
+        assert scenario.registers[register] & mask != mask, "a write of ones must show"
+    for address in addresses:
+        scenario.apb_error(address, write=True, data=0xFFFFFFFF)
+        scenario.apb_error(address)
+    check_registers(scenario)
+    scenario.apb_poll(SLEEP, 0xFF, 0xF0, comment="every cluster asleep")
+
+
 def gen_loader():
     scenario = Scenario("loader", watchdog=60000)
     generator = random.Random(21)
@@ -524,9 +575,7 @@ def gen_loader():
     scenario.apb_error(0x038)
     scenario.apb_error(0xFFC)
     scenario.apb_error(0x040, write=True, data=0xFFFFFFFF)
-    widths = {OP: 0x7, CLUSTERS: 0xF, QUADS: 0xF, ROW: 0xFF, COUNT: 0xFF, ADDR_LO: 0xFFFFFFF0, ADDR_HI: 0xFF,
-              CFG_INDEX: 0xFF, CFG_VALUE: 0xFFFFFFFF}
-    for register, mask in widths.items():
+    for register, mask in REGISTER_MASKS.items():
         scenario.apb_write(register, 0xFFFFFFFF)
         scenario.apb_read(register, mask)
         scenario.apb_write(register, 0)
@@ -611,6 +660,7 @@ def gen_loader():
 
     scenario.note("loader: configuration register that does not exist")
     scenario.descriptor(WCFG, 0x2, cfg_index=9, cfg_value=0x1234, clear=False, expect_clusters_error=0x2)
+    apb_decode_sweep(scenario)
     scenario.apb_write(STATUS, DONE | ERROR)
 
     scenario.note("loader: two queued descriptors fill the queue, a third START is refused")
@@ -786,8 +836,51 @@ def start_quads(scenario, clusters, quads, **options):
     scenario.descriptor(START, clusters, quads=quads, **options)
 
 
+# One route per cluster, the same in the word switch and all four byte switches. Together the paths
+# w0 > 0 > 1 > 3 > 2 > 0 > s0 and e0 > 1 > 0 > 2 > 3 > 1 > s1, and the turns at the corners, use every
+# edge input, every edge output and both directions of every link between clusters.
+EVERY_LINK_ROUTES = {
+    0: route(n=E, e=W, s=N, w=S),
+    1: route(n=W, w=E, s=N, e=S),
+    2: route(e=S, s=E, n=W, w=N),
+    3: route(w=S, s=W, n=E, e=N),
+}
+EVERY_LINK_PATHS = {"w0": "s0", "e0": "s1", "s0": "w0", "s1": "e0", "n0": "w1", "w1": "n0", "n1": "e1", "e1": "n1"}
+
+
+def fill_every_link(scenario, count=24, hold=150, release=3):
+    """Stream into every edge input while every edge output holds its credits, so that every receive
+    buffer on the way fills and every sender runs out of credit, then drain and wrap each buffer."""
+    scenario.note("backpressure: every link of the tile filled against held credits")
+    for cluster, value in EVERY_LINK_ROUTES.items():
+        for index in (WROUTE, BROUTE0, BROUTE0 + 1, BROUTE0 + 2, BROUTE0 + 3):
+            scenario.configure(1 << cluster, index, value)
+    scenario.credit(None, HOLD)
+    before = dict(scenario.expected_count)
+    patterns = {}
+    for source, sink in EVERY_LINK_PATHS.items():
+        for kind in range(5):
+            seed = 0xF1_0000 + (POSITIONS.index(source) << 4) + kind
+            scenario.send_pattern(link_id(source, kind), count, seed)
+            patterns[link_id(sink, kind)] = (seed, count)
+    scenario.expect_outputs(patterns=patterns)
+    scenario.wait(hold)
+    for link in range(40):
+        scenario.check_count(link, before[link] + LINK_DEPTH)
+    scenario.note("backpressure: credits return slowly, then at once")
+    scenario.credit(None, release)
+    scenario.wait(hold)
+    scenario.credit(None, 0)
+    scenario.wait_mesh()
+    scenario.check_credits(range(40))
+    for cluster in range(4):
+        for index in (WROUTE, BROUTE0, BROUTE0 + 1, BROUTE0 + 2, BROUTE0 + 3):
+            scenario.configure(1 << cluster, index, 0)
+
+
 def gen_backpressure():
     scenario = Scenario("backpressure", watchdog=60000)
+    fill_every_link(scenario)
     scenario.note("backpressure: through words and bytes with slow credit return at the edges")
     set_workload_routes(scenario, byte_streams=False)
     # byte switch 1 of every cluster carries a byte stream across the tile, like the words
@@ -951,16 +1044,61 @@ def gen_sleep():
     scenario.wait(200)
     scenario.rstat(1)
 
-    scenario.note("sleep: a data memory read in progress while the program goes to sleep")
+    scenario.note("sleep: evaluations start and end while a data memory read is in progress")
     scenario.load_data(0x2, 3, random_rows(generator, 64))
-    scenario.send(words_in, [generator.getrandbits(32)], delay=150)
-    scenario.send(echo, [generator.getrandbits(8)], delay=150)
-    scenario.store_data(1, 3, 0, 64)
+    evaluations = 4
+    during = [(words_in, [generator.getrandbits(32) for _ in range(evaluations)], 20, 60),
+              (echo, [generator.getrandbits(8) for _ in range(evaluations)], 20, 60)]
+    where = scenario.allocate(16 * 64)
+    scenario.descriptor(STORE_DMEM, 0x2, quads=3, row=0, count=63, address=where, during=during)
     scenario.wait_mesh()
     scenario.apb_poll(SLEEP, 0x22, 0x20)
     scenario.check_credits([through, echo, words_in])
+
+    sleep_entry_sweep(scenario, generator)
     scenario.end()
     return scenario
+
+
+def word_pair_program():
+    """Quad 0 reads a word and quad 1 a byte in each of four rows, and each sends two results."""
+    return assemble("""
+    quad 0
+      ST WORD R1 | ST WORD R1 | ST WORD R1 | ST WORD R1
+      XOR WORD R1 | XOR WORD R1 | XOR WORD R1 | XOR WORD R1
+      ST WORD R1 | ST WORD R1 | ST WORD R1 | ST WORD R1 ; send
+      XOR WORD R1 | XOR WORD R1 | XOR WORD R1 | XOR WORD R1
+      NOP | NOP | NOP | NOP ; send sleep
+    quad 1
+      ST BYTE R1 | NOP | NOP | NOP
+      XOR BYTE R1 | NOP | NOP | NOP
+      ST BYTE R1 | NOP | NOP | NOP ; bsend=E0
+      XOR BYTE R1 | NOP | NOP | NOP
+      NOP | NOP | NOP | NOP ; bsend=E0 sleep
+    """)
+
+
+def sleep_entry_sweep(scenario, generator, delays=24):
+    """Every cluster evaluates on four words and four bytes. Each burst follows the last one by one
+    cycle more than the one before, so that some bursts meet the cycles in which the gated clock
+    stops while the quads already execute again."""
+    scenario.note("sleep: word and byte bursts around the clock stop in every cluster")
+    scenario.descriptor(HALT, 0xF, quads=0xF)
+    programs = word_pair_program()
+    scenario.load_program(0xF, {1 << quad: programs[quad] for quad in (0, 1)})
+    for cluster, (source, sink, inward, outward) in ISA_ROUTES.items():
+        scenario.configure(1 << cluster, WROUTE, field(outward, LOCAL) | route(local=inward))
+        scenario.configure(1 << cluster, BROUTE0 + 1, field(outward, LOCAL) | route(local=inward))
+    start_quads(scenario, 0xF, 0x3)
+    for delay in range(delays + 1):
+        for cluster, (source, _, _, _) in ISA_ROUTES.items():
+            scenario.send(word_link(source), [generator.getrandbits(32) for _ in range(4)], delay=delay)
+            scenario.send(byte_link(source, 1), [generator.getrandbits(8) for _ in range(4)], delay=delay)
+    scenario.expect_outputs()
+    scenario.wait_mesh()
+    scenario.apb_poll(SLEEP, 0xFF, 0xF0, comment="every cluster asleep")
+    for cluster in range(4):
+        scenario.rstat(cluster)
 
 
 def gen_idle():
@@ -1299,9 +1437,186 @@ def gen_routes():
     return scenario
 
 
+LOCKSTEP_LENGTH = 48
+LOCKSTEP_FIRST_READ = 6
+LOCKSTEP_ALU_CYCLE = [1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 0, 15]
+LOCKSTEP_INIT = """
+    MOV ZERO | ST ONES R1 | ST ONES R1 | ST ONES R1
+    ST ONES R1 | ST ONE R2 | ST ONE R2 | ST ONE R2 ; dmem=ptr
+    ST ONE R2 | ROL E1 3 | ROL E2 5 | ROL E3 7 ; dmem=read
+    ROL E0 1 | ST E1 R3 | ST E2 R3 | ST E3 R3 ; dmem=read
+    ST E0 R3 | XOR E1 R1 | XOR E2 R2 | NOT E3 ; dmem=read
+    ROL E0 3 | XOR E0 R3 | ROL E2 1 | XOR E3 R1 ; dmem=read
+"""
+LOCKSTEP_INIT_ROWS = len(LOCKSTEP_INIT.strip().splitlines())
+
+
+def lockstep_reads(row):
+    """(byte readers, word reader) of a row. Quad 0 reads a byte, then a word, then quad 2 reads a
+    word, so a quad that ran ahead of a stalled one would take another quad's word."""
+    if row < LOCKSTEP_FIRST_READ or row >= LOCKSTEP_LENGTH - 3:
+        return set(), None
+    offset = (row - LOCKSTEP_FIRST_READ) % 8
+    period = (row - LOCKSTEP_FIRST_READ) // 8
+    byte_readers = {0: {0}, 1: {1}, 2: {2}, 4: {3}}.get(offset, set())
+    word_reader = {2: 0, 4: 2, 6: 1 + 2 * (period % 2)}.get(offset)
+    return byte_readers, word_reader
+
+
+def chain_element(generator, element):
+    """An operation on the quad's own results that gives another value when run twice."""
+    choice = generator.randrange(4)
+    if choice == 0:
+        return f"ROL E{element} {generator.randrange(1, 8)}"
+    if choice == 1:
+        return f"NOT E{element}"
+    other = element if choice == 2 else (element + 1) % 4
+    return f"XOR E{other} R{generator.randrange(1, 4)}"
+
+
+def lockstep_alu_schedule(quad):
+    """ALU operation of each row of an even quad: MAC where quad 0 waits for data, every code in turn
+    elsewhere. NAR16 and NAR8 go only where the odd quad can clear the low bits of its element 0 in
+    the row before. The rounding shift is then 0, because the specification leaves the overflow of
+    the rounding sum open."""
+    cycle = LOCKSTEP_ALU_CYCLE[quad:] + LOCKSTEP_ALU_CYCLE[:quad]
+    schedule = {}
+    issued = 0
+    deferred = []
+    for row in range(LOCKSTEP_INIT_ROWS, LOCKSTEP_LENGTH - 3):
+        if row >= LOCKSTEP_FIRST_READ and (row - LOCKSTEP_FIRST_READ) % 8 in (0, 2):
+            schedule[row] = 10
+            continue
+        byte_readers, word_reader = lockstep_reads(row - 1)
+        odd_reads = quad + 1 in byte_readers or word_reader == quad + 1
+        if deferred and not odd_reads:
+            schedule[row] = deferred.pop(0)
+            continue
+        op = cycle[issued % 16]
+        issued += 1
+        while op in (12, 13) and odd_reads:
+            deferred.append(op)
+            op = cycle[issued % 16]
+            issued += 1
+        schedule[row] = op
+    return schedule
+
+
+def lockstep_program(seed):
+    """One image for every quad of every cluster. Elements 0 and 1 change their results in nearly
+    every row, so a skipped or repeated row shows in the streams. Elements 2 and 3 fold data-memory,
+    ALU and BMU results into R3 every other row, and the sends carry a word and four bytes a row."""
+    generator = random.Random(seed)
+    alu = {quad: lockstep_alu_schedule(quad) for quad in (0, 2)}
+    text = []
+    for quad in range(4):
+        text.append(f"quad {quad}")
+        text.extend(LOCKSTEP_INIT.strip().splitlines())
+        for row in range(LOCKSTEP_INIT_ROWS, LOCKSTEP_LENGTH):
+            tail = row >= LOCKSTEP_LENGTH - 3
+            byte_readers, word_reader = lockstep_reads(row)
+            fields = [chain_element(generator, element) for element in range(4)]
+            if not tail:
+                if row % 4 == 1:
+                    fields[1] = "XOR ADD R2"
+                fields[2] = f"XOR D{generator.randrange(4)} R3" if row % 2 == 0 else "ST E2 R3"
+                phase = (row + 2 * (quad % 2)) % 4
+                fields[3] = {0: "XOR ALU R3", 2: "XOR BMU R3"}.get(phase, "ST E3 R3")
+            if quad % 2 and alu[quad - 1].get(row + 1) in (12, 13):
+                fields[0] = "SHL E0 5"
+            if word_reader == quad:
+                fields = ["XOR WORD R1", "XOR WORD R2", "XOR WORD R3", "XOR WORD R3"]
+            if quad in byte_readers:
+                fields[0] = "XOR BYTE R1"
+            controls = [f"add0={'add' if row % 2 else 'sub'}", f"add1={'sub' if row % 3 else 'add'}"]
+            controls.append(f"bsend=E{(row + quad) % 4}")
+            if row % 4 == quad:
+                controls.append("send")
+            if not tail:
+                controls.append("dmem=read")
+                if quad % 2:
+                    controls.append(f"unit={(row + 5 * quad) % 16}")
+                else:
+                    controls.append(f"unit={alu[quad][row]}")
+            if row == LOCKSTEP_LENGTH - 1:
+                controls.append("sleep")
+            text.append(" | ".join(fields) + " ; " + " ".join(controls))
+    return assemble("\n".join(text))
+
+
+def lockstep_stalls(scenario, generator, programs):
+    """Run the lockstep image in all four clusters, first with every output held, then with one byte
+    link of each cluster held, so that one Q input alone stalls its cluster, then with the C inputs."""
+    scenario.note("stalls: the same image in every cluster, with late inputs and held outputs")
+    for quad in range(4):
+        scenario.load_program(0xF, {1 << quad: programs[quad]})
+    for quad in range(4):
+        scenario.load_data(0xF, quad, random_rows(generator, LOCKSTEP_LENGTH))
+    for cluster, (source, sink, inward, outward) in ISA_ROUTES.items():
+        scenario.configure(1 << cluster, WROUTE, field(outward, LOCAL) | route(local=inward))
+        for switch in range(4):
+            scenario.configure(1 << cluster, BROUTE0 + switch, field(outward, LOCAL) | route(local=inward))
+    sinks = {cluster: sink for cluster, (_, sink, _, _) in ISA_ROUTES.items()}
+    lockstep_round(scenario, generator, programs, "every output",
+                   [link_id(sink, kind) for sink in sinks.values() for kind in range(5)])
+    for round_number in range(4):
+        held = [byte_link(sinks[cluster], (round_number + cluster) % 4) for cluster in range(4)]
+        lockstep_round(scenario, generator, programs, "one byte link per cluster", held)
+    lockstep_round(scenario, generator, programs, "the word links", [word_link(sink) for sink in sinks.values()])
+    for cluster in range(4):
+        scenario.apb_poll(SLEEP, 0x10 << cluster, 0x10 << cluster)
+        scenario.rstat(cluster)
+    scenario.descriptor(HALT, 0xF, quads=0xF)
+    for cluster in range(4):
+        for switch in range(4):
+            scenario.configure(1 << cluster, BROUTE0 + switch, 0)
+        scenario.configure(1 << cluster, WROUTE, 0)
+
+
+def lockstep_round(scenario, generator, programs, label, held, hold=250):
+    """One evaluation in every cluster while the held links return no credit for a while."""
+    scenario.note(f"stalls: lockstep evaluation with {label} held")
+    bytes_read, words_read = reads_per_evaluation(programs)
+    before = {link: scenario.expected_count[link] for link in held}
+
+    # Cluster 0 gets its inputs at once, cluster 1 late bytes, cluster 2 late words, cluster 3 both
+    timing = {0: ((0, 0), (0, 0)), 1: ((80, 13), (0, 0)), 2: ((0, 1), (90, 19)), 3: ((40, 7), (60, 23))}
+    during = []
+    for cluster, (source, _, _, _) in ISA_ROUTES.items():
+        (byte_delay, byte_gap), (word_delay, word_gap) = timing[cluster]
+        words = [generator.getrandbits(32) for _ in range(words_read)]
+        during.append((word_link(source), words, word_delay, word_gap))
+        for quad in range(4):
+            values = [generator.getrandbits(8) for _ in range(bytes_read[quad])]
+            during.append((byte_link(source, quad), values, byte_delay + 3 * quad, byte_gap + quad))
+    executed = [cluster.executed for cluster in scenario.tile.clusters]
+    scenario.descriptor(START, 0xF, quads=0xF, during=during, hold=held)
+    for cluster, before_executed in zip(scenario.tile.clusters, executed):
+        assert cluster.executed - before_executed == LOCKSTEP_LENGTH, "one evaluation expected"
+    scenario.wait(hold)
+    for link in held:
+        scenario.check_count(link, before[link] + LINK_DEPTH)
+
+    # Return credits at a different rate in each cluster
+    for cluster, delay in ((0, 12), (1, 0), (2, 5), (3, 1)):
+        for kind in range(5):
+            scenario.credit(link_id(ISA_ROUTES[cluster][1], kind), delay)
+    scenario.wait_mesh()
+    scenario.credit(None, 0)
+
+
+def lockstep_image():
+    programs = lockstep_program(seed=107)
+    for quad in (0, 2):
+        used = {(row >> 48) & 0xF for row in programs[quad]}
+        assert used == set(range(16)), f"quad {quad} misses ALU operations {set(range(16)) - used}"
+    return programs
+
+
 def gen_stalls():
     scenario = Scenario("stalls", watchdog=60000)
     generator = random.Random(101)
+    lockstep_stalls(scenario, random.Random(108), lockstep_image())
 
     scenario.note("stalls: empty inputs and full outputs in one quad stall all four")
     programs = assemble("""
@@ -1380,24 +1695,50 @@ def gen_stalls():
     scenario.rstat(2)
     scenario.rstat(2)
 
-    scenario.note("stalls: a data memory read of a running quad answers with zeros")
-    stuck = assemble("""
-    quad 0
-      MOV BYTE | NOP | NOP | NOP
-      NOP | NOP | NOP | NOP ; sleep
-    """)[0]
-    scenario.load_program(0x8, {1: stuck})
-    scenario.load_data(0x8, 0, random_rows(generator, 4))
-    start_quads(scenario, 0x8, 0x1)
-    where = scenario.allocate(64)
-    scenario.mem_write(where, bytes(generator.getrandbits(8) | 1 for _ in range(64)))
-    scenario.store_data(3, 0, 0, 4, address=where, expect_error=True)
+    scenario.note("stalls: a data memory read of a quad that is reading and writing that memory")
+    scenario.load_program(0x8, {1: busy_memory_program(random.Random(109))})
+    scenario.load_data(0x8, 0, random_rows(generator, 256))
+
+    # The program never sleeps, so the model runs one pass of it. Every pass writes the same values to
+    # the same rows, which makes the memory image independent of the number of passes before HALT.
+    limit = scenario.tile.clusters[3].executed + 256
+    start_quads(scenario, 0x8, 0x1, cycle_limit=limit)
+    where = scenario.allocate(16 * 64)
+    scenario.mem_write(where, bytes(generator.getrandbits(8) | 1 for _ in range(16 * 64)))
+    scenario.descriptor(STORE_DMEM, 0x8, quads=0, row=0, count=63, address=where, expect_clusters_error=0x8,
+                        cycle_limit=limit)
     scenario.apb_read(STATUS, (2 << 4) | (0x8 << 8) | ERROR)
     scenario.apb_write(STATUS, ERROR)
+    scenario.apb_read(SLEEP, 0x08, 0x88, comment="cluster 3 still running")
     scenario.descriptor(HALT, 0x8, quads=0x1)
     scenario.rstat(3)
+    scenario.store_data(3, 0, 0, 256)
     scenario.end()
     return scenario
+
+
+def busy_memory_program(generator):
+    """256 rows without a sleep. The first four rows set R4 to R7 of every element from constants and
+    reload the pointer, and every later row reads or writes the data memory."""
+    constants = ["ONES", "ONE", "ZERO"]
+    text = ["quad 0"]
+    for row in range(4):
+        fields = [f"ST {constants[(row + element) % 3]} R{4 + row}" for element in range(4)]
+        if row == 0:
+            fields[0] = "ST ZERO R4"
+        text.append(" | ".join(fields) + (" ; dmem=ptr" if row == 1 else ""))
+    for row in range(4, 256):
+        fields = []
+        for element in range(4):
+            choice = generator.randrange(3)
+            if choice == 0:
+                fields.append(f"ROL E{element} {generator.randrange(1, 8)}")
+            elif choice == 1:
+                fields.append(f"XOR E{generator.randrange(4)} R{generator.randrange(4, 8)}")
+            else:
+                fields.append(f"ST E{generator.randrange(4)} R{generator.randrange(4, 8)}")
+        text.append(" | ".join(fields) + " ; dmem=" + ("write" if row % 3 == 0 else "read"))
+    return assemble("\n".join(text))[0]
 
 
 RUNS = {

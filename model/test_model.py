@@ -191,3 +191,48 @@ def test_write_to_running_quad_is_refused():
     assert cluster.quads[1].imem[1] == 0x0000_2222_0000_1111
     error, words = cluster.command(3, quads=0, row=0, count=1)
     assert error and words == [0] * 8
+
+
+def test_every_link_routes_use_every_link():
+    from gen_vectors import EVERY_LINK_PATHS, EVERY_LINK_ROUTES
+    from dpc_model import NEIGHBOURS, POSITIONS
+    tile = Tile()
+    for cluster, value in EVERY_LINK_ROUTES.items():
+        tile.clusters[cluster].wroute = value
+        tile.clusters[cluster].broute = [value] * 4
+    used = set()
+    deliver = tile.deliver
+
+    def record(cluster, direction, kind, value):
+        used.add((cluster, direction, kind))
+        deliver(cluster, direction, kind, value)
+    tile.deliver = record
+    for position in POSITIONS:
+        for kind in range(5):
+            tile.mesh_input(link_id(position, kind), [POSITIONS.index(position) * 5 + kind])
+    tile.run()
+    outputs = tile.take_outputs()
+    for source, sink in EVERY_LINK_PATHS.items():
+        for kind in range(5):
+            assert outputs[link_id(sink, kind)] == [link_id(source, kind)]
+    internal = {(cluster, direction) for cluster, direction in NEIGHBOURS}
+    assert {(c, d, k) for c, d in internal for k in range(5)} <= used
+
+
+def test_unmapped_neighbours_of_the_registers():
+    from gen_vectors import REGISTERS, unmapped_neighbours
+    addresses = unmapped_neighbours()
+    assert len(addresses) == len(set(addresses)) == 86
+    for address in addresses:
+        assert address not in REGISTERS and address & 3 == 0 and address < 0x1000
+        assert any(bin(address ^ offset).count("1") == 1 for offset in REGISTERS)
+
+
+def test_lockstep_image_issues_every_unit_operation():
+    from gen_vectors import LOCKSTEP_LENGTH, lockstep_image
+    programs = lockstep_image()
+    for quad in range(4):
+        assert len(programs[quad]) == LOCKSTEP_LENGTH
+        assert {(row >> 48) & 15 for row in programs[quad]} == set(range(16))
+        for row in programs[quad]:
+            assert all((row >> (16 * element + 12)) & 15 for element in range(4)), "every element works"
