@@ -69,7 +69,8 @@
       "+test=axi_error",
       "+test=routes",
       "+test=stalls",
-      "+test=isa"
+      "+test=isa",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,7 +47,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -85,7 +85,8 @@
       "+test=axi_error",
       "+test=routes",
       "+test=stalls",
-      "+test=isa"
+      "+test=isa",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

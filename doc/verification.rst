@@ -21,7 +21,7 @@ Build and run every run from the repository root with the bench target of ``tb/b
     make bench
 
 The bench is built with Verilator under ``build/bench/``. Each run writes ``build/bench/NAME.log``
-and the target closes with a line such as ``11 passed, 0 failed``. A single run is started by hand
+and the target closes with a line such as ``12 passed, 0 failed``. A single run is started by hand
 with its plusargs::
 
     build/bench/obj/Vdpc_tile_tb +test=sleep +period_ns=1.111
@@ -49,6 +49,12 @@ testbench samples the tile's outputs and drives its inputs a tenth of a period a
 edge of ``clk`` (and 0.5 ns after each edge of ``pclk``), so every input behaves like the output of
 a neighbour's register and no race with the gated clocks inside the tile is possible.
 
+In the ``scan_clock`` run ``scan_mode`` is 1 and ``scan_en`` is 0 from the start. The testbench then
+drives ``scan_clk`` at 10 ns whatever ``+period_ns`` says, and times both the core and the APB side
+from it, because the test muxes clock both domains from ``scan_clk``. The ``clk`` and ``pclk`` pins
+are held low, run from their own generators (``clk`` at ``+period_ns``, ``pclk`` at 10 ns with another
+phase), or are held high, as the script asks.
+
 Mesh neighbours
 ~~~~~~~~~~~~~~~
 
@@ -72,7 +78,9 @@ them to return.
 While the tile is in reset, from the fourth ``clk`` edge after ``rst_n`` falls until the third edge
 after it rises, every link ``valid`` and ``credit`` and every AXI ``valid`` and ``ready`` output must
 be low. The neighbours leave reset at the fourth edge after ``rst_n`` rises, which is when the
-clusters leave it, and the first word they send is captured at the fifth.
+clusters leave it, and the first word they send is captured at the fifth. A ``clk`` edge at time 0
+is not counted, because the sign-off simulations start the tile's clock nets from random values and
+that edge then need not reach its registers.
 
 Memory model
 ~~~~~~~~~~~~
@@ -144,6 +152,8 @@ Code  Operation            Data
 18    check irq            Expected level
 19    check count          Exact number of items received on a link
 1A    check credits        Links whose credits must all have returned
+1C    clock pins           ``clk`` and ``pclk`` pins in the ``scan_clock`` run: 0 held low,
+                           1 running, 2 held high
 ====  ===================  ========================================================
 
 Byte links pack four items into each data word, item 0 in bits 7:0. A pattern item ``i`` is
@@ -194,6 +204,8 @@ routes          Rerouted C port, C port between pairs, blocked multicast      DR
 stalls          Stalls in every cluster and their invisibility, full Q and C  DR-6, R2-2, R2-4, R2-6
                 inputs, ``SEND_CONFLICT``, DMA to a running quad
 isa             Every operation, source and control value
+scan_clock      Both domains on ``scan_clk`` through the test muxes, with
+                ``clk`` and ``pclk`` held low, running and held high
 ==============  ============================================================  ===========================
 
 workload
@@ -393,6 +405,30 @@ evaluation ends settled. Each program runs two evaluations, the second started b
 Byte and word streams, ``RSTAT`` of every cluster, and the data memories of two clusters per round
 are compared with the model. ``SEED`` differs in every cluster.
 
+scan_clock
+~~~~~~~~~~
+
+``scan_mode`` is 1 and ``scan_en`` is 0 for the whole run, and ``scan_clk`` toggles at 10 ns. Both
+resets are applied and released with the ``clk`` and ``pclk`` pins held low, so every register
+that moves is clocked by ``scan_clk`` through a test mux. The run reads ``ID``, waits for
+``SLEEP`` to show every cluster asleep, and routes the word switch of cluster 0 from ``mesh_w0`` to
+``mesh_s0``. Then the same work is done three times, with the ``clk`` and ``pclk`` pins held low,
+running at their own rates, and held high, each time in another cluster:
+
+* A read of ``ID``.
+* ``RSTAT`` of the cluster, which must report every quad halted.
+* A ``LOAD_DMEM`` of four rows into one quad and a ``STORE_DMEM`` of them to another address, which
+  must equal the rows loaded.
+* 16 words from ``mesh_w0``, which must leave at ``mesh_s0`` in order.
+
+Last, ``SLEEP`` must again show every cluster asleep. The run takes 1,354 cycles of ``scan_clk``
+and well under 0.1 s.
+
+A test mux that ignores its select leaves the tile without a clock in the first part, so the first
+APB read never completes. A mux that lets its functional clock through as well as ``scan_clk``
+gives the core edges at the ``clk`` rate in the second part, and no clock but a constant 1 in the
+third, which also stops the APB side if its own mux is the faulty one.
+
 Mutant check
 ------------
 
@@ -417,6 +453,26 @@ entry write
 Instruction register of element 0, quad 3,        stalls        Wrong words on ``s1.word``
 cluster 1, loading in stalled cycles
 ================================================  ============  ===========================================
+
+A later draw left two survivors in the test-mode clock path. The first holds the input of the
+inverter in the core clock's test mux at 0, so that in scan mode the core clock is ``clk`` OR
+``scan_clk``. With ``clk`` held low that is ``scan_clk`` itself, which is why the ``scan_clock`` run
+also runs ``clk`` and holds it high. The mutant now fails that run in its second part, where the
+``LOAD_DMEM`` into cluster 2 never finishes and the watchdog ends the run.
+
+The second holds ``scan_en`` at 0 in the test enable of cluster 0's root clock gate, so that in scan
+shift the gated branch gets ``scan_clk`` only while ``pm_clk_en`` is 1. No check at the ports can
+show it, and none is added. The mutant differs from the design only while ``scan_mode`` and
+``scan_en`` are both 1, and the interface specification defines ``scan_en`` at 1 only as shifting
+the chains, which are stitched in the layout and do not exist in the RTL. A run that held
+``scan_en`` at 1 would judge behaviour that the RTL has and the netlist has not. The sign-off
+simulations repeat every run on the scan-inserted netlist, where the same stimulus shifts every
+register, so such a run cannot pass on both. The test enable is covered on the netlist instead.
+The project's scan shift simulation of the cluster holds ``pm_clk_en`` at 0, so the chain segments
+in the gated branch shift only when the test enable passes ``scan_clk``. The sign-off
+configuration holds ``scan_en`` at 0 for the inserted scan logic, and the command can set aside a
+mutant that shows only when a clock gate's test pin rises under such a hold. It did not set this one
+aside, so it counts against the bar of 26 caught out of 30.
 
 The C output mutant was expected to be out of reach, because the clock is never stopped while a
 quad executes. The specification allows it, though. The controller decides from the registered
@@ -450,6 +506,9 @@ unrouted input                                     ``mesh_w0`` after the core re
 Unused bits of APB registers                       Read 0
 ``rst_n`` release timing                           Clusters run from the fifth ``clk`` edge after
                                                    ``rst_n`` rises
+Functional clock pins while ``scan_mode`` is 1     No effect, whether held low, running or held
+                                                   high
+``scan_en`` at 1 in the RTL                        Not defined at the ports, so no run drives it
 =================================================  =====================================================
 
 Memory models

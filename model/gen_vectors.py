@@ -23,7 +23,11 @@ OP_WAIT_MESH, OP_WAIT, OP_CREDIT, OP_AXI_CONFIG, OP_WAIT_RECEIVED = 0x0C, 0x0D, 
 OP_WINDOW_START, OP_WINDOW_END, OP_FIGURE_RATE, OP_RATE_CHECK = 0x11, 0x12, 0x13, 0x14
 OP_CORE_RESET, OP_APB_RESET, OP_CLEAR_LINKS, OP_CHECK_IRQ, OP_CHECK_COUNT, OP_CHECK_CREDITS = (
     0x15, 0x16, 0x17, 0x18, 0x19, 0x1A)
+OP_CLOCK_PINS = 0x1C
 HOLD = 0xFFFF
+
+# clk and pclk pins in the scan_clock run
+PINS_LOW, PINS_RUNNING, PINS_HIGH = 0, 1, 2
 
 # APB registers
 ID, CTRL, STATUS, OP, CLUSTERS, QUADS, ROW, COUNT = 0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18, 0x1C
@@ -1741,6 +1745,42 @@ def busy_memory_program(generator):
     return assemble("\n".join(text))[0]
 
 
+SCAN_CLOCK_PHASES = [
+    (PINS_LOW, "held low", 1, 3),
+    (PINS_RUNNING, "running at their own rates", 2, 1),
+    (PINS_HIGH, "held high", 3, 2),
+]
+
+
+def gen_scan_clock():
+    """scan_mode at 1 and scan_en at 0, so both domains run on scan_clk through the test muxes."""
+    scenario = Scenario("scan_clock", watchdog=6000)
+    generator = random.Random(81)
+    through = (word_link("w0"), word_link("s0"))
+
+    scenario.note("scan_clock: reset on scan_clk with clk and pclk held low")
+    scenario.apb_read(ID, TILE_ID)
+    scenario.apb_poll(SLEEP, 0xFF, 0xF0, timeout=400, comment="every cluster asleep with its quads halted")
+    scenario.configure(0x1, WROUTE, route(s=W))
+
+    for number, (pins, label, cluster, quad) in enumerate(SCAN_CLOCK_PHASES):
+        scenario.note(f"scan_clock: clk and pclk {label}, work in cluster {cluster}")
+        scenario.emit(OP_CLOCK_PINS, pins, comment=f"clk and pclk {label}")
+        scenario.apb_read(ID, TILE_ID)
+        scenario.rstat(cluster)
+        rows = random_rows(generator, 4)
+        scenario.load_data(1 << cluster, quad, rows)
+        scenario.store_data(cluster, quad, 0, len(rows))
+        seed = 0x5C_0000 + number
+        scenario.send_pattern(through[0], 16, seed)
+        scenario.expect_outputs(patterns={through[1]: (seed, 16)})
+        scenario.wait_mesh(timeout=400)
+
+    scenario.apb_poll(SLEEP, 0xFF, 0xF0, timeout=400, comment="every cluster asleep again")
+    scenario.end()
+    return scenario
+
+
 RUNS = {
     "workload": gen_workload,
     "loader": gen_loader,
@@ -1753,6 +1793,7 @@ RUNS = {
     "axi_error": gen_axi_error,
     "routes": gen_routes,
     "stalls": gen_stalls,
+    "scan_clock": gen_scan_clock,
 }
 
 

@@ -236,3 +236,18 @@ def test_lockstep_image_issues_every_unit_operation():
         assert {(row >> 48) & 15 for row in programs[quad]} == set(range(16))
         for row in programs[quad]:
             assert all((row >> (16 * element + 12)) & 15 for element in range(4)), "every element works"
+
+
+def test_scan_clock_run_works_with_every_state_of_the_clock_pins():
+    from gen_vectors import OP_CLOCK_PINS, PINS_HIGH, PINS_LOW, PINS_RUNNING, gen_scan_clock
+    scenario = gen_scan_clock()
+    phases = [index for index, text in sorted(scenario.comments.items()) if text.startswith("clk and pclk")]
+    assert [scenario.words[index] >> 24 for index in phases] == [OP_CLOCK_PINS] * 3
+    assert [scenario.words[index] & 0xFF for index in phases] == [PINS_LOW, PINS_RUNNING, PINS_HIGH]
+
+    # Check a memory image and a stream in every phase
+    bounds = phases + [len(scenario.words)]
+    for start, end in zip(bounds, bounds[1:]):
+        texts = [text for index, text in scenario.comments.items() if start < index < end]
+        assert any(text.startswith("expected memory") for text in texts)
+        assert "wait for every stream" in texts

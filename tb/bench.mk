@@ -1,7 +1,7 @@
 # Testbench build and runs
 
 BENCH_DIR ?= build/bench
-BENCH_TESTS ?= workload loader backpressure sleep idle core_reset apb_reset axi_error routes stalls isa
+BENCH_TESTS ?= workload loader backpressure sleep idle core_reset apb_reset axi_error routes stalls isa scan_clock
 BENCH_PERIOD_NS ?= 1.111
 
 BENCH_PACKAGES := $(sort $(wildcard rtl/*/*_pkg.sv))

@@ -53,9 +53,12 @@ module dpc_tile_tb;
   localparam logic [7:0] OP_CHECK_COUNT    = 8'h19;
   localparam logic [7:0] OP_CHECK_CREDITS  = 8'h1A;
   localparam logic [7:0] OP_SEND_IN_RESET  = 8'h1B;
+  localparam logic [7:0] OP_CLOCK_PINS     = 8'h1C;
 
   // Clocks and resets
   real  period_ns = 1.111;
+  real  functional_period_ns = 1.111;
+  bit   scan_test = $test$plusargs("test=scan_clock");
   logic clk = 0;
   logic tick = 0;
   logic pclk = 0;
@@ -63,6 +66,25 @@ module dpc_tile_tb;
   logic rst_n = 0;
   logic presetn = 0;
   longint unsigned cycle = 0;
+
+  // Clock pins. In the scan_clock run clk and pclk above follow scan_clk, which clocks both domains
+  // through the test muxes, while the clk and pclk pins are held low, run at their own rates or are
+  // held high.
+  localparam logic [1:0] PINS_LOW = 0;
+  localparam logic [1:0] PINS_RUNNING = 1;
+  localparam logic [1:0] PINS_HIGH = 2;
+  logic [1:0] functional_pins = PINS_LOW;
+  logic functional_clk = 0;
+  logic functional_pclk = 0;
+  logic clk_pin;
+  logic pclk_pin;
+  logic scan_clk_pin;
+
+  assign clk_pin = !scan_test ? clk :
+                   functional_pins == PINS_HIGH || (functional_pins == PINS_RUNNING && functional_clk);
+  assign pclk_pin = !scan_test ? pclk :
+                    functional_pins == PINS_HIGH || (functional_pins == PINS_RUNNING && functional_pclk);
+  assign scan_clk_pin = scan_test && clk;
 
   // Mesh pins by edge position (n0, n1, s0, s1, e0, e1, w0, w1)
   logic [7:0][31:0] pos_word_o_data;
@@ -138,12 +160,12 @@ module dpc_tile_tb;
   logic [3:0]   scan_out;
 
   dpc_tile dut (
-    .clk        (clk),
+    .clk        (clk_pin),
     .rst_n      (rst_n),
-    .pclk       (pclk),
+    .pclk       (pclk_pin),
     .presetn    (presetn),
-    .scan_clk   (1'b0),
-    .scan_mode  (1'b0),
+    .scan_clk   (scan_clk_pin),
+    .scan_mode  (scan_test),
     .scan_en    (1'b0),
     .scan_in    (4'b0),
     .scan_out   (scan_out),
@@ -240,10 +262,12 @@ module dpc_tile_tb;
       edges_after_rise <= edges_after_rise + 1;
   end
 
+  // Skip the edge at time 0. The tile's clock nets start from random values in the sign-off
+  // simulations, so that edge may not reach its registers.
   always @(posedge clk or posedge rst_n) begin
     if (rst_n)
       edges_after_fall <= 0;
-    else if (edges_after_fall < 1000)
+    else if (edges_after_fall < 1000 && $realtime > 0)
       edges_after_fall <= edges_after_fall + 1;
   end
 
@@ -323,6 +347,12 @@ module dpc_tile_tb;
   // gated clocks inside the tile.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    functional_period_ns = period_ns;
+
+    // Time the scan_clock run on scan_clk at 10 ns, whatever +period_ns gives
+    if (scan_test)
+      period_ns = 10.0;
+
     forever begin
       clk = 1;
       #(period_ns * 0.1);
@@ -337,16 +367,50 @@ module dpc_tile_tb;
 
   // Run pclk at 100 MHz with a phase that keeps its edges away from clk's at the start
   initial begin
-    #3.3;
-    forever begin
-      pclk = 1;
-      #0.5;
-      ptick = 1;
-      #4.5;
-      pclk = 0;
-      #0.5;
-      ptick = 0;
-      #4.5;
+    if (scan_test) begin
+      forever begin
+        @(posedge clk);
+        pclk = 1;
+        #0.5;
+        ptick = 1;
+        @(negedge clk);
+        pclk = 0;
+        #0.5;
+        ptick = 0;
+      end
+    end else begin
+      #3.3;
+      forever begin
+        pclk = 1;
+        #0.5;
+        ptick = 1;
+        #4.5;
+        pclk = 0;
+        #0.5;
+        ptick = 0;
+        #4.5;
+      end
+    end
+  end
+
+  // Run the functional clocks of the scan_clock run, unrelated to scan_clk
+  initial begin
+    if (scan_test) begin
+      #0.37;
+      forever begin
+        functional_clk = !functional_clk;
+        #(functional_period_ns / 2);
+      end
+    end
+  end
+
+  initial begin
+    if (scan_test) begin
+      #3.3;
+      forever begin
+        functional_pclk = !functional_pclk;
+        #5.0;
+      end
     end
   end
 
@@ -1039,6 +1103,16 @@ module dpc_tile_tb;
             if (mask[l] && tx_credits[l] != DEPTH)
               fail($sformatf("%s holds %0d credits after its stream, expected %0d", link_name(l), tx_credits[l], DEPTH));
         end
+        OP_CLOCK_PINS: begin
+          string states [3] = '{"held low", "running", "held high"};
+          if (!scan_test || arg > PINS_HIGH) begin
+            fail($sformatf("clock pin state %0d is not valid in run %s", arg, test_name));
+          end else begin
+            @(negedge tick);
+            functional_pins = arg[1:0];
+            $display("[%0t ns] clk and pclk pins %s, scan_mode 1", $realtime, states[arg]);
+          end
+        end
         default: begin
           fail($sformatf("unknown script operation %h at word %0d", op, pc - 1));
           return;
@@ -1053,6 +1127,7 @@ module dpc_tile_tb;
 
   initial begin
     string path;
+    string clock_name;
     int unsigned seed;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("no +test given");
@@ -1075,7 +1150,11 @@ module dpc_tile_tb;
     watchdog_cycles = script[0];
     $timeformat(-9, 1, "", 0);
     pc = 1;
-    $display("[%0t ns] test %s, clk period %0.3f ns, watchdog %0d cycles", $realtime, test_name, period_ns, watchdog_cycles);
+    clock_name = "clk";
+    if (scan_test)
+      clock_name = "scan_clk";
+    $display("[%0t ns] test %s, %s period %0.3f ns, watchdog %0d cycles", $realtime, test_name, clock_name, period_ns,
+             watchdog_cycles);
 
     // Reset both domains
     rst_n = 0;
