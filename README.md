@@ -26,12 +26,13 @@ on the fakeram macros (typical-only views) is an estimate.
 
 | Target | Specification | Result | Commit, run |
 | --- | --- | --- | --- |
-| Element operations per cluster cycle | 16 | 16 | d1578a2, `signoff` function run, workload |
-| Byte adds per cluster cycle | 8 | 8 | d1578a2, workload |
-| INT16 MACs per cluster cycle | 2 | 2 | d1578a2, workload |
-| Words per link cycle | 1 | 1.0 | d1578a2, workload |
+| Element operations per cluster cycle | 16 | 16 | d9e29a5, `signoff` function run, workload |
+| Byte adds per cluster cycle | 8 | 8 | d9e29a5, workload |
+| INT16 MACs per cluster cycle | 2 | 2 | d9e29a5, workload |
+| Words per link cycle | 1 | 1.0 | d9e29a5, workload |
 | Testbench runs | all pass | 12 of 12 | d9e29a5, `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | d1578a2, `signoff` mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | d9e29a5, `signoff` mutants |
+| Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | d9e29a5, `signoff` coverage |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis | 24fb24a, flow synthesis |
 | Top's own cells | about 15,000 (ceiling 30,000) | 9,805 at synthesis | 24fb24a, flow synthesis |
 | Tile cells | about 123,000 | 147,465 at synthesis (4 x 34,415 + 9,805) | 24fb24a |
