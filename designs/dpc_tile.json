@@ -93,7 +93,8 @@
   "model": "model/dpc_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dpc_cluster"
   ],
   "platform": "asap7",
   "flow": {

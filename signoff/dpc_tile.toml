@@ -40,3 +40,10 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
+
+# The hardened cluster, read through its abstract and its timing views
+[[macro]]
+name = "dpc_cluster"
+lef = "build/dpc_cluster/dpc_cluster.lef"
+gds = "build/dpc_cluster/final.gds"
+lib = { slow = "build/dpc_cluster/dpc_cluster.slow.lib", typical = "build/dpc_cluster/dpc_cluster.typical.lib", fast = "build/dpc_cluster/dpc_cluster.fast.lib" }
