@@ -12,6 +12,7 @@ all: place
 include flow/flow.mk
 include tb/bench.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 # run the reference model's own tests
 model-test:

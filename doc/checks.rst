@@ -1,0 +1,204 @@
+Project checks
+==============
+
+The sign-off command judges each level of the tile on its own. The targets that span both levels,
+and the few that the command does not measure at all, are held by six scripts of the project's own
+under ``scripts/``. Each one reads the build of both levels, prints what it read and ran and the
+figures it found, and ends with PASS or FAIL. It exits with 1 on a missed target and also on a
+missing input, so a check never passes on a build that does not exist yet.
+
+Running the checks
+------------------
+
+Run all six from the repository root::
+
+    make checks
+
+Each check has its own target as well (``make check-scan-shift`` and so on). Logs are kept in
+``build/checks/logs/`` and the run closes with a line such as ``4 passed, 2 failed``. Every tool run
+uses at most four threads.
+
+=====================  ====================  ==============================================================
+Target                 Script                Passes when
+=====================  ====================  ==============================================================
+``check-xprop``        ``xprop_sim``         No control output of ``dpc_tile`` is unknown after 16 cycles
+                                             of reset
+``check-layout``       ``layout_targets``    The cluster is square at 54 +- 2% utilization, no plain strip
+                                             of the tile is wider than 12 um, hold buffers take under 10%
+                                             of the cell area, SLVT cells are at most 28% of the cells, and
+                                             each level has four chains within one flop of each other
+``check-scan-shift``   ``scan_shift_sim``    Every chain of both levels shifts a pattern through in exactly
+                                             its length, and the chains are balanced as above
+``check-clock``        ``clock_report``      Cluster insertion at most 400 ps with 70 ps of skew, top
+                                             insertion at most 195 ps to the cluster pins matched within
+                                             30 ps, tile insertion at most 595 ps with 100 ps of skew
+``check-flat-timing``  ``flat_timing``       Setup and hold slack of the flat tile are not negative at SS
+                                             and FF in both modes, nor is the hop between abutted tiles
+``check-idle-power``   ``idle_power_ratio``  Idle standard-cell power is at most 15% of full load at SS
+=====================  ====================  ==============================================================
+
+The checks are written for the routed build: ``build/LEVEL/final.odb`` and ``final.v`` from the
+flow, and the parasitics ``build/signoff/LEVEL/parasitics/CORNER.spef`` that a sign-off run leaves.
+The flow's own ``build/LEVEL/final.spef`` stands in for the latter until sign-off has run. Until
+the final build exists, the scripts fall back on the latest database (``place.odb`` today) and say
+so. The placed
+netlist is written to ``build/checks/LEVEL/place.v`` with parasitics estimated from placement, and
+flat timing and power then run with ideal clocks. Figures from such a run are estimates, and the
+missing input is reported as a miss.
+
+Scan shift simulation
+---------------------
+
+``scan_shift_sim`` traces every chain of a level's netlist from ``scan_in[i]`` through the SI pins,
+buffers, inverters and lockup latches to ``scan_out[i]``. At the tile it follows chain ``i`` of the
+top into the clusters and checks the order that the interface specification gives: the top's own
+flops first, then clusters 0, 1, 2 and 3. Every scan flop must lie on a chain.
+
+The balance rule is applied to each level's own flops. The four chains of a cluster, and the four
+segments of the top, must be within one flop of each other. A whole tile chain also passes through
+four cluster chains, so two tile chains may differ by up to five flops.
+
+Where the flow has written ``build/LEVEL/scan_chains.json``, the traced chains must agree with it
+flop for flop, including whether each flop inverts. The script reads this form:
+
+============  ==========================================================================
+Key           Content
+============  ==========================================================================
+``chains``    One entry per chain, in the order of the scan inputs
+``flops``     The chain's flops in shift order, each with ``name`` (instance name) and
+              ``inverts`` (true when the flop's output is the complement of its SI)
+============  ==========================================================================
+
+The simulation holds ``scan_mode`` and ``scan_en`` at 1 and runs the shift clock at 100 MHz. Each
+scan input receives one walking one, then alternating bits for two cycles longer than the chain,
+then ``1100``. Every bit must appear at ``scan_out`` after exactly the chain's length in cycles,
+inverted when the chain inverts an odd number of times. Verilator runs it by default (about two
+minutes for a cluster and five for the tile). ``--simulator icarus`` keeps four states and takes
+about five minutes for a cluster.
+
+The cell models are written into the build folder from the functions in the kit's Liberty, because
+Icarus 13 refuses the kit's behavioural sequential models (``ifnone`` on an edge path). The fakeram
+model reads one cycle after the address and writes the word as given. The kit's own model ORs new
+data into the old word.
+
+Four-state reset simulation
+---------------------------
+
+``xprop_sim`` simulates the RTL of ``dpc_tile`` in Icarus with every register starting at X. Icarus
+13 cannot elaborate some of the RTL's variable part-selects, so Yosys first elaborates ``rtl/`` with
+``read_slang`` and ``proc`` and writes it out as Verilog, keeping the hierarchy.
+
+The clocks run at their own periods. ``rst_n`` is held for 16 cycles of ``clk`` and ``presetn`` for
+16 cycles of ``pclk``. Every valid, credit, ready, ``apb_psel``, ``apb_penable`` and test input is
+held at 0, and every other input takes a new known value each cycle. The control outputs are every
+valid, credit, ready and last, ``irq``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` (42 ports).
+Each one is sampled on every falling edge of ``clk`` from the 16th cycle of its own domain's reset
+until 100 ns after ``presetn`` is released, and a single unknown bit fails the check.
+
+Layout targets
+--------------
+
+``layout_targets`` reads the latest placed or final database of each level.
+
+* Utilization is cells, taps and macros over the core. The partition is sized at floorplan, so the
+  cluster is judged there, and the figure at the measured stage is printed beside it.
+* A plain strip is measured as the side of the largest square in the tile's core that holds no cell
+  and no macro. A 12 um channel between two clusters gives exactly 12 um.
+* Hold buffers are the cells that repair names ``holdN``, together with every delay cell (``HB*``)
+  that is new since ``place.odb``, because the flow repairs hold after the clock tree and after
+  global routing. Their area is taken over the area of all logic cells, without taps and fill. A
+  database from before hold repair gives nothing to measure and fails.
+* The SLVT share counts cells of the ``_SL`` flavour over all logic cells, at each level and over
+  the whole tile (four clusters and the top).
+* The scan chains are traced from the database as in the scan simulation, with the same balance
+  rule, and every scan flop must lie on one.
+
+Clock report
+------------
+
+``clock_report`` reads each level's database with its functional constraints and propagated
+clocks, at SS and FF. Parasitics come from the sign-off SPEF when the database is final, or from
+extraction with the kit's rules, or from placement before routing. It prints the late rising
+arrival of ``clk`` at each cluster clock pin and each memory clock pin, and the earliest and latest
+arrival in each register group (a quad, a byte switch, the word switch, a top unit).
+
+The cluster is judged from its own clock pin and the top at the four cluster pins. The tile-wide
+figures add each cluster's arrivals to the arrival at its pin. The top's own registers and memories
+count in the tile-wide figures only, since the plan pads them to the clusters' insertion. Skew is
+the spread of the late arrivals, so the 5% derates do not enter it.
+
+Flat timing
+-----------
+
+``flat_timing`` links ``build/dpc_tile/final.v`` over ``build/dpc_cluster/final.v`` in ``sta``, reads
+the top's SPEF and then the cluster's once for each copy (``read_spef -path``), and reads the
+tile's constraints for each mode. The constraints are read after the parasitics, because they place
+the port budgets at the mean clock arrival. Setup and hold are reported at SS and FF in ``func`` and
+``shift``, with the worst paths in ``build/checks/flat/MODE.CORNER/``.
+
+The hop between two abutted tiles is checked as a path budget. Both tiles receive the same clock
+edge at their ``clk`` pins. For each group of mesh outputs the script takes the latest arrival at
+the pin, and for each group of inputs on the opposite edge the required time at the pin (slack plus
+arrival). The hop slack is the difference. Hold is taken the same way from the earliest arrival.
+The port budgets of the constraints cancel out of both figures.
+
+Idle power ratio
+----------------
+
+``idle_power_ratio`` builds the tile testbench over both netlists in Verilator (about 13 minutes,
+and reused while the netlists stay the same). It runs ``+test=idle`` and ``+test=workload`` once
+to read their ``FIGURE`` lines for the measurement windows, and again to dump each window as a
+VCD. In ``sta`` both windows are read in turn and ``report_power`` is taken for each.
+Standard-cell power is the sum of the sequential, combinational and clock groups, without the
+macros. The ratio is judged at SS, the corner of the targets, and printed at TT for reference.
+
+Bad inputs
+----------
+
+``make check-cases`` runs each script on a small input under ``tests/cases/`` that it must reject,
+and ends with ``7 bad inputs rejected, 0 accepted``.
+
+====================  ==========================================================================
+Input                 Expected misses
+====================  ==========================================================================
+``scan_shift``        Chains of 2, 2, 3 and 4 flops, one flop on a stopped clock, and a chain
+                      description with two flops swapped and one wrong inversion
+``xprop``             A valid output from a register without a reset
+``layout``            A 60 um block with a 24.7 um empty square, 35% hold cells, 40% SLVT and 20%
+                      utilization, run as tile and as cluster
+``clock``             A chain of 16 buffers ahead of three of four registers (500 ps at SS)
+``flat_timing``       A 150 ps clock and an east output four inverters behind its register
+``power``             Two power reports whose standard cells give 15.1%
+====================  ==========================================================================
+
+Last results
+------------
+
+The last run read the placed databases of both levels (``place.odb``), after scan stitching in the
+cluster and before the clock tree. No final database, final netlist or sign-off parasitics existed,
+so every check that needs them reported that miss, and the figures below are estimates from the
+placed build. The Icarus variant of the scan simulation was run once on the cluster and agreed with
+Verilator.
+
+======================  ===================================================================  ======
+Check                   Figure                                                               Result
+======================  ===================================================================  ======
+Control outputs         42 of 42 known after reset (RTL)                                     Pass
+Cluster utilization     54.0% at floorplan, 55.2% placed, 161.46 um square                   Pass
+Plain strips            19.66 um square empty at (169.13, 328.37) um, the north end of the   Miss
+                        spine
+Hold buffers            Nothing to measure before hold repair                                Miss
+SLVT share              0.1% of the cluster's cells, 0.7% of the top's, 0.1% of the tile's   Pass
+Cluster scan chains     1607, 1606, 1606 and 1606 flops, each shifting in exactly its        Pass
+                        length, in agreement with the flow's description
+Tile scan chains        None of the top's 2,933 scan flops is on a chain yet. The chains     Miss
+                        through the four clusters shift in 6,428 and 6,424 cycles
+Clock tree              No tree yet (12.8 ns from the cluster pin at SS)                     Miss
+Flat setup, ``func``    +5.4 ps at SS and +216.4 ps at FF, ideal clocks                      Pass
+Flat hold, ``func``     +19.8 ps at SS and -10.8 ps at FF, before hold repair                Miss
+Flat, ``shift``         Setup -214.7 ns, because ``scan_en`` drives every SE pin             Miss
+                        unbuffered. Hold -4.7 ps at SS on the ``rst_n`` removal check
+Edge hop                Setup at least +437.2 ps (E to W, SS), hold at least +84.2 ps        Pass
+                        (E to W, FF)
+Idle ratio              11.0% at SS (4.10 of 37.09 mW), 5.3% at TT                           Pass
+======================  ===================================================================  ======
