@@ -203,7 +203,8 @@ axi_error       ``SLVERR`` and ``DECERR`` on reads and writes
 routes          Rerouted C port, C port between pairs, blocked multicast      DR-5, DR-7
 stalls          Stalls in every cluster and their invisibility, full Q and C  DR-6, R2-2, R2-4, R2-6
                 inputs, ``SEND_CONFLICT``, DMA to a running quad
-isa             Every operation, source and control value
+isa             Every operation, source and control value, ALU corner
+                operands, configuration write order, partial ``HALT``
 scan_clock      Both domains on ``scan_clk`` through the test muxes, with
                 ``clk`` and ``pclk`` held low, running and held high
 ==============  ============================================================  ===========================
@@ -405,6 +406,36 @@ evaluation ends settled. Each program runs two evaluations, the second started b
 Byte and word streams, ``RSTAT`` of every cluster, and the data memories of two clusters per round
 are compared with the model. ``SEED`` differs in every cluster.
 
+A directed program then runs in all four clusters for 61 slots of four rows. In each slot every
+quad reads one data row and moves it into its results, quads 0 and 2 start one ALU operation, and
+quads 1 and 3 catch the two results and send them as words. Quad 0 also sends a byte every fourth
+slot. Both ALUs see the same operations:
+
+* ``ADD16``, ``SUB16``, ``ADDS16`` and ``SUBS16`` with a carry or borrow between the bytes of each
+  16-bit lane (``0x00FF + 0x0001``, ``0x0100 - 0x0001``), some of them also saturating;
+* ``MACZ`` followed by ``NAR16`` with a shift of 3 (ALU 0) and 9 (ALU 1);
+* six ``NAR8`` for each shift from 1 to 8, and one for each shift from 9 to 15.
+
+The generator tracks both random registers, so it can choose every ``NAR8`` lane from the value of
+``R`` in use. For shifts 1 to 8, lane 0 makes ``x + R`` land exactly on 64 or -64 times ``2^s``,
+which moves the result by one for any wrong bit of the round mask. Lane 1 lands on 127, 128, -128
+and -129 times ``2^s`` (clamped to the 16-bit range at a shift of 8), or on ``0x800`` and ``0x7FF``,
+so the rounding carry sets or leaves bit 11. For shifts 9 to 15 the lanes land on 1 and -1 times
+``2^s``. ``SEED`` is chosen so that each bit of ``R`` is set in some operation that rounds it away
+and, from bit 8 up, in some that does not, on both ALUs.
+
+Before this program ``SEED`` is written with a value whose low byte is 0, the index of
+``BROUTE0``. Clusters 0 and 1 write every route after ``SEED``. Clusters 2 and 3 write ``BROUTE0``
+before it and the other routes after it, and their ``WROUTE`` value has the low byte 5, the index
+of ``SEED``. The program then runs a second time with new data, after one route of each cluster
+is written again, and its ``NAR8`` results must continue the random sequences from where the first
+pass left them. A route write that reloads or disturbs a random register, or a ``WCFG`` that
+decodes the value word as an index, changes the rounded results or loses quad 0's bytes.
+
+Last, every quad of cluster 1 runs a byte echo, and ``HALT`` names quads 1 to 3 while quad 0 is
+done. ``RSTAT`` must then read ``0x1E``, and two more bytes for quad 0 must each come back with
+their complement while the status stays the same.
+
 scan_clock
 ~~~~~~~~~~
 
@@ -473,6 +504,34 @@ in the gated branch shift only when the test enable passes ``scan_clk``. The sig
 configuration holds ``scan_en`` at 0 for the inserted scan logic, and the command can set aside a
 mutant that shows only when a clock gate's test pin rises under such a hold. It did not set this one
 aside, so it counts against the bar of 26 caught out of 30.
+
+A later draw at the cluster level left eight more survivors. Six now fail the ``isa`` run, in
+its directed part.
+
+================================================  ============  ===========================================
+Mutant, at the ports                              Run           Check
+================================================  ============  ===========================================
+``NAR8`` round mask for shifts 1 to 15, either    isa           Words on ``n0.word``
+ALU
+``NAR8`` saturation compare at -128 and 127       isa           Words on ``n0.word``
+``NAR8`` rounding carry into bit 11               isa           Words on ``n0.word``
+16-bit add and subtract, carry between the        isa           Words on ``n0.word``
+bytes of a lane, either ALU
+Random register changed by a route write          isa           Second pass words on ``n0.word``
+``HALT`` that leaves quad 0 out                   isa           Status word from ``RSTAT``, echo on
+                                                                ``s1.byte0``
+================================================  ============  ===========================================
+
+The configuration index of the DMA loaded from every word, not only from a header, still survives.
+The ``isa`` run writes ``WROUTE`` with the low byte 5 and ``SEED`` with the low byte 0 and checks
+the routes and the rounded results, so the loaded index is not used where those runs can see it.
+It remains open.
+
+The eighth holds the enable of a cluster's root clock gate at 1, so the gated domain keeps its
+clock while the cluster sleeps. A cluster sleeps only when every quad is halted or done and nothing
+is in flight into the gated domain, and then no register there changes with or without the clock.
+The mutant changes the power alone, no check at the ports can show it, and none is added. Only the
+idle power figure can show it.
 
 The C output mutant was expected to be out of reach, because the clock is never stopped while a
 quad executes. The specification allows it, though. The controller decides from the registered

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from asm import assemble
 from dpc_model import (
     E, LINK_DEPTH, LOCAL, N, POSITIONS, S, W, AmbiguousCase, Loader, Tile, UnwrittenRead, link_id,
-    link_name,
+    link_name, lfsr_step,
 )
 
 OUTPUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors")
@@ -818,8 +818,178 @@ def build_isa(first, second):
         scenario.configure(1 << cluster, SEED, generator.getrandbits(32))
     isa_pass(scenario, first, generator, "first program")
     isa_pass(scenario, second, generator, "second program")
+    alu_corners(scenario, random.Random(33))
+    partial_halt(scenario)
     scenario.end()
     return scenario
+
+
+# The SEED value has a zero low byte, so that its value word also reads as BROUTE0. It was picked so
+# that on both ALUs every NAR8 shift sees each bit of R below it set at least once, and every bit
+# from 8 up is set on both sides of the shifts 9 to 15.
+CORNER_SEED = 0x9E3F_8100
+NAR8_TARGETS = [(127, 0), (128, 0), (-128, 0), (-129, 0)]
+CARRY_PAIRS = {
+    5: [(0x12FF_00FF, 0x0001_0001), (0xFFFF_80FF, 0x0001_7F01)],
+    6: [(0x0100_3400, 0x0001_0001), (0x8000_0000, 0x00FF_0101)],
+    7: [(0x7FFF_00FF, 0x0001_0001), (0x01FF_7F80, 0x0001_0080)],
+    8: [(0x0100_8000, 0x0001_0001), (0x8100_0000, 0x0101_0001)],
+}
+
+
+def nar8_lane(shift, target, offset, register):
+    """A 16-bit lane whose rounding sum lands on target << shift, plus offset. The low bits cancel R
+    exactly, so a dropped or extra bit of the round mask moves the result."""
+    bits = register & ((1 << shift) - 1)
+    value = (target << shift) - bits + offset
+    value = min(max(value, -0x8000), 0x7FFF - bits)
+    return value & 0xFFFF
+
+
+def corner_operations(registers=None):
+    """(op, A, B) per slot and ALU. The 16-bit adds carry or borrow between the bytes of each lane,
+    one NAR16 follows a MACZ, and NAR8 runs shifts 1 to 8 with lane 0 away from saturation (64 or -64,
+    so any mask error shows) and lane 1 at both saturation bounds and across bit 11. Shifts 9 to 15
+    follow with one operation each."""
+    slots = [[], []]
+    registers = list(registers or [CORNER_SEED & 0xFFFF, CORNER_SEED >> 16])
+    for alu in range(2):
+        for op, pairs in CARRY_PAIRS.items():
+            a, b = pairs[alu]
+            slots[alu].append((op, a, b))
+        slots[alu].append((11, 0x0000_0123, 0x0000_0456 + alu))
+        slots[alu].append((12, 0, 0x0000_0003 + 6 * alu))
+        registers[alu] = lfsr_step(registers[alu])
+        for shift in range(1, 9):
+            cases = [(target, offset, None) for target, offset in NAR8_TARGETS]
+            cases += [(None, None, 0x800), (None, None, 0x7FF)]
+            for number, (target, offset, total) in enumerate(cases):
+                bits = registers[alu] & ((1 << shift) - 1)
+                probe = nar8_lane(shift, 64 if number % 2 else -64, 0, registers[alu])
+                if total is None:
+                    edge = nar8_lane(shift, target, offset, registers[alu])
+                else:
+                    edge = (total - bits) & 0xFFFF
+                slots[alu].append((13, probe | (edge << 16), 0x3C5A_9600 | shift))
+                registers[alu] = lfsr_step(registers[alu])
+
+        # Shifts 9 to 15 round away bits 8 and up of R, with the sum on 1 or -1 times 2^s
+        for shift in range(9, 16):
+            high = nar8_lane(shift, 1, 0, registers[alu])
+            low = nar8_lane(shift, -1, 0, registers[alu])
+            slots[alu].append((13, high | (low << 16), 0x3C5A_9600 | shift))
+            registers[alu] = lfsr_step(registers[alu])
+    return slots
+
+
+def operand_row(value, generator):
+    """Data row whose lane e carries byte e of value in its low byte."""
+    row = 0
+    for element in range(4):
+        lane = ((value >> (8 * element)) & 0xFF) | (generator.getrandbits(24) << 8)
+        row |= lane << (32 * element)
+    return row
+
+
+def corner_program(slots):
+    """Every four rows the quads read one data row and move it into their results, the even quads
+    start the slot's operation, and the odd quads catch the two results and send them as words."""
+    count = len(slots[0])
+    length = 2 + 4 * count + 7
+    rows = {quad: [["NOP"] * 4 for _ in range(length)] for quad in range(4)}
+    controls = {quad: [[] for _ in range(length)] for quad in range(4)}
+    for quad in range(4):
+        rows[quad][0][0] = "MOV ZERO"
+        controls[quad][1].append("dmem=ptr")
+        controls[quad][length - 1].append("sleep")
+    for k in range(count):
+        base = 2 + 4 * k
+        for quad in range(4):
+            controls[quad][base].append("dmem=read")
+            rows[quad][base + 2] = ["MOV D0"] * 4
+        controls[0][base + 3].append(f"unit={slots[0][k][0]}")
+        controls[2][base + 3].append(f"unit={slots[1][k][0]}")
+        if k % 4 == 0:
+            controls[0][base + 3].append("bsend=E0")
+        rows[1][base + 7] = ["MOV ALU"] * 4
+        controls[1][base + 8].append("send")
+        rows[3][base + 8] = ["MOV ALU"] * 4
+        controls[3][base + 9].append("send")
+    text = []
+    for quad in range(4):
+        text.append(f"quad {quad}")
+        for fields, control in zip(rows[quad], controls[quad]):
+            text.append(" | ".join(fields) + (" ; " + " ".join(control) if control else ""))
+    return assemble("\n".join(text))
+
+
+def corner_data(scenario, slots, generator):
+    for quad in range(4):
+        alu, operand = quad // 2, quad % 2
+        scenario.load_data(0xF, quad, [operand_row(slot[1 + operand], generator) for slot in slots[alu]])
+
+
+def alu_corners(scenario, generator):
+    """Directed ALU operands in every cluster, after a SEED write that route writes follow."""
+    scenario.note("isa: directed ALU corners after SEED and route writes")
+    slots = corner_operations()
+    programs = corner_program(slots)
+    for quad in range(4):
+        scenario.load_program(0xF, {1 << quad: programs[quad]})
+    corner_data(scenario, slots, generator)
+
+    # Write SEED between the routes. Clusters 2 and 3 write BROUTE0 before it, and their WROUTE value
+    # has the low byte 5, the index of SEED.
+    for cluster in range(4):
+        outward, inward = ISA_ROUTES[cluster][3], ISA_ROUTES[cluster][2]
+        value = field(outward, LOCAL) | route(local=inward)
+        early = [BROUTE0] if cluster >= 2 else []
+        for index in early:
+            scenario.configure(1 << cluster, index, value)
+        scenario.configure(1 << cluster, SEED, CORNER_SEED)
+        for index in range(BROUTE0, WROUTE + 1):
+            if index not in early:
+                scenario.configure(1 << cluster, index, value)
+
+    scenario.descriptor(START, 0xF, quads=0xF)
+    scenario.wait_mesh()
+    for cluster in range(4):
+        scenario.apb_poll(SLEEP, 0x10 << cluster, 0x10 << cluster)
+    scenario.descriptor(HALT, 0xF, quads=0xF)
+
+    # Rewrite one route while the random registers are far from the seed, then run again. The
+    # second pass must continue the sequences, not restart them.
+    pairs = scenario.tile.clusters[0].pairs
+    corner_data(scenario, corner_operations([pair.lfsr for pair in pairs]), generator)
+    for cluster in range(4):
+        outward, inward = ISA_ROUTES[cluster][3], ISA_ROUTES[cluster][2]
+        scenario.configure(1 << cluster, BROUTE0 + cluster, field(outward, LOCAL) | route(local=inward))
+    scenario.descriptor(START, 0xF, quads=0xF)
+    scenario.wait_mesh()
+    for cluster in range(4):
+        scenario.apb_poll(SLEEP, 0x10 << cluster, 0x10 << cluster)
+    scenario.descriptor(HALT, 0xF, quads=0xF)
+
+
+def partial_halt(scenario):
+    """HALT of quads 1 to 3 in cluster 1 while quad 0 waits for its next byte. Quad 0 must go on
+    echoing, and the halted quads must stay halted through its restarts."""
+    scenario.note("isa: HALT without quad 0 leaves quad 0 running")
+    echo = byte_echo_program()
+    scenario.load_program(0x2, {0xF: echo})
+    source = ISA_ROUTES[1][0]
+    first = [(byte_link(source, quad), [0x11 * (quad + 1)], 0, 0) for quad in range(4)]
+    scenario.descriptor(START, 0x2, quads=0xF, during=first)
+    scenario.wait_mesh()
+    scenario.descriptor(HALT, 0x2, quads=0xE)
+    scenario.rstat(1)
+    for value in (0xA5, 0x3C):
+        scenario.tile.mesh_input(byte_link(source, 0), [value])
+        scenario.expect_outputs()
+        scenario.emit_send(byte_link(source, 0), [value])
+        scenario.wait_mesh()
+        scenario.rstat(1)
+    scenario.descriptor(HALT, 0x2, quads=0xF)
 
 
 def gen_isa():

@@ -251,3 +251,39 @@ def test_scan_clock_run_works_with_every_state_of_the_clock_pins():
         texts = [text for index, text in scenario.comments.items() if start < index < end]
         assert any(text.startswith("expected memory") for text in texts)
         assert "wait for every stream" in texts
+
+
+def test_alu_corners_reach_every_rounding_case():
+    from gen_vectors import CORNER_SEED, corner_operations, corner_program
+    from dpc_model import signed
+    slots = corner_operations()
+    assert len(corner_program(slots)[0]) <= 256
+    for alu, start in enumerate((CORNER_SEED & 0xFFFF, CORNER_SEED >> 16)):
+        random, accumulator = start, 0
+        probes, edges, masked, samples = {}, {}, {}, []
+        for op, a, b in slots[alu]:
+            result, accumulator, stepped = alu_operation(op, a, b, accumulator, random)
+            if op == 13 and b & 15 > 8:
+                samples.append((b & 15, random))
+            elif op == 13:
+                shift = b & 15
+                probes.setdefault(shift, set()).add(signed(result & 0xFF, 8))
+                edges.setdefault(shift, set()).add(signed(result >> 8, 8))
+                masked[shift] = masked.get(shift, 0) | (random & ((1 << shift) - 1))
+            if stepped:
+                random = lfsr_step(random)
+
+        # Check that lane 0 stays clear of saturation and lane 1 reaches both bounds
+        assert sorted(probes) == list(range(1, 9))
+        for shift in range(1, 9):
+            assert probes[shift] == {64, -64}
+            assert {127, -128} <= edges[shift]
+            assert masked[shift] == (1 << shift) - 1, f"shift {shift} never sees some bits of R"
+
+        # Check that each high bit of R is set once where it is rounded away and once where it is not
+        assert sorted(shift for shift, _ in samples) == list(range(9, 16))
+        for bit in range(8, 16):
+            if bit < 15:
+                assert any(shift > bit and register >> bit & 1 for shift, register in samples)
+            if bit > 8:
+                assert any(shift <= bit and register >> bit & 1 for shift, register in samples)
