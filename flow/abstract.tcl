@@ -1,6 +1,8 @@
 # Cluster views for the tile
 
-set input_db $::env(BUILD_DIR)/place.odb
+set ::clock_tree_built 1
+set input_db $::env(BUILD_DIR)/final.odb
+set spef_file $::env(BUILD_DIR)/final.spef
 
 # Read the constraints without their driving cell, which the timing model would count into every arc
 proc set_driving_cell {args} {}
@@ -10,6 +12,5 @@ source flow/rc.tcl
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build/$top.lef
 } else {
-  estimate_parasitics -placement
   write_timing_model -library_name ${top}_$corner -cell_name $top $build/$top.$corner.lib
 }

@@ -1,11 +1,13 @@
 # Repair and detailed placement
 
-set input_db $::env(BUILD_DIR)/global.odb
+set input_db $::env(BUILD_DIR)/scan.odb
 source flow/load.tcl
 source flow/rc.tcl
 set_dont_use $dont_use_repair
 
-# Legalize the repair buffers, some of which sit over blocks far from any row
+# Repair the loads that the chains added, then legalize the buffers and lockup latches
+estimate_parasitics -placement
+repair_design
 detailed_placement -max_displacement $place_max_displacement
 
 # Repair setup on the worst path first, since most misses share its high-fanout nets.

@@ -9,7 +9,8 @@ SHELL = /bin/bash
 RTL_dpc_cluster = $(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv))
 RTL_dpc_tile = $(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv rtl/top/*.sv))
 BLOCKS_dpc_cluster =
-BLOCKS_dpc_tile = build/dpc_cluster/dpc_cluster.lef build/dpc_cluster/dpc_cluster.slow.lib
+BLOCKS_dpc_tile = build/dpc_cluster/dpc_cluster.lef build/dpc_cluster/dpc_cluster.slow.lib \
+  build/dpc_cluster/dpc_cluster.fast.lib
 
 SETTINGS = flow/flow.mk flow/platform.tcl flow/settings/$$*.tcl
 OPENROAD_SCRIPTS = flow/load.tcl constraints/$$*.func.sdc
@@ -18,7 +19,7 @@ FLOOR_SCRIPTS = flow/floorplan.py flow/floorplan.tcl flow/session.py flow/pins.p
 RUN = LEVEL=$* BUILD_DIR=build/$* THREADS=$(THREADS)
 OPENROAD = openroad -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan global place abstract ci-place check-floorplan FORCE
+.PHONY: synth floorplan global ci-place check-floorplan FORCE
 .SECONDEXPANSION:
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -26,8 +27,6 @@ OPENROAD = openroad -no_init -threads $(THREADS)
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/floorplan.odb
 global: build/$(LEVEL)/global.odb
-place: build/$(LEVEL)/place.odb
-abstract: build/dpc_cluster/dpc_cluster.lef $(foreach corner,slow typical fast,build/dpc_cluster/dpc_cluster.$(corner).lib)
 
 FORCE:
 
@@ -60,26 +59,6 @@ build/%/global.hash: build/%/floorplan.odb $$(BLOCKS_$$*) flow/place.tcl flow/rc
 build/%/global.odb: build/%/global.hash
 	$(RUN) $(OPENROAD) -exit flow/place.tcl 2>&1 | tee build/$*/global.log
 
-# Repair and detailed placement
-build/%/place.hash: build/%/global.odb $$(BLOCKS_$$*) flow/detail_place.tcl flow/rc.tcl $(OPENROAD_SCRIPTS) $(SETTINGS) FORCE
-	$(stamp)
-
-build/%/place.odb: build/%/place.hash
-	$(RUN) $(OPENROAD) -exit flow/detail_place.tcl 2>&1 | tee build/$*/place.log
-
-# Cluster views for the tile, one corner per session
-build/dpc_cluster/abstract.hash: build/dpc_cluster/place.odb flow/abstract.tcl flow/load.tcl flow/rc.tcl \
-    constraints/dpc_cluster.func.sdc flow/flow.mk flow/platform.tcl flow/settings/dpc_cluster.tcl FORCE
-	$(stamp)
-
-build/dpc_cluster/dpc_cluster.lef: build/dpc_cluster/abstract.hash
-	LEVEL=dpc_cluster BUILD_DIR=build/dpc_cluster THREADS=$(THREADS) CORNER=slow VIEW=lef \
-	  $(OPENROAD) -exit flow/abstract.tcl 2>&1 | tee build/dpc_cluster/abstract_lef.log
-
-build/dpc_cluster/dpc_cluster.%.lib: build/dpc_cluster/abstract.hash
-	LEVEL=dpc_cluster BUILD_DIR=build/dpc_cluster THREADS=$(THREADS) CORNER=$* VIEW=lib \
-	  $(OPENROAD) -exit flow/abstract.tcl 2>&1 | tee build/dpc_cluster/abstract_$*.log
-
 # Checks that CI holds the cluster to, through global placement
 ci-place: build/dpc_cluster/global.odb
 	LEVEL=dpc_cluster BUILD_DIR=build/dpc_cluster THREADS=$(THREADS) MODE=func \
@@ -91,3 +70,5 @@ ci-place: build/dpc_cluster/global.odb
 check-floorplan: build/$(LEVEL)/global.odb
 	LEVEL=$(LEVEL) $(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  build/$(LEVEL)/floorplan.odb build/$(LEVEL)/global.odb 2>&1 | tee build/$(LEVEL)/check_floorplan.log
+
+include flow/backend.mk

@@ -41,9 +41,57 @@ modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
-# The hardened cluster, read through its abstract and its timing views
+# Implementation
+
+# The cluster, hardened once and placed four times
 [[macro]]
 name = "dpc_cluster"
 lef = "build/dpc_cluster/dpc_cluster.lef"
 gds = "build/dpc_cluster/final.gds"
 lib = { slow = "build/dpc_cluster/dpc_cluster.slow.lib", typical = "build/dpc_cluster/dpc_cluster.typical.lib", fast = "build/dpc_cluster/dpc_cluster.fast.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core and APB clock branches, and from the APB branch into cluster 0"
+
+# The supply bumps stand on a 43.2 um grid, centred on every second M9 strap pair from 28.74 um, with
+# VDD and VSS alternating like a chessboard. Each bump is a 16 um pad over the one M9 strap of its net
+# in its footprint, and feeds that strap at its centre and 6 um to either side.
+[power]
+sources.VDD = [
+  ["M9", 30.34, 22.74], ["M9", 30.34, 28.74], ["M9", 30.34, 34.74], ["M9", 116.74, 22.74], ["M9", 116.74, 28.74], ["M9", 116.74, 34.74],
+  ["M9", 203.14, 22.74], ["M9", 203.14, 28.74], ["M9", 203.14, 34.74], ["M9", 289.54, 22.74], ["M9", 289.54, 28.74], ["M9", 289.54, 34.74],
+  ["M9", 73.54, 65.94], ["M9", 73.54, 71.94], ["M9", 73.54, 77.94], ["M9", 159.94, 65.94], ["M9", 159.94, 71.94], ["M9", 159.94, 77.94],
+  ["M9", 246.34, 65.94], ["M9", 246.34, 71.94], ["M9", 246.34, 77.94], ["M9", 332.74, 65.94], ["M9", 332.74, 71.94], ["M9", 332.74, 77.94],
+  ["M9", 30.34, 109.14], ["M9", 30.34, 115.14], ["M9", 30.34, 121.14], ["M9", 116.74, 109.14], ["M9", 116.74, 115.14], ["M9", 116.74, 121.14],
+  ["M9", 203.14, 109.14], ["M9", 203.14, 115.14], ["M9", 203.14, 121.14], ["M9", 289.54, 109.14], ["M9", 289.54, 115.14], ["M9", 289.54, 121.14],
+  ["M9", 73.54, 152.34], ["M9", 73.54, 158.34], ["M9", 73.54, 164.34], ["M9", 159.94, 152.34], ["M9", 159.94, 158.34], ["M9", 159.94, 164.34],
+  ["M9", 246.34, 152.34], ["M9", 246.34, 158.34], ["M9", 246.34, 164.34], ["M9", 332.74, 152.34], ["M9", 332.74, 158.34], ["M9", 332.74, 164.34],
+  ["M9", 30.34, 195.54], ["M9", 30.34, 201.54], ["M9", 30.34, 207.54], ["M9", 116.74, 195.54], ["M9", 116.74, 201.54], ["M9", 116.74, 207.54],
+  ["M9", 203.14, 195.54], ["M9", 203.14, 201.54], ["M9", 203.14, 207.54], ["M9", 289.54, 195.54], ["M9", 289.54, 201.54], ["M9", 289.54, 207.54],
+  ["M9", 73.54, 238.74], ["M9", 73.54, 244.74], ["M9", 73.54, 250.74], ["M9", 159.94, 238.74], ["M9", 159.94, 244.74], ["M9", 159.94, 250.74],
+  ["M9", 246.34, 238.74], ["M9", 246.34, 244.74], ["M9", 246.34, 250.74], ["M9", 332.74, 238.74], ["M9", 332.74, 244.74], ["M9", 332.74, 250.74],
+  ["M9", 30.34, 281.94], ["M9", 30.34, 287.94], ["M9", 30.34, 293.94], ["M9", 116.74, 281.94], ["M9", 116.74, 287.94], ["M9", 116.74, 293.94],
+  ["M9", 203.14, 281.94], ["M9", 203.14, 287.94], ["M9", 203.14, 293.94], ["M9", 289.54, 281.94], ["M9", 289.54, 287.94], ["M9", 289.54, 293.94],
+  ["M9", 73.54, 325.14], ["M9", 73.54, 331.14], ["M9", 73.54, 337.14], ["M9", 159.94, 325.14], ["M9", 159.94, 331.14], ["M9", 159.94, 337.14],
+  ["M9", 246.34, 325.14], ["M9", 246.34, 331.14], ["M9", 246.34, 337.14], ["M9", 332.74, 325.14], ["M9", 332.74, 331.14], ["M9", 332.74, 337.14],
+]
+sources.VSS = [
+  ["M9", 70.34, 22.74], ["M9", 70.34, 28.74], ["M9", 70.34, 34.74], ["M9", 156.74, 22.74], ["M9", 156.74, 28.74], ["M9", 156.74, 34.74],
+  ["M9", 243.14, 22.74], ["M9", 243.14, 28.74], ["M9", 243.14, 34.74], ["M9", 329.54, 22.74], ["M9", 329.54, 28.74], ["M9", 329.54, 34.74],
+  ["M9", 27.14, 65.94], ["M9", 27.14, 71.94], ["M9", 27.14, 77.94], ["M9", 113.54, 65.94], ["M9", 113.54, 71.94], ["M9", 113.54, 77.94],
+  ["M9", 199.94, 65.94], ["M9", 199.94, 71.94], ["M9", 199.94, 77.94], ["M9", 286.34, 65.94], ["M9", 286.34, 71.94], ["M9", 286.34, 77.94],
+  ["M9", 70.34, 109.14], ["M9", 70.34, 115.14], ["M9", 70.34, 121.14], ["M9", 156.74, 109.14], ["M9", 156.74, 115.14], ["M9", 156.74, 121.14],
+  ["M9", 243.14, 109.14], ["M9", 243.14, 115.14], ["M9", 243.14, 121.14], ["M9", 329.54, 109.14], ["M9", 329.54, 115.14], ["M9", 329.54, 121.14],
+  ["M9", 27.14, 152.34], ["M9", 27.14, 158.34], ["M9", 27.14, 164.34], ["M9", 113.54, 152.34], ["M9", 113.54, 158.34], ["M9", 113.54, 164.34],
+  ["M9", 199.94, 152.34], ["M9", 199.94, 158.34], ["M9", 199.94, 164.34], ["M9", 286.34, 152.34], ["M9", 286.34, 158.34], ["M9", 286.34, 164.34],
+  ["M9", 70.34, 195.54], ["M9", 70.34, 201.54], ["M9", 70.34, 207.54], ["M9", 156.74, 195.54], ["M9", 156.74, 201.54], ["M9", 156.74, 207.54],
+  ["M9", 243.14, 195.54], ["M9", 243.14, 201.54], ["M9", 243.14, 207.54], ["M9", 329.54, 195.54], ["M9", 329.54, 201.54], ["M9", 329.54, 207.54],
+  ["M9", 27.14, 238.74], ["M9", 27.14, 244.74], ["M9", 27.14, 250.74], ["M9", 113.54, 238.74], ["M9", 113.54, 244.74], ["M9", 113.54, 250.74],
+  ["M9", 199.94, 238.74], ["M9", 199.94, 244.74], ["M9", 199.94, 250.74], ["M9", 286.34, 238.74], ["M9", 286.34, 244.74], ["M9", 286.34, 250.74],
+  ["M9", 70.34, 281.94], ["M9", 70.34, 287.94], ["M9", 70.34, 293.94], ["M9", 156.74, 281.94], ["M9", 156.74, 287.94], ["M9", 156.74, 293.94],
+  ["M9", 243.14, 281.94], ["M9", 243.14, 287.94], ["M9", 243.14, 293.94], ["M9", 329.54, 281.94], ["M9", 329.54, 287.94], ["M9", 329.54, 293.94],
+  ["M9", 27.14, 325.14], ["M9", 27.14, 331.14], ["M9", 27.14, 337.14], ["M9", 113.54, 325.14], ["M9", 113.54, 331.14], ["M9", 113.54, 337.14],
+  ["M9", 199.94, 325.14], ["M9", 199.94, 331.14], ["M9", 199.94, 337.14], ["M9", 286.34, 325.14], ["M9", 286.34, 331.14], ["M9", 286.34, 337.14],
+]

@@ -1,0 +1,22 @@
+# Back-end cells and settings
+
+# Clock tree cells, in the flavour of the flops
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_memory_cell BUFx4_ASAP7_75t_L
+set clock_pad_cell BUFx4_ASAP7_75t_L
+set memory_masters {fakeram_256x64 fakeram_256x128}
+
+# Scan lockup latch, open while its clock is low
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+
+# Fill, with decaps where they fit
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Layout views for extraction and streaming
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
+
+source flow/settings/$::env(LEVEL).backend.tcl

@@ -1,0 +1,44 @@
+# Global route, repair and fill
+
+set ::clock_tree_built 1
+set input_db $::env(BUILD_DIR)/cts.odb
+source flow/load.tcl
+source flow/backend.tcl
+source flow/rc.tcl
+set_dont_use $dont_use_repair
+set_wire_rc -clock -layer M5
+# Leave scan_en free so that shift paths get hold repair. A lockup latch opens half a cycle after
+# its register, and at the tile it leads into another clock's branch, so its paths are left to shift mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_cells -quiet scan_lockup_*]
+
+# Route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_report_file $build/grt_congestion.rpt -verbose
+
+# Repair on the routed estimates, rerouting only what moved
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $place_max_displacement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
+
+# Fill every row, keeping the taps, so that the router sees the final cells
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Save and report
+write_db $build/grt.odb
+estimate_parasitics -global_routing
+set stage grt
+source flow/clock_report.tcl
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded > $build/grt_timing.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $build/grt_hold.txt
+tee -file $build/grt_summary.txt report_wns
+tee -append -file $build/grt_summary.txt report_tns
+tee -append -file $build/grt_summary.txt {report_worst_slack -min}
+tee -append -file $build/grt_summary.txt report_design_area
