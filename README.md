@@ -31,7 +31,8 @@ on the fakeram macros (typical-only views) is an estimate.
 | INT16 MACs per cluster cycle | 2 | 2 | d9e29a5, workload |
 | Words per link cycle | 1 | 1.0 | d9e29a5, workload |
 | Testbench runs | all pass | 12 of 12 | d9e29a5, `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | d9e29a5, `signoff` mutants |
+| Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | d9e29a5, `signoff` mutants |
+| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 69efc86, `signoff` mutants on `dpc_cluster` |
 | Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | d9e29a5, `signoff` coverage |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis | 24fb24a, flow synthesis |
 | Top's own cells | about 15,000 (ceiling 30,000) | 9,805 at synthesis | 24fb24a, flow synthesis |
@@ -41,11 +42,13 @@ on the fakeram macros (typical-only views) is an estimate.
 | Setup at SS, cluster | met | WNS 0.0 ps after detailed placement | 24fb24a, flow placement (place-3) |
 | Setup at SS, tile | met | WNS 0.0 ps after detailed placement | 07fe27d, flow placement (place-1) |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
-| Insertion delay, skew | 595 ps, 100 ps | not measured yet | |
+| Insertion delay, skew | 595 ps, 100 ps (cluster 400 ps, 70 ps) | cluster tree built, median register arrival 392 ps at SS; repair after the tree not converged, skew not measured | 774595a, flow clock tree stage |
 | Hold buffers, SLVT share | under 10%, at most 28% | SLVT 0.1% of cluster cells placed; hold not yet repaired | 24fb24a |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | not measured yet | |
-| Idle power ratio | at most 15% | not measured yet | |
-| Scan | four balanced chains per partition, four at the top | flops swapped, chains stitched at the cluster; shift not yet simulated | |
+| Idle power ratio | at most 15% | 11.0% at SS, an estimate on placed netlists with no clock tree | 24fb24a placed netlists, `scripts/idle_power_ratio` |
+| Scan | four balanced chains per partition, four at the top | cluster: 1,607, 1,606, 1,606 and 1,606 flops, each shifts its length (`scripts/scan_shift_sim`); top: flops swapped, not yet on chains | 774595a, flow scan stage |
+| Plain strips at the top | 12 um at most | 19.66 um square free of cells at the north end of the spine (miss) | 24fb24a placed tile, `scripts/layout_targets` |
+| Flat timing across both levels | met at SS and FF | setup +5.4 ps at SS, hold -10.8 ps at FF, on placed netlists with ideal clocks before hold repair | 24fb24a, `scripts/flat_timing` |
 
 
 ## What is closed and what is open
@@ -64,13 +67,19 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS and a whole `signoff run` of each level are in
-  progress; nothing is signed off. `signoff/pending` lists what is known to
-  miss.
-- Insertion delay, skew, hold buffers, IR drop, the idle power ratio, scan
-  shift and flat timing across both levels are not measured yet.
-- One mutant survives that only scan shift can show (the cluster root gate's
-  test enable), and is left to the scan shift simulation of the netlist.
+- The clock trees, routing, GDS and a whole `signoff run` of each level: the
+  stages are in the flow, the cluster's tree is built, and its repair is not
+  yet converged. Nothing is signed off, and `signoff/pending` lists every
+  check that cannot pass yet with its reason.
+- The project's own checks (`make checks`) run on placed databases today and
+  fail where their input is not built yet: insertion and skew, hold-buffer
+  area, IR drop and the routed idle ratio are still owed, the top's own scan
+  flops are not yet on chains, and the tile has a 19.66 um empty square at
+  the north end of its spine against the 12 um limit on plain strips.
+- Survivors of the mutant draws: the cluster root gate's test enable (only
+  scan shift can show it, and the scan shift simulation covers it on the
+  netlist), the root gate's enable stuck at 1 (power only), and the DMA's
+  configuration index loaded from every word (no port check found yet).
 
 
 ## Using the repository
@@ -83,6 +92,9 @@ Open:
 | `make synth place LEVEL=dpc_cluster` | Synthesizes and places the cluster; `LEVEL=dpc_tile` for the top |
 | `make ci-place` | The cluster's flow through global placement, with its constraint, macro and supply checks |
 | `make check-floorplan` | Holds the placed cluster to the floorplan and scan targets |
+| `make scan cts grt route final gds LEVEL=...` | The back-end stages: scan chains, clock tree, global and detailed routing, final database and GDS |
+| `make checks` | The project's own checks beyond sign-off: scan shift, reset four-state simulation, floorplan and cell-mix targets, clock report, flat timing, idle power ratio (about 30 minutes) |
+| `signoff run signoff/dpc_cluster.toml`, then `signoff/dpc_tile.toml` | The whole sign-off of each level |
 | `bash .ci/run` | Everything that CI runs, ending with `N passed, N failed` |
 
 `build/` holds every result and is never committed. Each flow stage writes its
