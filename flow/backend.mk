@@ -11,13 +11,14 @@ BACK_SETTINGS = $(SETTINGS) flow/backend.mk flow/backend.tcl flow/settings/$$*.b
 BACK_SCRIPTS = $(OPENROAD_SCRIPTS) flow/rc.tcl
 REPORT_SCRIPTS = flow/clock_report.tcl
 
-.PHONY: scan place cts grt route final gds picture abstract
+.PHONY: scan place cts grt route eco final gds picture abstract
 
 scan: build/$(LEVEL)/scan.odb
 place: build/$(LEVEL)/place.odb
 cts: build/$(LEVEL)/cts.odb
 grt: build/$(LEVEL)/grt.odb
 route: build/$(LEVEL)/route.odb
+eco: build/$(LEVEL)/eco.odb
 final: build/$(LEVEL)/final.odb
 gds: build/$(LEVEL)/final.gds
 picture: runs/$(LEVEL).png
@@ -62,8 +63,16 @@ build/%/route.odb: build/%/route.hash
 	LEVEL=$* BUILD_DIR=build/$* THREADS=$(ROUTE_THREADS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl 2>&1 | tee build/$*/route.log
 
+# Post-route ECO: repair on extracted parasitics, then route what changed
+build/%/eco.hash: build/%/route.odb $$(BLOCKS_$$*) flow/eco.tcl $(BACK_SCRIPTS) $(BACK_SETTINGS) FORCE
+	$(stamp)
+
+build/%/eco.odb: build/%/eco.hash
+	LEVEL=$* BUILD_DIR=build/$* THREADS=$(ROUTE_THREADS) CORNERS="$(CORNERS)" \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 | tee build/$*/eco.log
+
 # Final database, netlist, DEF and extracted timing
-build/%/final.hash: build/%/route.odb $$(BLOCKS_$$*) flow/final.tcl $(BACK_SCRIPTS) $(REPORT_SCRIPTS) $(BACK_SETTINGS) FORCE
+build/%/final.hash: build/%/eco.odb $$(BLOCKS_$$*) flow/final.tcl $(BACK_SCRIPTS) $(REPORT_SCRIPTS) $(BACK_SETTINGS) FORCE
 	$(stamp)
 
 build/%/final.odb: build/%/final.hash

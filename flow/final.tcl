@@ -1,21 +1,12 @@
 # Final database, netlist and extracted timing
 
 set ::clock_tree_built 1
-set input_db $::env(BUILD_DIR)/route.odb
+set input_db $::env(BUILD_DIR)/eco.odb
 source flow/load.tcl
 source flow/backend.tcl
 source flow/rc.tcl
 
-# Give each net that shares its name with a cell a name of its own, since a netlist cannot hold both.
-# The clock tree stage names a memory's clock buffer and its net alike.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    puts "final: net $name renamed ${name}_net"
-  }
-}
 
 # Cut the M6 straps and the supply pins on them back to the core. They ran to the die edge, where
 # they shorted mesh pins on M6, and the top reaches them from M7 inside the core.
@@ -75,12 +66,12 @@ puts "final: $trimmed M6 straps and supply pins cut back to the core"
 
 # Check the cells and the routing
 check_placement -verbose
-set markers 0
-if {[file exists $build/route_drc.rpt]} {
-  set file [open $build/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
+if {![file exists $build/eco_drc.rpt]} {
+  utl::error FLW 3 "final: no router report $build/eco_drc.rpt"
 }
+set file [open $build/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
 puts "final: $markers routing markers left by the router"
 
 # Save the database, the netlist and the DEF before extraction, which drops the router's patches

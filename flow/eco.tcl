@@ -1,0 +1,186 @@
+# Post-route ECO: repair slew, setup and hold on extracted parasitics, then route only what changed
+
+set ::clock_tree_built 1
+set input_db $::env(BUILD_DIR)/route.odb
+source flow/load.tcl
+source flow/backend.tcl
+source flow/rc.tcl
+set_dont_use $dont_use_repair
+set block [ord::get_db_block]
+
+# Give each net that shares its name with a cell a name of its own, since neither a netlist nor
+# parasitics can hold both. The clock tree stage names a memory's clock buffer and its net alike.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "eco: net $name renamed ${name}_net"
+  }
+}
+
+# The repair runs only where a level's back-end settings ask for it (eco_repair 1). No level does
+# yet: the router takes up the whole block again for the changed nets, which on the cluster came to
+# 20% of a first pass in 30 minutes on three threads. Without it the database passes on with the
+# names mended and the router's markers as they were.
+if {![info exists eco_repair] || !$eco_repair} {
+  puts "eco: no repair at this level"
+  file delete $build/eco_drc.rpt
+  if {[file exists $build/route_drc.rpt]} {
+    file copy $build/route_drc.rpt $build/eco_drc.rpt
+  }
+  write_db $build/eco.odb
+  exit
+}
+
+# As in the flow's repair: scan_en free, so that shift paths get hold repair, and lockup latches left
+# to shift mode. In shift mode the scan enable arrives at the mean clock arrival at the earliest, which
+# the functional constraints leave untimed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_cells -quiet scan_lockup_*]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
+# Extract the routed wires and time every corner with them
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  global build corners rcx_rules top mode
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build/$name.spef
+  foreach view $corners {
+    read_spef -corner $view $build/$name.spef
+  }
+}
+proc report {name} {
+  global build
+  tee -file $build/$name.txt report_wns
+  tee -append -file $build/$name.txt report_tns
+  tee -append -file $build/$name.txt {report_worst_slack -min}
+  tee -append -file $build/$name.txt {report_check_types -max_slew -max_capacitance -violators}
+}
+extract eco_before
+report eco_before
+
+# Remember each cell's master, to tell new and resized cells from the rest
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Take the fill out so that new cells find room, and let the global router follow every change from
+# here, so that new and changed nets get guides
+remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
+
+# Hang each register that the tree builder left far from its leaf buffer on the nearest leaf buffer of
+# the same branch: one such register, 72 um from its leaf, broke the clock slew limit
+set leaf_reach 30.0
+set dbu [$block getDbUnitsPerMicron]
+proc leaf_branch {inst} {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> branch]} {
+    return $branch
+  }
+  return ""
+}
+proc distance {a b} {
+  global dbu
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set branch [leaf_branch $inst]
+  if {$branch ne ""} {
+    dict lappend leaves $branch $inst
+  }
+}
+set rehung {}
+dict for {branch buffers} $leaves {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$sink getMaster] getType] ne "CORE"} continue
+      if {[distance $buffer $sink] <= $leaf_reach} continue
+      set nearest $buffer
+      foreach other $buffers {
+        if {[distance $other $sink] < [distance $nearest $sink]} {
+          set nearest $other
+        }
+      }
+      if {$nearest eq $buffer} continue
+      set target [[$nearest findITerm Y] getNet]
+      puts [format "eco: %s moved from %s (%.1f um) to %s (%.1f um)" [$sink getName] [$buffer getName] \
+        [distance $buffer $sink] [$nearest getName] [distance $nearest $sink]]
+      $iterm disconnect
+      $iterm connect $target
+      lappend rehung $net $target
+    }
+  }
+}
+
+# Repair on the extracted parasitics
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize only the new and resized cells: the others stay where the router left them
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement -max_displacement {20 20}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every net on a new or resized cell, and route those nets again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net $rehung {
+  dict set nets [$net getName] $net
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# Every net to route again needs guides, or the router leaves it open
+set unguided 0
+dict for {name net} $nets {
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 2 "eco: $unguided of [dict size $nets] nets to route again have no guides"
+}
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+# Fill again, and report on a second extraction
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+write_db $build/eco.odb
+extract eco_after
+report eco_after
