@@ -229,13 +229,18 @@ module dpc_cluster (
   );
 
 `ifndef SYNTHESIS
+  // Check every copy against the stall decoded from the current state, once a reset has been seen
   logic reset_seen;
 
-  // Check every copy against the stall decoded from the current state
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
-    end else if (reset_seen && ({switch_advance, pair_advance, quad_advance} != {7{~(|stall_request)}})) begin
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen && ({switch_advance, pair_advance, quad_advance} != {7{~(|stall_request)}})) begin
       $error("dpc_cluster: stall register %b differs from the stall requests %b",
              ~{switch_advance, pair_advance, quad_advance}, stall_request);
     end

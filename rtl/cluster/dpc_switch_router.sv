@@ -61,11 +61,20 @@ module dpc_switch_router #(
   end
 
 `ifndef SYNTHESIS
-  // Check the selects against the route fields
+  // Check the selects against the route fields, once a reset has been seen
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     for (int o = 0; o < 5; o++) begin
       for (int i = 0; i < 5; i++) begin
-        if (!rst && select[o][i] != (route[3*o +: 3] == 3'(i + 1))) begin
+        if (reset_seen && !rst && select[o][i] != (route[3*o +: 3] == 3'(i + 1))) begin
           $error("dpc_switch_router: select of output %0d does not match its route", o);
         end
       end

@@ -89,9 +89,18 @@ module dpc_link_rx
   assign head_data = entry[read_ptr];
 
 `ifndef SYNTHESIS
-  // Check the sender kept to its credits
+  // Check the sender kept to its credits, once a reset has been seen
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst && push && !take && count == COUNT_BITS'(LINK_DEPTH)) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst && push && !take && count == COUNT_BITS'(LINK_DEPTH)) begin
       $error("dpc_link_rx: word arrived with the buffer full");
     end
   end

@@ -63,12 +63,21 @@ module dpc_link_tx
   end
 
 `ifndef SYNTHESIS
-  // Check the sender kept to its credits
+  // Check the sender kept to its credits, once a reset has been seen
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst && send && !ready) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !rst && send && !ready) begin
       $error("dpc_link_tx: send without a credit");
     end
-    if (!rst && refund && !spend && credits == COUNT_BITS'(LINK_DEPTH)) begin
+    if (reset_seen && !rst && refund && !spend && credits == COUNT_BITS'(LINK_DEPTH)) begin
       $error("dpc_link_tx: credit returned to a full counter");
     end
   end
