@@ -181,11 +181,10 @@ Input                 Expected misses
 Last results
 ------------
 
-The last run (``make checks`` at commit 7957ca7) read the routed cluster (``final.odb``, its netlist
-and sign-off's parasitics) and the tile after global routing (``grt.odb``), whose detailed routing
-did not converge. Every check that needs the routed tile reported that miss, and the tile's figures
-use parasitics estimated from placement. The plain-strip figure is from the same database after the
-measure stopped counting fill cells (commit 7957ca7).
+The last run (``make checks`` at commit 111ed6f) read the routed cluster of ``cluster-final`` and the
+routed tile of ``tile-route`` (``final.odb``, their netlists and sign-off's parasitics of each level).
+The tile's routing stopped after four passes with 1,935 markers, so its parasitics include wires that
+break the rules.
 
 ======================  ===================================================================  ======
 Check                   Figure                                                               Result
@@ -199,13 +198,13 @@ SLVT share              0.4% of the cluster's cells, 1.4% of the top's, 0.5% of 
 Cluster scan chains     1607, 1606, 1606 and 1606 flops, each shifting in exactly its        Pass
                         length, in agreement with the flow's description
 Tile scan chains        7162, 7157, 7157 and 7157 flops, the top's chain and then the same   Pass
-                        chain of each cluster, each shifting in exactly its length
-Clock tree              Cluster 469.5 ps, skew 117.9 ps at SS. Cluster pins at 325.3 ps,     Miss
-                        matched within 50.7 ps. Tile 860.7 ps, skew 234.4 ps at SS
-Flat timing             Setup -45.9 ps at SS and +197.3 ps at FF, hold -59.6 ps at SS and     Miss
-                        -87.0 ps at FF, in ``func``, run after the parser fix of commit
-                        bc7da4b (the first run stopped on a timer warning in its output)
-Edge hop                Setup at least +238.5 ps (E to W, SS), hold at least +9.8 ps (S to   Pass
-                        N, FF)
+                        chain of each cluster, each shifting in exactly its length through
+                        both routed netlists
+Clock tree              Cluster 469.5 ps, skew 117.9 ps at SS. Cluster pins at 277.7 ps,     Miss
+                        matched within 22.4 ps. Tile 783.3 ps, skew 176.4 ps at SS
+Flat timing             Setup -276.4 ps at SS and +111.7 ps at FF, hold -63.3 ps at SS and    Miss
+                        -18.9 ps at FF, in ``func``
+Edge hop                Setup at least +237.9 ps (E to W, SS), hold at least +48.9 ps (W to  Pass
+                        E, FF)
 Idle ratio              18.8% at SS (13.80 of 73.50 mW), with the clock trees                Miss
 ======================  ===================================================================  ======

@@ -51,12 +51,48 @@ assertions now wait until a reset has been seen (commit ``2f2b0d5``).
 ECO
 ---
 
-A repair of the routed cluster on extracted parasitics (``repair_timing`` for
-setup and hold, then the touched nets routed again) resized eight cells and
+A first repair of the routed cluster on extracted parasitics (``repair_timing``
+for setup and hold, then the touched nets routed again) resized eight cells and
 added 59 hold buffers, with an estimated setup slack of +5.4 ps. Its detailed
 routing of the 366 touched nets reported 675,309 markers at 30% of the first
-pass and was stopped. The routed cluster is signed off without an ECO, and the
-setup and hold misses below stay open.
+pass and was stopped.
+
+The ECO is now a stage of the flow (``flow/eco.tcl``, between detailed routing
+and the final stage), written after that run: it extracts the routed wires, takes
+the fill out, lets the global router follow every change, hangs registers that
+the tree builder left far from their leaf buffer on the nearest leaf of the same
+branch, repairs slew, setup and hold at both corners, legalizes only the new and
+resized cells with every other cell locked, destroys the wires of each touched
+net and routes them again. On the cluster of ``cluster-final`` it found, before
+any routing:
+
+=====================================  ==========================================
+Step                                   Result
+=====================================  ==========================================
+Start (its own extraction, SS and FF)  setup -33.53 ps, hold -43.70 ps (scan_en
+                                       to SE, taken at the mean clock arrival)
+Registers hung on a nearer leaf        11, among them the root gate's enable
+                                       register, 85.9 um from its leaf (19.2 um
+                                       after)
+Slew and capacitance                   142 and 3 misses; 216 buffers, 39 resized
+Setup                                  10 endpoints, -34.7 to +10.9 ps, 30 resized
+Hold                                   197 endpoints, -43.7 to +10.0 ps, 196
+                                       buffers
+Cells to legalize, nets to route       480, 939
+=====================================  ==========================================
+
+Its first run started the incremental global router only after the edits, so
+that 506 pins of the new cells lay on nets without guides, which the router
+would have left open. A scratch session found it; the stage now starts the
+router before the first edit and stops (FLW-2) if any net to route has no
+guide. The second run passed that check, but its detailed routing took up the
+whole block again: 20% of the first pass in 30 minutes on three threads, at
+16.7 GB, against 37 minutes for a whole first pass on ten. It was stopped to
+leave the cores to the tile's routing. The stage therefore runs its repair only
+where a level's settings ask for it (``eco_repair``), which none does yet, and
+otherwise passes the routed database on with its net names mended. The routed
+cluster is signed off without an ECO, and the setup, hold, slew and clock-slew
+misses below stay open.
 
 Results
 -------

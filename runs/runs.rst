@@ -154,3 +154,36 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - about 5,300
      - 110,119
      - tile_global_route
+   * - tile-pad
+     - tile
+     - 24fb24a
+     - global route, density 0.55 and padding, stopped (GRT-0229)
+     - -256.9
+     - not run
+     - -47.0 (after the tree)
+     - 0
+     - not run
+     - 110,195
+     - tile_route
+   * - tile-route
+     - tile
+     - 24fb24a
+     - four passes of detailed route, final, sign-off (flow 111ed6f)
+     - -276.4
+     - -3,645.9
+     - -3.2 (FF)
+     - 0
+     - 1,935
+     - 110,119
+     - tile_route
+   * - eco-1
+     - cluster
+     - 24fb24a
+     - ECO repair on cluster-final, routing stopped
+     - +10.9 (estimated)
+     - 0 (estimated)
+     - +10.0 (estimated)
+     - not run
+     - not run
+     - not run
+     - cluster_route

@@ -32,6 +32,6 @@ set min_clock_layer M4
 # 0.25 global routing had not converged after 26 rounds, at 0 it ended without overflow in 15
 set route_adjustment 0.0
 
-# Four passes of the detailed router, about 1 h 45 min on eleven threads. The router does not converge
+# Four passes of the detailed router, about 2 h on eleven threads. The router does not converge
 # on the tile yet (runs/tile_route.rst), and a run without a bound would not end in a working day.
 set route_passes 4
