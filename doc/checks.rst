@@ -206,5 +206,5 @@ Flat timing             Setup -276.4 ps at SS and +111.7 ps at FF, hold -63.3 ps
                         -18.9 ps at FF, in ``func``
 Edge hop                Setup at least +237.9 ps (E to W, SS), hold at least +48.9 ps (W to  Pass
                         E, FF)
-Idle ratio              18.8% at SS (13.80 of 73.50 mW), with the clock trees                Miss
+Idle ratio              18.8% at SS (13.83 of 73.50 mW), with the clock trees                Miss
 ======================  ===================================================================  ======

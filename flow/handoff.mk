@@ -31,8 +31,14 @@ handoff: build/dpc_tile/final.gds $(TILE_VIEWS) build/dpc_tile/final.v build/dpc
 	cp constraints/dpc_tile.func.sdc constraints/dpc_tile.shift.sdc $(HANDOFF_DIR)
 	scripts/clock_report | tee $(HANDOFF_DIR)/clock_report.txt
 
-# Sign off the cluster, then the tile that reads it as a hardened block
+# Sign off the cluster, then the tile that reads it as a hardened block, then run the project's own
+# checks, which read both sign-off runs' parasitics. Each result is kept, and the target fails if any
+# failed. Only the checks' line calls make, so that make -n runs no sign-off.
+STATUS_DIR = build/signoff-status
+
 signoff: build/dpc_cluster/final.gds build/dpc_tile/final.gds $(BLOCKS_dpc_tile) build/dpc_cluster/dpc_cluster.typical.lib
-	signoff run signoff/dpc_cluster.toml; cluster=$$?; \
-	signoff run signoff/dpc_tile.toml; tile=$$?; \
-	test $$cluster -eq 0 -a $$tile -eq 0
+	mkdir -p $(STATUS_DIR)
+	signoff run signoff/dpc_cluster.toml; echo $$? > $(STATUS_DIR)/dpc_cluster
+	signoff run signoff/dpc_tile.toml; echo $$? > $(STATUS_DIR)/dpc_tile
+	$(MAKE) --no-print-directory checks; echo $$? > $(STATUS_DIR)/checks
+	test "$$(cat $(STATUS_DIR)/dpc_cluster $(STATUS_DIR)/dpc_tile $(STATUS_DIR)/checks | tr -d '\n')" = 000

@@ -141,6 +141,13 @@ the tile's misses, each now in ``signoff/pending`` with its figure::
    N/A   faults       no [[fault]] is listed for this run
    FAIL  record       0 of 1 items passed
 
+A run of the nine checks that had failed on stale rows (``--only``, with the
+rows removed) passed all eight that apply (antenna has no rules in the kit). A run
+of the gate-level check alone after 532f5a7, whose cluster checks wait for a
+reset, still stopped every run at 1 to 2 ns, now on the cluster's stall check and
+the link transmit check: the power-up state can raise the cluster's reset for a
+cycle before the real reset arrives.
+
 The slack, clock and electrical figures time the clusters by their Liberty views;
 ``scripts/flat_timing`` times both routed netlists flat (``doc/checks.rst``).
 

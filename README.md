@@ -42,10 +42,10 @@ and gave the same figures. The run `tile-route` is the tile of `tile-grt` (flow 
 5fbd82d, with the cluster's early views from its globally routed database) taken
 through four passes of detailed routing, which leave 1,935 markers, then the final
 stage, the GDS and a whole `signoff run signoff/dpc_tile.toml --record` at 111ed6f
-(`runs/tile_route.rst`). Its verdict is SIGNOFF FAIL: each check that failed did so only on a row of
-`signoff/pending` written before the tile was routed, and passes, and 14 checks stay
-open. Every figure that rests on
-the fakeram macros (typical-only views) is an estimate.
+(`runs/tile_route.rst`). Its verdict is SIGNOFF FAIL: each check that failed did
+so only on a row of `signoff/pending` written before the tile was routed, and
+passes, and 14 checks stay open. Every figure that rests on the fakeram macros
+(typical-only views) is an estimate.
 
 | Target | Specification | Result | Commit, run |
 | --- | --- | --- | --- |
@@ -74,7 +74,7 @@ the fakeram macros (typical-only views) is an estimate.
 | Hold buffers | under 10% of cell area | cluster 6.90%, top's own 13.98% (miss) | `cluster-final`, `tile-route`, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.4%, top 1.4%, tile 0.5% | `cluster-final`, `tile-route`, `scripts/layout_targets` |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.67% (4.7 mV), static, supplies at its M6 pins; tile 2.20% on VDD and 2.32% on VSS at its 96 bump points (misses) | `cluster-final`, `tile-route`, `signoff` ir |
-| Idle power ratio | at most 15% | 18.8% at SS (13.80 of 73.50 mW), with the clock trees, on the routed cluster and the globally routed tile (miss) | `cluster-final`, `tile-grt`, `scripts/idle_power_ratio` |
+| Idle power ratio | at most 15% | 18.8% at SS (13.83 of 73.50 mW of standard-cell power), with the clock trees, on both routed levels (miss) | `cluster-final`, `tile-route`, `scripts/idle_power_ratio` at 111ed6f |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,162, 7,157, 7,157, 7,157 through the top and the four clusters; every chain shifts exactly its length in both routed netlists | `cluster-final`, `tile-route`, `scripts/scan_shift_sim` |
 | Plain strips at the top | 12 um at most | 14.13 um square with no logic cell in the spine above the row channel (miss) | `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -276.4 ps at SS, +111.7 ps at FF; hold -63.3 ps at SS, -18.9 ps at FF (misses); the tile-edge hop meets both at SS and FF (worst setup +237.9 ps, E to W at SS; worst hold +48.9 ps, W to E at FF); both routed netlists with sign-off's parasitics | `cluster-final`, `tile-route`, `scripts/flat_timing` at 111ed6f |
@@ -122,7 +122,9 @@ Open:
   drop 2.20% and 2.32% against 2% at the top.
 - The tile's gate-level runs stopped on the cluster's link checks before the
   reset reached them. The checks now wait for a reset (532f5a7, simulation
-  only); the runs were not repeated here.
+  only), but a rerun of the gate-level runs alone still stopped at 1 to 2 ns:
+  the power-up state can raise the cluster's reset for one cycle, so the checks
+  need a reset held for several cycles.
 - The tile's structure, crossing and equivalence entries: 74 constant outputs
   and 13 unread inputs to list with their reasons, 83 crossings (the lockup
   latches into cluster 0 among them) to list, and cluster 0's chain inputs,
@@ -161,7 +163,7 @@ Open:
 | `make check-floorplan` | Holds the placed cluster to the floorplan and scan targets |
 | `make scan cts grt route eco final gds LEVEL=...` | The back-end stages: scan chains, clock tree, global and detailed routing, the ECO stage, final database and GDS; `make abstract` writes the cluster's views for the tile |
 | `make checks` | The project's own checks beyond sign-off: scan shift, reset four-state simulation, floorplan and cell-mix targets, clock report, flat timing, idle power ratio (about 30 minutes) |
-| `make signoff` | The whole sign-off of the cluster, then of the tile (`signoff run signoff/dpc_cluster.toml`, then `signoff/dpc_tile.toml`) |
+| `make signoff` | The whole sign-off of the cluster, then of the tile (`signoff run signoff/dpc_cluster.toml`, then `signoff/dpc_tile.toml`), then `make checks`; fails if any of the three fails |
 | `make handoff` | Writes the tile's GDS, LEF and Liberty at three corners, both levels' netlists and parasitics, the tile's constraints and the clock report into `build/handoff` |
 | `bash .ci/run` | Everything that CI runs, ending with `N passed, N failed` |
 
