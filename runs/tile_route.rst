@@ -21,23 +21,24 @@ A run of two passes on twelve threads (19,943 and then 6,161 markers, 18 and
    x 168-180, y 120-132 (spine, beside staging memory 0)     387
    x 192-204, y   0-12                                        344
 
-Two thirds of the markers lie in the spine's west half around staging memory 0
-and in the middle of the south strip, the places where the placer packed the
+More than half of the markers lie in the spine's west half around staging
+memory 0 and in the middle of the south strip, the places where the placer packed the
 top's cells to 0.80 to 0.96 of each 6 um square (``scripts/cell_density.py``
 on the globally routed database). By type they are shorts on M3
 (1,116), end-of-line keep-outs on M2 to M4 (1,980) and spacing on M3 (598).
 1,491 of them touch VDD or VSS: beside each staging memory the power grid's
 channel repair draws a narrow M7 strap pair at x = 169.9 to 170.3 um, 0.4 um
 in front of the memory's halo, and ties it to every M2 rail with a via stack
-on M3 to M6. That stack wall stands between the memory's 267 signal pins on M4 and
-the cells that drive them.
+on M3 to M6. That stack wall stands between the memory's 267 signal pins on M4
+and the cells that drive them.
 
 Spreading the top's cells
 -------------------------
 
 A rerun from synthesis with a placement density of 0.55 and one free site on
 each side of every cell (padding in global and detailed placement) kept the
-fullest 6 um square at 0.83 after the clock tree, against 0.96. It cost timing:
+fullest 6 um square at 0.83 after the clock tree, against 0.96 in the globally
+routed tile of ``tile-grt``. It cost timing:
 setup -81.8 ps after the tree, hold repair stopped at -47.0 ps on scan inputs
 (649 buffers, 3,320 endpoints, RSZ-0064), and at global routing setup was
 -256.9 ps on the loader's data to cluster 3's port before the repair in the
@@ -52,17 +53,16 @@ The database of those two passes was routed again (eleven threads), to carry on
 where they stopped. Both of its passes ended with exactly 6,138 markers and the
 same count on every layer and rule, so the router mended none of the markers
 that it had read with the wires. Carrying on from a saved database is therefore
-no way to route the tile in parts. The
-route stage now takes a bound on the router's passes from the level's settings
-(``route_passes``, four at the tile), so that it ends, writes its database and
-reports what is left.
+no way to route the tile in parts. The route stage now takes a bound on the
+router's passes from the level's settings (``route_passes``, four at the tile),
+so that it ends, writes its database and reports what is left.
 
 Routed tile
 -----------
 
-The route stage (``flow/detail_route.tcl`` of commit ``111ed6f``, four passes)
-on the globally routed tile of ``tile-grt``, on eleven threads, is the run
-``tile-route``:
+The route stage's command (``flow/detail_route.tcl`` of commit ``111ed6f``, four
+passes), run on the globally routed tile of ``tile-grt`` on eleven threads with a
+marker report after each pass as well, is the run ``tile-route``:
 
 =====  ===========  ==========
 Pass   Markers      Time (min)
@@ -74,9 +74,8 @@ Pass   Markers      Time (min)
 =====  ===========  ==========
 
 The first two passes repeat the earlier runs on four and twelve threads marker
-for marker.
-Wire length is 280,589 um with 231,563 vias. The 1,935 markers left lie where the
-first ones did (``scripts/route_markers build/dpc_tile/route_drc.rpt``)::
+for marker. Wire length is 280,589 um with 231,563 vias. The 1,935 markers left
+lie where the first ones did (``scripts/route_markers build/dpc_tile/route_drc.rpt``)::
 
    x 168-180, y 132-144 (spine, above staging memory 0)      368
    x 168-180, y 120-132 (spine, beside staging memory 0)     359
@@ -94,8 +93,7 @@ the final stage reports setup WNS -276.4 ps and TNS -3,645.9 ps at SS, on the
 loader's data path to cluster 2's port (``_15385_`` to
 ``u_loader.g_port[2].u_tx.out_data[9]``), and hold -3.2 ps, from cluster 0 to the
 loader's receive buffer. Its clock report reads insertion 241.5 to 746.0 ps over
-2,957 clock pins of the top at SS without derate (skew 504.5 ps): the top's
-registers lie between the cluster pins and the clusters' own registers.
+2,957 clock pins of the top at SS without derate (skew 504.5 ps).
 
 Sign-off run
 ------------
