@@ -95,22 +95,24 @@ Closed:
   LVS, DRC, routing, power grid, static IR drop (0.67%), equivalence,
   gate-level runs, crossings and constraint checks pass.
 - The tile taken to GDS and through a whole `signoff run` (`tile-route`), however
-  dirty: its antenna, placement, grid, parasitics, corners, power, SDC,
-  constraint, exception, bench, coverage and mutant checks pass.
+  dirty: its placement, grid, parasitics, corners, power, SDC, constraint,
+  exception, size, design, bench, coverage and mutant checks pass (the kit has
+  no antenna rules).
 - The tile's scan chains: each runs through the top's chain and then the same
   chain of each cluster, and shifts exactly its length through both routed
   netlists.
-- Flat timing of both routed levels with extracted parasitics; the tile-edge hop
-  meets setup and hold at SS and FF.
+- Flat timing runs on both routed levels with extracted parasitics (its setup and
+  hold misses are listed under open); the tile-edge hop meets setup and hold at SS
+  and FF.
 
 Open:
 
 - The cluster is not signed off. `signoff` reports setup at SS (-33.5 ps on the
   stall copies), hold at FF (-3.8 ps) and in shift mode (-47.9 ps), slew on
   282 pins at SS, and the clock slew of the root gate's enable register. The
-  ECO stage that should mend them repairs them all before routing, but its
-  detailed routing takes up the whole block again and was stopped, so no level
-  runs it yet (`runs/cluster_route.rst`).
+  ECO stage's repair meets setup, hold and slew on extracted parasitics before
+  it routes again, but its detailed routing takes up the whole block again and
+  was stopped, so no level runs the repair yet (`runs/cluster_route.rst`).
 - The tile's detailed routing does not converge: 1,935 markers after four passes,
   most of them in the spine around staging memory 0 and in the middle of the
   south strip, where the top's cells are packed and a wall of power vias stands
