@@ -36,10 +36,14 @@ set outside [at_mean_arrival clk]
 # A mesh input reaches the tile pin at 390 ps and the cluster pin at 460 ps,
 # after 70 ps of port buffer and wire in the tile. Between two clusters the
 # wire from 300 ps to 460 ps covers a 24 um spine with room to spare.
+# A west or east mesh input joins the tile pin with no cell between, so the
+# cluster holds the hold delay itself. A word may arrive 40 ps ahead of the
+# mean clock, which covers the top's 30 ps window between cluster pins and
+# the 8 ps hold uncertainty.
 set mesh_inputs [get_ports {mesh_*_i_data* mesh_*_i_valid* mesh_*_o_credit*}]
 set mesh_outputs [get_ports {mesh_*_o_data* mesh_*_o_valid* mesh_*_i_credit*}]
 set_input_delay {*}$outside -max 460 $mesh_inputs
-set_input_delay {*}$outside -min 0 $mesh_inputs
+set_input_delay {*}$outside -min -40 $mesh_inputs
 set_output_delay {*}$outside -max 778 $mesh_outputs
 set_output_delay {*}$outside -min 0 $mesh_outputs
 

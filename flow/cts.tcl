@@ -160,22 +160,66 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $memory_clocks] / 2}] memory and [llength $trunk_pins] partition clock pins held off the tree"
 
 # Split each clock gate with more sinks than a gate drives alone, by halving its sinks along their
-# longer side, so that every gated register hangs on its gate with no buffer between
+# longer side, so that every gated register hangs on its gate with no buffer between. Sinks on both
+# sides of a macro are split along x as well, because their wire runs round it.
+set macro_boxes [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : ""}
+}]
+set macro_boxes [lsearch -all -inline -not -exact $macro_boxes ""]
+proc straddles_macro {left bottom right top} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    if {$left < [$box xMin] && $right > [$box xMax] && $bottom < [$box yMax] && $top > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc split_sinks {sinks} {
   global clock_gate_fanout clock_gate_span dbu
   set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $clock_gate_fanout && $width + $height <= $clock_gate_span * $dbu} {
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+  set width [expr {$right - $left}]
+  set height [expr {$top - $bottom}]
+  set across [straddles_macro $left $bottom $right $top]
+  if {[llength $sinks] <= $clock_gate_fanout && $width + $height <= $clock_gate_span * $dbu && !$across} {
     return [list $sinks]
   }
-  set keys [expr {$width >= $height ? $xs : $ys}]
+  set keys [expr {$width >= $height || $across ? $xs : $ys}]
   set order [lsort -integer -indices $keys]
   set half [expr {[llength $sinks] / 2}]
   set first [lmap index [lrange $order 0 [expr {$half - 1}]] {lindex $sinks $index}]
   set second [lmap index [lrange $order $half end] {lindex $sinks $index}]
   return [concat [split_sinks $first] [split_sinks $second]]
+}
+
+# Put a gate on the register nearest the centre of its sinks, since the centre itself can lie in a
+# macro, from where legalization moved one gate 25 um off
+proc place_at_sinks {gate sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  set nearest ""
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest [list $x $y]
+      set best $distance
+    }
+  }
+  $gate setLocation {*}$nearest
+  $gate setPlacementStatus PLACED
 }
 
 if {$clock_gate_sinks} {
@@ -189,6 +233,7 @@ if {$clock_gate_sinks} {
     set output [output_net $gate]
     set sinks [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
     set groups [split_sinks $sinks]
+    place_at_sinks $gate [lindex $groups 0]
     foreach group [lrange $groups 1 end] {
       set clone [odb::dbInst_create $block $gate_master [$gate getName]_split$clones]
       set net [odb::dbNet_create $block [$output getName]_split$clones]
@@ -197,17 +242,11 @@ if {$clock_gate_sinks} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       [$clone findITerm GCLK] connect $net
-      set sum_x 0
-      set sum_y 0
       foreach iterm $group {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
         $iterm disconnect
         $iterm connect $net
       }
-      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $clone setPlacementStatus PLACED
+      place_at_sinks $clone $group
       incr clones
     }
   }

@@ -12,9 +12,30 @@ if {$top eq "dpc_cluster"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.5
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.5
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.5 \
     -extend_to_boundary
+
+  # Give the row ends beside each memory's halo an M5 pair of their own. Their rails otherwise reach
+  # the pitched straps from one side only, and a clock buffer there set the block's worst drop.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+  set row_ends {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend row_ends [expr {[$box xMin] / double($dbu) - $macro_halo - 0.5}]
+    lappend row_ends [expr {[$box xMax] / double($dbu) + $macro_halo + 0.3}]
+  }
+  foreach centre [lsort -unique -real $row_ends] {
+    set from_strap [expr {fmod($centre - $core_x - 1.5, $m5_strap_pitch)}]
+    if {$centre < $core_x + 0.5 || $centre > $core_right - 0.5} continue
+    if {$from_strap < 0.45 || $from_strap > $m5_strap_pitch - 0.45} continue
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {2 * $core_right}] \
+      -offset [expr {$centre - $core_x}]
+  }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

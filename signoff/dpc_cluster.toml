@@ -29,11 +29,12 @@ stage = "layout"
 reason = "scan flops replace plain ones after synthesis and chains are stitched by location"
 
 # Port budgets derived from the tile's, so that a one-cycle word hop closes flat across the channel,
-# the spine and the tile edge: outputs arrive at the cluster pin by 300 ps, mesh inputs by 460 ps.
+# the spine and the tile edge: outputs arrive at the cluster pin by 300 ps, mesh inputs by 460 ps and
+# no earlier than 40 ps ahead of the mean clock, since the west and east pins face the tile edge bare.
 [[timing.port]]
 name = ["mesh_*"]
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [-0.040, 0.460]
 output_ns = [0.0, 0.778]
 
 [[timing.port]]

@@ -25,12 +25,12 @@ set clock_skew_budget 60
 set setup_margin 10
 set hold_margin 10
 
-# Repair at global routing with room for what detailed routing costs: the last routed cluster lost
-# 31 ps of setup and 14 ps of hold against its global-routing estimate, and left 282 pins over the
-# slew limit
-set route_setup_margin 40
+# Repair at global routing with room for what detailed routing costs: the stall copy of cluster-gates
+# went from 20 ps or more at global routing to -9.3 ps routed, an earlier cluster lost 14 ps of hold,
+# and a 20% slew margin left 17 pins over the limit
+set route_setup_margin 55
 set route_hold_margin 20
-set route_slew_margin 20
+set route_slew_margin 30
 
 # Routing
 set min_routing_layer M2
