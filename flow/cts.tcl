@@ -352,12 +352,25 @@ if {[llength $trunk_pins]} {
   set box [$root getBBox]
   set start [list [$box xMin] [$box yMax]]
   set tree_loads [lsearch -all -inline -not -exact [[output_net $root] getITerms] [$root findITerm Y]]
+
+  # Drive the trunk and the top's own tree from one buffer beside the root, because the root cell is a
+  # weak mux and the trunk's first run crosses a memory where no buffer can stand
+  set head [odb::dbInst_create $block [[$block getDb] findMaster $clock_trunk_cell] clock_trunk_head]
+  set head_net [odb::dbNet_create $block clock_trunk_head_net]
+  $head_net setSigType CLOCK
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $head_net
+  }
+  [$head findITerm A] connect [output_net $root]
+  [$head findITerm Y] connect $head_net
+  fix_at $head [$box xMax] [$box yMin]
   set lanes {}
   foreach pin $trunk_pins {
     set target [list [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}] [[$pin getBBox] yMin]]
     set front [expr {[lindex $target 1] - $offset}]
     if {![dict exists $lanes $front]} {
-      dict set lanes $front [trunk_path [output_net $root] [list $start [list $lane_x [lindex $start 1]] \
+      dict set lanes $front [trunk_path $head_net [list $start [list $lane_x [lindex $start 1]] \
         [list $lane_x $front]]]
     }
     set net [trunk_path [dict get $lanes $front] [list [list $lane_x $front] [list [lindex $target 0] $front] $target]]
@@ -377,7 +390,7 @@ if {[llength $trunk_pins]} {
       if {$arrival >= $latest - $clock_trunk_match} continue
       set last [[[$pin getNet] getFirstOutput] getInst]
       insert_buffer -buffer_cell $clock_pad_cell -net [get_nets [[[$last findITerm A] getNet] getName]] \
-        -load_pins [get_pins "[$last getName]/A"] -buffer_name clock_trunk_pad -net_name clock_trunk_pad
+        -load_pins [get_pins "[$last getName]/A"] -buffer_name clock_trunk_pad -net_name clock_trunk_pad_net
       incr padded
     }
     if {!$padded} break
@@ -523,8 +536,8 @@ if {[llength $trunk_pins]} {
     set own [lsort -real [concat {*}[lmap {net pins} [main_arrivals] {lmap pin $pins {lindex $pin 1}}]]]
     set median [lindex $own [expr {[llength $own] / 2}]]
     if {$median >= $partition - 10} break
-    insert_buffer -buffer_cell $clock_pad_cell -net [get_nets [[output_net $root] getName]] -load_pins $loads \
-      -location $location -buffer_name clock_tree_pad -net_name clock_tree_pad
+    insert_buffer -buffer_cell $clock_pad_cell -net [get_nets [$head_net getName]] -load_pins $loads \
+      -location $location -buffer_name clock_tree_pad -net_name clock_tree_pad_net
     set inserted [[[[lindex $tree_loads 0] getNet] getFirstOutput] getInst]
     set loads [get_pins "[$inserted getName]/A"]
     set tree_loads [list [$inserted findITerm A]]

@@ -167,19 +167,40 @@ for index in range(CHAINS):
 
 description = {"level": level, "chains": []}
 block.findNet("scan_si_tie").setDoNotTouch(False)
+partitions_first = tcl("expr {[info exists ::scan_partitions_first] && $::scan_partitions_first}") == "1"
 lockups = 0
 for index, strip in enumerate(chains):
-    # Start at scan_in, or in front of the partition that scan_in feeds
-    entry = entry_net(f"scan_in[{index}]")
-    block_pins = [iterm for iterm in entry.getITerms()
-                  if iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName() == f"scan_in[{index}]"]
-
-    # Order each branch's flops, earliest branch first, with a lockup latch at every change of branch
+    segments = [serpentine([inst for inst in strip if branch[inst.getName()] == root], band) for root in branches]
     elements = []
     current = None
-    segments = [serpentine([inst for inst in strip if branch[inst.getName()] == root], band) for root in branches]
-    if block_pins:
-        segments.append([block_pins[0].getInst()])
+    if partitions_first:
+        # Start behind the last partition, whose chain the RTL already joins to scan_out
+        # Start behind the last partition, whose chain the RTL already joins to scan_out, and drop the
+        # repair buffers that placement put on the wire to the port
+        exit = exit_pin(f"scan_out[{index}]")
+        entry = exit.getNet()
+        exit.disconnect()
+        last = entry.getFirstOutput().getInst()
+        while not last.getMaster().isBlock():
+            if not last.getMaster().getName().startswith("BUF"):
+                raise RuntimeError(f"stitch: scan_out[{index}] is driven by {last.getName()}, not a partition")
+            upstream = last.findITerm("A").getNet()
+            odb.dbInst_destroy(last)
+            odb.dbNet_destroy(entry)
+            entry = upstream
+            last = entry.getFirstOutput().getInst()
+        current = branch_of(last.findITerm("clk"), branches)
+        previous = last
+        block_pins = []
+    else:
+        # Start at scan_in, or in front of the partition that scan_in feeds
+        entry = entry_net(f"scan_in[{index}]")
+        block_pins = [iterm for iterm in entry.getITerms()
+                      if iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName() == f"scan_in[{index}]"]
+        if block_pins:
+            segments.append([block_pins[0].getInst()])
+
+    # Order each branch's flops, earliest branch first, with a lockup latch at every change of branch
     for segment in segments:
         if not segment:
             continue
@@ -188,7 +209,8 @@ for index, strip in enumerate(chains):
         else:
             following = branch[segment[0].getName()]
         if current is not None and following != current:
-            previous = elements[-1]
+            if elements:
+                previous = elements[-1]
             latch = odb.dbInst_create(block, latch_master, f"scan_lockup_{index}_{len(elements)}")
             x = (centre(previous)[0] + centre(segment[0])[0]) / 2
             y = (centre(previous)[1] + centre(segment[0])[1]) / 2
@@ -210,7 +232,10 @@ for index, strip in enumerate(chains):
         _, net = output_of(inst)
 
     # End at that partition's scan_in, or at scan_out through its buffer
-    if block_pins:
+    if partitions_first:
+        exit.connect(net)
+        end = f"scan_out[{index}]"
+    elif block_pins:
         for iterm in block_pins:
             iterm.disconnect()
             iterm.connect(net)

@@ -35,6 +35,33 @@ from = ["rst_n", "presetn"]
 reason = "outside resets, asserted asynchronously and released through synchronizers"
 modes = ["func"]
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "in shift the tester holds both resets deasserted, and the synchronizers, which are on no chain, keep their function"
+modes = ["shift"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge", "u_apb_regs.irq_core", "u_core_reset_sync.stage2_synchronizer"]
+reason = "the four-phase handshake of an APB access (request into clk, acknowledge into pclk), the interrupt level and the core's reset state, each a level held until the other side answers or the state changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_address", "u_apb_regs.request_data", "u_apb_regs.request_write"]
+reason = "the access, held in pclk while request is high, is taken into clk only once the request synchronizer shows request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+reason = "the answer, held in clk while acknowledge is high, is taken into pclk only once the acknowledge synchronizer shows acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_cluster0.scan_in"]
+reason = "scan data from the APB branch's chains into cluster 0: in function scan_en is 0, so no register takes it, and in shift both sides run on scan_clk"
+
 # Scan data ports carry nothing in function, and keep 40% of the period on each side so that their
 # paths stay timed.
 [[timing.port]]

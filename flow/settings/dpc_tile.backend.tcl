@@ -1,8 +1,11 @@
 # Tile back-end settings
 
-# Scan chains: the core branch first, so that scan_in feeds a core register and every change of
-# branch, into cluster 0 too, passes a lockup latch
-set scan_branches {u_clock_root.u_core_mux.u_mux u_clock_root.u_apb_mux.u_mux}
+# Scan chains: scan_in feeds cluster 0's chain as the RTL has it, and the top's own flops follow
+# cluster 3, the APB branch first, so that a core register drives scan_out and every change of branch
+# passes a lockup latch. Stitched in front of cluster 0, the top's chain made cluster 0's inputs differ
+# from the RTL in the equivalence checks.
+set scan_partitions_first 1
+set scan_branches {u_clock_root.u_apb_mux.u_mux u_clock_root.u_core_mux.u_mux}
 set scan_band 5.0
 
 # Clock tree, rooted at the core test mux beside the clock pin
@@ -16,12 +19,20 @@ set clock_split_net ""
 # buffers land where the spine has rows: the south strip, between the memories, and the row channel. The
 # APB clock's registers are left out of the padding of the core tree.
 set clock_trunk_pins u_cluster*
-set clock_trunk_cell BUFx12f_ASAP7_75t_L
+set clock_trunk_cell BUFx12f_ASAP7_75t_SL
 set clock_trunk_step 90
 set clock_trunk_x 194.0
 set clock_trunk_offset 6.0
 set clock_trunk_match 15
 set clock_other_roots {apb_clk}
+
+# Build the top's tree and trunk from SLVT buffers, which are about a fifth faster than the flops'
+# LVT and few enough to leave the SLVT share nearly unchanged, because the top must reach the
+# clusters' pins and its own registers within the insertion limit less the cluster's own insertion
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_memory_cell BUFx4_ASAP7_75t_SL
+set clock_pad_cell BUFx4_ASAP7_75t_SL
 set clock_gate_sinks 0
 set clock_skew_budget 60
 set setup_margin 10

@@ -45,9 +45,9 @@ set strap_pitch 10.8
 set tile_strap_pitch 6.48
 set tile_lane_front 4.2
 
-# Placement. Mesh ports keep no port buffer, and the west and east ones, whose pins lie on the
-# clusters' pins, take no repair buffer either.
-set port_buffer_skip {mesh_*}
+# Placement. The west and east mesh ports, whose pins lie on the clusters' pins, keep no port buffer
+# and take no repair buffer. The north and south ones keep theirs in the strips.
+set port_buffer_skip {mesh_[ew]*}
 set port_dont_touch {mesh_e* mesh_w*}
 set place_density 0.65
 set place_max_displacement {100 100}
