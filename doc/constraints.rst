@@ -82,6 +82,11 @@ budgets are chosen so that each of these hops fits.
 * Between two clusters, the same figures leave 160 ps (300 ps to 460 ps) for
   the wire across the channel or the spine, which needs well under half of
   that.
+* A mesh input may arrive 40 ps ahead of the cluster's mean clock (an input
+  delay of -40 ps at its minimum). The west and east tile pins lie on the
+  cluster pins, so no cell of the top can add hold delay there, and the top's
+  four cluster pins may differ by 30 ps. The cluster's own hold repair holds
+  that window and the 8 ps hold uncertainty.
 
 The loader, the sleep controller and the reset distribution register sit in
 the spine and in the middle of the south strip, at most one cluster side from
@@ -90,7 +95,7 @@ any cluster pin. Their signals get 500 ps on the way in and leave by 300 ps.
 =============================================  ==========  ===========
 Cluster ports                                  Input (ps)  Output (ps)
 =============================================  ==========  ===========
-``mesh_*``                                     460         778
+``mesh_*``                                     -40 to 460  778
 ``ld_*``, ``pm_*``, ``rst_n``                  500         778
 ``scan_in``, ``scan_out``                      444         444
 every port in shift                            4000        4000
@@ -129,9 +134,10 @@ itself) stay timed and are repaired for hold in the flow.
 
 The APB outputs and ``irq`` keep their hold check in shift, as sign-off requires
 of every clocked port. They leave from the APB branch of the test muxes, about
-300 ps ahead of the mean arrival on the core branch that the shift budget counts
-from, so they miss hold in shift until their budget counts from their own
-branch.
+300 ps ahead of the mean arrival on the core branch that the other shift
+budgets count from. Their hold budget (0 ps) therefore counts from the clock
+pin of ``pready_q``, a register of their own branch, while the late budget
+counts from the mean as for every port.
 
 A hold miss on the crossing paths in shift measures only the difference in insertion
 between the two branches of the test muxes (280 to 300 ps on the tile laid out

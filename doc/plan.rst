@@ -438,6 +438,24 @@ M9       1.6 um wide, 1.6 um apart, every 10.8   M8, cuts at 0.114 um; supply pi
 Over each staging memory, M5 straps (0.12 um, every 2.16 um) cross its M4
 supply bars and M6 straps (0.288 um, every 10.8 um) join them to M7.
 
+The cluster's grid is drawn for its 1% share:
+
+=======  ======================================  ============================================
+Layer    Straps (VDD and VSS pairs)              Joined to
+=======  ======================================  ============================================
+M1, M2   Rails on every row                      Each other along the rails
+M5       0.12 um wide, 0.072 um apart, every     The rails through stacked vias
+         5.4 um, and one pair beside each side
+         of every memory's halo
+M6       0.288 um wide, 0.096 um apart, every    M5; supply pins
+         10.8 um
+=======  ======================================  ============================================
+
+The rows between two memory columns end at a halo, and a rail there reaches
+the nearest pitched M5 strap from one side only. With M5 every 10.8 um, as at
+first, a clock buffer at such a row end dropped 2.84% on VSS over the sustained
+workload. The pair beside each halo feeds the row ends from both sides.
+
 The M7 pitch is counted back from the staging memories' halo. The pair nearest
 a memory ends 4.2 um before its halo and the next one stands 6.48 um further
 back, 0.9 um into the lane, so the 6.2 um in front of a memory's pins hold no
@@ -482,7 +500,10 @@ Cluster ports       Arrival   Derivation
 ==================  ========  =================================================================
 Mesh outputs        300 ps    Leaves 90 ps for the wire to the tile
                               pin (390 ps), and 160 ps for a channel or spine crossing
-Mesh inputs         460 ps    390 ps at the tile pin plus the wire
+Mesh inputs         460 ps    390 ps at the tile pin plus the wire. The earliest arrival is
+                              40 ps ahead of the mean clock, because a west or east pin
+                              faces the tile edge with no cell between, so the cluster
+                              holds the top's 30 ps window and the 8 ps hold uncertainty
 ``ld_i``, ``pm_``   500 ps    Driven from the top's registers: ``pm_clk_en`` over the spine,
                               ``ld_i`` from the loader relay beside the pins
 ``ld_o``, ``pm_``   300 ps    Registered in the top after the spine
@@ -505,5 +526,9 @@ Each cluster has four balanced scan chains and the top has four. Scan flops
 replace the plain flops after synthesis, and the chains are stitched by
 location, with lockup latches where the clock edge or tree differs. No chain
 ends on a synchronizer's first stage, and the reset synchronizers' flops are
-left out of the chains. Chain ``i`` of the tile runs through chain ``i`` of the
-top and then chain ``i`` of clusters 0, 1, 2 and 3.
+left out of the chains. Chain ``i`` of the tile runs from ``scan_in[i]``
+through chain ``i`` of clusters 0, 1, 2 and 3, as the RTL joins them, and then
+through chain ``i`` of the top to ``scan_out[i]``. The top's part takes its APB
+branch first, so that a register of the core branch drives the scan output.
+Each cluster's chain input is thus driven as the RTL drives it, which keeps
+the equivalence checks free of the stitched chains.
