@@ -330,3 +330,47 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - not run
      - not run
      - tile_floorplan
+   * - tile-head
+     - tile
+     - 50c645e
+     - global route: SLVT trunk behind its own buffer beside the test mux, north and south mesh port buffers, views of cluster-gates
+     - 0.0
+     - 0
+     - -22.1
+     - 0
+     - not run
+     - 110,326
+     - tile_clock_tree
+   * - tile-root
+     - tile
+     - 50c645e
+     - global route: trunk and top tree behind one SLVT buffer beside the test mux, SLVT tree, north and south mesh port buffers, views of cluster-gates (flow 5407938 without the scan order)
+     - 0.0
+     - 0
+     - -0.6
+     - 0
+     - not run
+     - 110,349
+     - tile_clock_tree
+   * - tile-root-b
+     - tile
+     - 50c645e
+     - clock tree of tile-root with the builder's obstruction-aware option, the same tree to the picosecond, not taken
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - tile_clock_tree
+   * - tile-scan
+     - tile
+     - 50c645e
+     - global route of tile-root with the top's chains stitched behind cluster 3 (flow 5407938)
+     - -1.8
+     - -1.8
+     - +2.1
+     - 0
+     - not run
+     - 110,330
+     - tile_clock_tree
