@@ -29,8 +29,8 @@ Target                 Script                Passes when
                                              each level has four chains within one flop of each other
 ``check-scan-shift``   ``scan_shift_sim``    Every chain of both levels shifts a pattern through in exactly
                                              its length, and the chains are balanced as above
-``check-clock``        ``clock_report``      Cluster insertion at most 400 ps with 70 ps of skew, top
-                                             insertion at most 195 ps to the cluster pins matched within
+``check-clock``        ``clock_report``      Cluster insertion at most 340 ps with 70 ps of skew, top
+                                             insertion at most 255 ps to the cluster pins matched within
                                              30 ps, tile insertion at most 595 ps with 100 ps of skew
 ``check-flat-timing``  ``flat_timing``       Setup and hold slack of the flat tile are not negative at SS
                                              and FF in both modes, nor is the hop between abutted tiles

@@ -92,7 +92,8 @@ First review
    * - DR-10
      - Insertion and skew budgets spent in full by both levels.
      - Serious
-     - Cluster 400 ps and 70 ps, top 195 ps and 30 ps.
+     - Cluster 400 ps and 70 ps, top 195 ps and 30 ps, split again as
+       340 ps and 255 ps after R3-2.
      - Clock report at each level and flat
    * - DR-11
      - Whether an APB access right after the core reset ends gets an error

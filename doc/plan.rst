@@ -402,15 +402,25 @@ is hardened first:
 =====================  ==========  =========================================================
 Level                  Budget      Scope
 =====================  ==========  =========================================================
-Cluster                400 ps      Clock pin to every register and memory clock pin, skew
+Cluster                340 ps      Clock pin to every register and memory clock pin, skew
                                    at most 70 ps
-Top                    195 ps      Tile pin (test mux included) to the four cluster pins
-                                   and the top's own sinks, matched within 30 ps
+Top                    255 ps      Tile pin (test mux included) to the four cluster pins,
+                                   matched within 30 ps
 Tile                   595 ps      Any register or memory clock pin, skew at most 100 ps
                                    across the partitions, the top and the macros
 =====================  ==========  =========================================================
 
-The top's own registers and memories are padded to the clusters' insertion.
+The split follows the two trees as built. From the tile pin the trunk must
+cross the 98 um above staging memory 0, where no buffer can stand, and reach
+the north clusters' pins about 280 um away, which took 238 to 250 ps at SS
+with the trunk, the top's tree and the buffer that drives both in SLVT
+(``runs/tile_clock_tree.rst``). The cluster's tree, built below its root gate
+with the clock gates as leaves, takes 290 to 330 ps. A first split of 400 ps
+and 195 ps left the top no room for its root. The top's own registers and
+memories are not held to the 255 ps: they are padded until their median meets
+the clusters' registers (the pin arrival plus the cluster's insertion in its
+slow view), so that every sink of the tile lies within one 100 ps window
+below 595 ps.
 
 Power
 -----
