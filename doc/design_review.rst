@@ -226,7 +226,11 @@ cluster views then built, so they are estimates.
        8 ps hold uncertainty, rounded up), so that the cluster's own repair
        puts the delay behind its pins. The cluster's port limit allows a
        minimum below 0. The tile keeps 0 ps, and R3-3 removes the offset.
-     - open; tile hold at FF in sign-off timing and ``scripts/flat_timing``
+       Done: the cluster's constraints and its sign-off port budget give the
+       mesh inputs -40 ps.
+     - Cluster hold in sign-off timing; tile hold at FF in sign-off timing
+       and ``scripts/flat_timing`` (the tile with the cluster's new views met
+       hold at global routing, +8.7 ps, ``runs/tile_clock_tree.rst``)
    * - R3-2
      - The top's 195 ps to the cluster pins cannot hold the clock root. In
        flow ``9103b4a`` the test mux (AO22x2 at 179.2, 0.8 um) drives the
@@ -243,8 +247,11 @@ cluster views then built, so they are estimates.
        between the memories (y = 96.98 to 116.64 um) and its branches in the
        row channel and the south strip. Split the 595 ps again from the
        measured levels, for example 320 ps for the cluster and 275 ps for the
-       top.
-     - open; ``scripts/clock_report`` on the tile at SS
+       top. Done otherwise: one SLVT buffer beside the mux drives the trunk
+       and the top's tree, and the trunk and tree are SLVT. The pins are
+       reached in 238 to 250 ps at global routing, and the split is now 340 ps
+       for the cluster and 255 ps for the top (the plan's Clock section).
+     - ``scripts/clock_report`` on the tile at SS; ``runs/tile_clock_tree.rst``
    * - R3-3
      - The clock plan asks the top's own sinks to match the four cluster pins
        within 30 ps, and pads them to the clusters' insertion, about 400 ps
@@ -260,8 +267,10 @@ cluster views then built, so they are estimates.
        ones included, are balanced to the cluster registers (cluster pin plus
        the insertion in the cluster's Liberty, given to the tree builder as
        the pin's insertion). The 30 ps window applies to the four cluster
-       pins only.
-     - open; ``scripts/clock_report``, tile skew at SS and FF
+       pins only. Done: the flow pads the top's tree until its registers'
+       median meets the clusters' registers, and the plan holds the top's 255
+       ps to the cluster pins only.
+     - ``scripts/clock_report``, tile skew at SS and FF
    * - R3-4
      - The 3% static drop is split as 1% for the cluster and 2% for the top.
        The routed cluster of ``cluster-gates`` drops 2.19% on VDD and 2.84%
@@ -272,8 +281,11 @@ cluster views then built, so they are estimates.
      - Tighten the cluster's grid where its drop lies (the M5 and M6 straps
        at 10.8 um over the west channel, for example at 5.4 um there) until
        the cluster meets its share. Move the split only from drops measured at
-       both levels, with their sum at most 3% on each rail.
-     - open; sign-off ``ir`` of the cluster and of the tile
+       both levels, with their sum at most 3% on each rail. Done: M5 every
+       5.4 um and a pair beside each memory halo, where the worst drop sat at
+       row ends fed from one side. Sign-off's drop script rerun on the routed
+       database of ``cluster-gates`` with the new grid read 0.36% and 0.39%.
+     - Sign-off ``ir`` of the cluster and of the tile
    * - R3-5
      - The spine above staging memory 1 is plain over 35.96 um in
        ``tile-fp4`` (``scripts/layout_targets dpc_tile --database``), against
@@ -307,8 +319,10 @@ cluster views then built, so they are estimates.
        ``port_buffers`` item of the tile's timing check on the first routed
        tile. If it lists the west and east ports, the plan has no floorplan
        for them yet, because a buffer at those pins needs a side margin, and
-       ``tile-fp2`` could not route one.
-     - open; sign-off timing of the tile, item ``port_buffers``
+       ``tile-fp2`` could not route one. Done in part: the north and south
+       mesh ports keep their port buffers (``port_buffer_skip`` is
+       ``mesh_[ew]*``).
+     - Sign-off electrical check of the tile
    * - R3-7
      - The derivations of the cluster's mesh budgets still count the tile's
        port buffer. The plan's table of cluster ports leaves 90 ps "for the
