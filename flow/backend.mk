@@ -64,7 +64,8 @@ build/%/route.odb: build/%/route.hash
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl 2>&1 | tee build/$*/route.log
 
 # Post-route ECO: repair on extracted parasitics, then route what changed
-build/%/eco.hash: build/%/route.odb $$(BLOCKS_$$*) flow/eco.tcl $(BACK_SCRIPTS) $(BACK_SETTINGS) FORCE
+build/%/eco.hash: build/%/route.odb $$(BLOCKS_$$*) flow/eco.tcl $$(wildcard flow/settings/$$*.eco.tcl) $(BACK_SCRIPTS) \
+    $(BACK_SETTINGS) FORCE
 	$(stamp)
 
 build/%/eco.odb: build/%/eco.hash

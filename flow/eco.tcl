@@ -5,6 +5,9 @@ set input_db $::env(BUILD_DIR)/route.odb
 source flow/load.tcl
 source flow/backend.tcl
 source flow/rc.tcl
+if {[file exists flow/settings/$top.eco.tcl]} {
+  source flow/settings/$top.eco.tcl
+}
 set_dont_use $dont_use_repair
 set block [ord::get_db_block]
 
@@ -18,10 +21,16 @@ foreach net [$block getNets] {
   }
 }
 
-# The repair runs only where a level's back-end settings ask for it (eco_repair 1). No level does
-# yet: the router takes up the whole block again for the changed nets, which on the cluster came to
-# 20% of a first pass in 30 minutes on three threads. Without it the database passes on with the
-# names mended and the router's markers as they were.
+# Extract only, when called from the repair session below
+if {[info exists ::env(ECO_EXTRACT)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $::env(ECO_EXTRACT)
+  exit
+}
+
+# Repair only where the level's ECO settings ask for it (eco_repair 1). Otherwise the database passes
+# on with the names mended and the router's markers as they were.
 if {![info exists eco_repair] || !$eco_repair} {
   puts "eco: no repair at this level"
   file delete $build/eco_drc.rpt
@@ -39,15 +48,14 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_cells -quiet scan_lockup_*]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 
-# Extract the routed wires and time every corner with them
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  global build corners rcx_rules top mode
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build/$name.spef
-  foreach view $corners {
-    read_spef -corner $view $build/$name.spef
-  }
+# Extract the routed wires in a session of their own, and time every corner with them. Extraction
+# rewrites each net's wire in its own order and drops the router's patches (76,809 on the cluster),
+# which the detailed router then read as markers across the whole block.
+set ::env(ECO_EXTRACT) $build/eco_before.spef
+exec openroad -no_init -threads $::env(THREADS) -exit flow/eco.tcl >@ stdout 2>@ stderr
+unset ::env(ECO_EXTRACT)
+foreach view $corners {
+  read_spef -corner $view $build/eco_before.spef
 }
 proc report {name} {
   global build
@@ -56,7 +64,6 @@ proc report {name} {
   tee -append -file $build/$name.txt {report_worst_slack -min}
   tee -append -file $build/$name.txt {report_check_types -max_slew -max_capacitance -violators}
 }
-extract eco_before
 report eco_before
 
 # Remember each cell's master, to tell new and resized cells from the rest
@@ -120,9 +127,9 @@ dict for {branch buffers} $leaves {
 }
 
 # Repair on the extracted parasitics
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize only the new and resized cells: the others stay where the router left them
 set changed {}
@@ -175,12 +182,43 @@ dict for {name net} $nets {
 if {$unguided} {
   utl::error FLW 2 "eco: $unguided of [dict size $nets] nets to route again have no guides"
 }
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+
+# Route again. A pin of an untouched net next to a new cell can lose its access point, which stops
+# the router with DRT-1231: destroy that net's wires too and start again.
+set rerouted [dict size $nets]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt > 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error $message
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    puts "eco: wires of [$net getName] destroyed for pin $pin"
+  }
+}
+puts "eco: $rerouted nets routed again"
 
 # Fill again, and report on a second extraction
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 write_db $build/eco.odb
-extract eco_after
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco_after.spef
+foreach view $corners {
+  read_spef -corner $view $build/eco_after.spef
+}
 report eco_after
