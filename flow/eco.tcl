@@ -126,6 +126,22 @@ dict for {branch buffers} $leaves {
   }
 }
 
+# Take out the leaf buffers that the moves left with no load, and route their feeds again
+set touched [lsort -unique [lmap {net target} $rehung {set target}]]
+foreach net [lsort -unique [lmap {net target} $rehung {set net}]] {
+  set loads [llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+  if {$loads} {
+    lappend touched $net
+    continue
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  lappend touched [[$buffer findITerm A] getNet]
+  puts "eco: [$buffer getName] left with no load, removed"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+set rehung [lsort -unique $touched]
+
 # Repair on the extracted parasitics
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -173,14 +189,14 @@ puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 
 # Every net to route again needs guides, or the router leaves it open
-set unguided 0
+set unguided {}
 dict for {name net} $nets {
   if {[llength [$net getGuides]] == 0} {
-    incr unguided
+    lappend unguided $name
   }
 }
-if {$unguided} {
-  utl::error FLW 2 "eco: $unguided of [dict size $nets] nets to route again have no guides"
+if {[llength $unguided]} {
+  utl::error FLW 2 "eco: [llength $unguided] of [dict size $nets] nets to route again have no guides: [join $unguided {, }]"
 }
 
 # Route again. A pin of an untouched net next to a new cell can lose its access point, which stops

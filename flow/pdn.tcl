@@ -16,26 +16,56 @@ if {$top eq "dpc_cluster"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.5 \
     -extend_to_boundary
 
-  # Give the row ends beside each memory's halo an M5 pair of their own. Their rails otherwise reach
-  # the pitched straps from one side only, and a clock buffer there set the block's worst drop.
+  # Give a row end beside a memory's halo an M5 pair of its own where the nearest pitched strap is more
+  # than 0.6 of a pitch away. Such rails are fed from one side only, and a clock buffer there set the
+  # block's worst drop. The pair stands 1.5 um from the halo, or 3 um on the side of the memory's
+  # pins, whose wires fan out there. Nowhere else, since each pair brings a via stack on every rail:
+  # with pairs on both sides of every halo and M5 every 5.4 um, the 8 um channel between quads 1 and 2
+  # held four pairs, its wires detoured, and 11 pins there reached 0.8 to 1.2 ns of slew.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
   set core_right [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+  set extents {}
   set row_ends {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     set box [$inst getBBox]
-    lappend row_ends [expr {[$box xMin] / double($dbu) - $macro_halo - 0.5}]
-    lappend row_ends [expr {[$box xMax] / double($dbu) + $macro_halo + 0.3}]
+    set left [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set right [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    lappend extents [list $left $right]
+    set pins_x [lmap iterm [$inst getITerms] {
+      expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? [lindex [$iterm getAvgXY] 1] / double($dbu) : ""}
+    }]
+    set pins_x [lsearch -all -inline -not -exact $pins_x ""]
+    set pin_side [expr {[tcl::mathfunc::min {*}$pins_x] > ($left + $right) / 2 ? 1 : -1}]
+    lappend row_ends [list $left -1 [expr {$pin_side < 0}]] [list $right 1 [expr {$pin_side > 0}]]
   }
-  foreach centre [lsort -unique -real $row_ends] {
-    set from_strap [expr {fmod($centre - $core_x - 1.5, $m5_strap_pitch)}]
-    if {$centre < $core_x + 0.5 || $centre > $core_right - 0.5} continue
-    if {$from_strap < 0.45 || $from_strap > $m5_strap_pitch - 0.45} continue
+  proc in_halo {x extents} {
+    foreach extent $extents {
+      if {$x > [lindex $extent 0] - 0.2 && $x < [lindex $extent 1] + 0.2} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set straps {}
+  for {set x [expr {$core_x + 1.5}]} {$x < $core_right} {set x [expr {$x + $m5_strap_pitch}]} {
+    if {![in_halo $x $extents]} {
+      lappend straps $x
+    }
+  }
+  foreach end [lsort -unique $row_ends] {
+    lassign $end edge side facing_pins
+    set centre [expr {$edge + ($facing_pins ? 3.0 : 1.5) * $side}]
+    if {$centre < $core_x + 0.5 || $centre > $core_right - 0.5 || [in_halo $centre $extents]} continue
+    set nearest [tcl::mathfunc::min {*}[lmap x $straps {expr {abs($x - $edge)}}]]
+    if {$nearest <= 0.6 * $m5_strap_pitch} continue
+    puts "pdn: M5 pair at [format %.2f $centre] um beside a memory halo"
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {2 * $core_right}] \
       -offset [expr {$centre - $core_x}]
   }
+
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -35,7 +35,7 @@ set pin_middle_window 0.25
 set tap_distance 25
 set rail_pitch 0.54
 set strap_pitch 10.8
-set m5_strap_pitch 5.4
+set m5_strap_pitch 10.8
 
 # Placement
 set place_density 0.65
