@@ -374,3 +374,25 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - not run
      - 110,330
      - tile_clock_tree
+   * - cluster-grid
+     - cluster
+     - 50c645e
+     - detailed route: M5 every 5.4 um with a pair at every halo, gates split across macros, mesh hold budget, margins 55/20/30% (flow 1257432)
+     - -24.6 at global routing
+     - -24.6
+     - -1.8 at global routing
+     - 0
+     - 0 after 65 min
+     - 15,176
+     - cluster_grid
+   * - cluster-grid
+     - cluster
+     - 50c645e
+     - ECO (flow 63deced with the leaf fix of 5511f7f) and final stage, no sign-off
+     - 0.0
+     - 0
+     - -5.8
+     - 0
+     - 0
+     - 15,177
+     - cluster_grid
