@@ -76,3 +76,37 @@ The slew of the eleven pins in the channel was not repaired, so the cause had
 to go at the grid. The final stage read setup met and hold -5.8 ps, with the
 tree at 230.4 to 289.5 ps (59.1 ps of skew, SS without derate). No sign-off
 run was made on ``cluster-grid``.
+
+Rebuild with the sparse grid
+----------------------------
+
+Run ``cluster-strap`` rebuilt the cluster with flow 5511f7f (M5 every 10.8 um
+and four pairs beside the halos, the rest as in ``cluster-grid``) on 8
+threads:
+
+==============================  =================  ====================
+Figure                          ``cluster-grid``   ``cluster-strap``
+==============================  =================  ====================
+Setup WNS at global routing     -24.6 ps           0.0 ps
+Hold WNS at global routing      -1.8 ps            +1.8 ps
+First routing pass              18,070 markers     16,241 markers
+Detailed routing                65 min, 0 left     39 min, 0 left
+Pins over the slew limit        20 (to 1.21 ns)    29 (to 0.53 ns)
+before the ECO
+ECO                             86 nets, 28 min    130 nets, 0 left
+Setup WNS after the final       0.0 ps             0.0 ps
+stage (SS)
+Hold WNS after the final stage  -5.8 ps            -26.4 ps
+Clock tree (SS, no derate)      230.4 to 289.5 ps  225.1 to 291.5 ps
+Cell area                       15,177 um2         15,149 um2
+==============================  =================  ====================
+
+The ECO met setup and removed every slew miss on ``cluster-strap``, but hold at
+the fast corner fell from -8.7 ps to -26.4 ps. The worst path runs from
+``mesh_e_word_i_data[21]`` to a word switch link register whose gate hangs on
+a leaf buffer 69 ps long (``clkbuf_leaf_32_clk_free``), 56 ps after the mean
+clock that the -40 ps budget counts from. The ECO's hold repair timed the new
+buffers' nets on wire-load estimates (``EST-0027``) before they were routed,
+and added too little delay. A second round of repair on the rerouted wires, or
+hold repair at global routing with the mesh inputs' budget in view, is the
+next step.

@@ -396,3 +396,25 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0
      - 15,177
      - cluster_grid
+   * - cluster-strap
+     - cluster
+     - 50c645e
+     - detailed route, ECO and final stage: M5 every 10.8 um with four pairs beside the halos (flow 5511f7f)
+     - 0.0
+     - 0
+     - -26.4 (FF, mesh inputs)
+     - 0
+     - 0
+     - 15,149
+     - cluster_grid
+   * - tile-scan-route
+     - tile
+     - 50c645e
+     - detailed route of tile-scan's flow with the early views of cluster-grid (4 threads, four passes)
+     - not run
+     - not run
+     - not run
+     - 0
+     - see tile_clock_tree
+     - 110,306
+     - tile_clock_tree
