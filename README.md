@@ -36,17 +36,17 @@ flow, and the tile outline is 2P + 36 = 358.92 um square, both locked goals.
 ## Targets and results
 
 Figures are from the commit and run named beside them. SS is 0.63 V and 100 C,
-with 5% derates and the locked uncertainty. The run `cluster-gates` is the routed
-cluster (clock gates as the tree's leaves, flow of 0e3754e), signed off whole by
-`signoff run signoff/dpc_cluster.toml --record`: SIGNOFF FAIL on the drop check
-alone, which now reads power over the sustained workload, with 24 checks passing
-and slack, clocks and electrical open (`runs/cluster_route.rst`). The run
-`tile-route` is the last routed tile, on the earlier floorplan (flow of 5fbd82d,
-four passes of detailed routing, sign-off at 111ed6f, `runs/tile_route.rst`).
-The replanned top (`runs/tile_floorplan.rst`) has reached global routing only:
-`tile-fp4` with the RTL of 532f5a7 and early cluster views, and `tile-relay` with
-the loader relays and the final views of `cluster-gates`. Every figure that rests
-on the fakeram macros (typical-only views) is an estimate.
+with 5% derates and the locked uncertainty. The run `cluster-strap` is the routed
+cluster (flow of 5511f7f, with its ECO), signed off whole by `signoff run
+signoff/dpc_cluster.toml --record`: 24 checks pass and slack is open on hold at
+the east word link; the drop, clock and electrical checks passed their items and
+failed only on pending rows that the run made stale, which are now removed
+(`runs/cluster_grid.rst`). The run `tile-route` is the last tile signed off, on
+the earlier floorplan (`runs/tile_route.rst`). The replanned top
+(`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was routed as
+`tile-scan-route` with the early views of `cluster-grid`, whose LEF differs from
+the final one only in the supply pins' pieces on M6. Every figure that rests on
+the fakeram macros (typical-only views) is an estimate.
 
 | Target | Specification | Result | Commit, run |
 | --- | --- | --- | --- |
@@ -59,23 +59,23 @@ on the fakeram macros (typical-only views) is an estimate.
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | d9e29a5, `signoff` mutants |
 | Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (29 and 19 by the tile testbench alone) | cedfb65, `signoff` mutants on `dpc_cluster` |
 | Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | d9e29a5, `signoff` coverage |
-| Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 45,652 routed with clock and hold buffers | 24fb24a synthesis, `cluster-gates` |
+| Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 46,192 routed with clock and hold buffers | 24fb24a synthesis, `cluster-strap` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 12,496 at synthesis with the loader relays and clock gate (9,805 before), 19,642 routed on the earlier floorplan | 50c645e synthesis, `tile-route` |
 | Tile cells | about 123,000 | 147,465 at synthesis, 202,938 routed | 24fb24a, `cluster-final`, `tile-route` |
-| Cluster utilization | 54% | 54.0% at floorplan, 58.7% routed | `cluster-gates`, `scripts/layout_targets` |
+| Cluster utilization | 54% | 54.0% at floorplan, 58.9% routed | `cluster-strap`, `scripts/layout_targets` |
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
-| Setup at SS, cluster | met | WNS -9.3 ps on one endpoint (a byte switch's head_valid to a stall copy), from -33.5 ps on 10 | `cluster-gates`, `signoff` slack |
-| Hold, cluster | met at SS and FF | met in `func` and `shift` at SS and FF | `cluster-gates`, `signoff` slack |
+| Setup at SS, cluster | met | met in both modes at every corner, after the ECO (-28.3 ps before it) | `cluster-strap`, `signoff` slack |
+| Hold, cluster | met at SS and FF | -26.5 ps at FF on 172 endpoints of the east word link against the mesh inputs' new -40 ps budget, -11.0 ps at TT, -19.8 ps in `shift` at FF (misses); met at SS | `cluster-strap`, `signoff` slack |
 | Setup and hold, tile | met at SS and FF | setup -276.4 ps at SS (loader data to cluster 2's port, 95 endpoints), -39.0 ps at TT; hold -3.2 ps at FF; in `shift` hold -471.1 ps and removal -131.1 ps at SS (misses) | `tile-route`, `signoff` slack |
-| Routing, DRC, LVS, cluster | clean | 0 router markers after 12 passes in 61 min; `signoff` routing, drc and lvs pass | `cluster-gates` |
-| Routing, DRC, LVS, tile | clean | 1,935 router markers after four passes; `signoff` routing fails 31 of 35 rule items, LVS finds 104 shorts, DRC fails 13 of 16 rule items in the windows drawn | `tile-route` |
+| Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 130 nets; `signoff` routing, drc and lvs pass | `cluster-strap` |
+| Routing, DRC, LVS, tile | clean | 212 router markers after the bound of four passes on the replanned tile (14,450, 3,287, 2,739, 212), not signed off; 1,935 on the earlier floorplan, where `signoff` found 104 LVS shorts | `tile-scan-route`, `tile-route` |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
-| Cluster insertion, skew | 400 ps, 70 ps | 309.0 ps and 75.9 ps at SS (skew misses); 190.9 ps and 59.4 ps at FF | `cluster-gates`, `scripts/clock_report` |
-| Top insertion, matching | 195 ps, 30 ps | 277.7 ps to the cluster pins at SS (miss), 165.1 ps at FF; matched within 22.4 ps at SS, 20.5 ps at FF | `tile-route`, `scripts/clock_report` |
-| Tile insertion, skew | 595 ps, 100 ps | 783.3 ps and 176.4 ps at SS, 487.9 ps and 136.3 ps at FF (misses, except insertion at FF) | `cluster-final` with `tile-route`, `scripts/clock_report` |
-| Hold buffers | under 10% of cell area | cluster 8.93%; top's own 13.98% on the earlier floorplan (miss) | `cluster-gates`, `tile-route`, `scripts/layout_targets` |
-| SLVT share | at most 28% | cluster 0.7%; top 1.4% and tile 0.5% on the earlier floorplan | `cluster-gates`, `tile-route`, `scripts/layout_targets` |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 2.19% on VDD and 2.84% on VSS over the workload (miss); tile 2.20% and 2.32% over the whole run on the earlier floorplan (miss), estimated 1.47% and 1.70% on the replanned grid | `cluster-gates`, `tile-route`, `signoff` ir; `tile-fp4`, `scripts/grid_drop.tcl` |
+| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 306.1 ps and 69.8 ps at SS, 193.5 ps and 55.6 ps at FF | `cluster-strap`, `scripts/clock_report` |
+| Top insertion, matching | 255 ps, 30 ps | 238.3 to 249.6 ps to the cluster pins at SS at global routing, matched within 11.3 ps (not yet from a routed tile) | `tile-scan`, `runs/tile_clock_tree.rst` |
+| Tile insertion, skew | 595 ps, 100 ps | estimated at global routing: the top's registers at 514 to 582 ps and the clusters' at most 250 + 306 ps at SS; 783.3 ps and 176.4 ps on the earlier floorplan (misses) | `tile-scan` with `cluster-strap`; `tile-route`, `scripts/clock_report` |
+| Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.98% on the earlier floorplan (miss) | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
+| SLVT share | at most 28% | cluster 0.4%; top 1.4% and tile 0.5% on the earlier floorplan | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload (2.19% and 2.84% before the grid's halo pairs); tile 2.20% and 2.32% over the whole run on the earlier floorplan (miss), estimated 1.47% and 1.70% on the replanned grid | `cluster-strap`, `tile-route`, `signoff` ir; `tile-fp4`, `scripts/grid_drop.tcl` |
 | Idle power ratio | at most 15% | 18.8% at SS (13.83 of 73.50 mW), on both levels routed before the loader clock gate (miss); 18.6% with its breakdown on the cluster's clock-tree netlist and the tile's synthesized one, the clusters' free-running clock branch the largest part (4.09 of 10.62 mW) | `cluster-final`, `tile-route` at 111ed6f; 40594e1, `scripts/idle_power_ratio` |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,162, 7,157, 7,157, 7,157 through the top and the four clusters; every chain shifts exactly its length in both routed netlists | `cluster-final`, `tile-route`, `scripts/scan_shift_sim` |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
@@ -93,47 +93,42 @@ Closed:
   testbenches of the tile (twelve runs) and the cluster (two runs), which
   pass, with line and branch coverage and the mutant bars met. The cluster
   draw now leaves no survivor.
-- The cluster taken to GDS with its clock tree built below its root cells and
-  the clock gates as leaves (`runs/cluster_clock_tree.rst`): routing on M2 to
-  M6 with no marker in 12 passes, and a whole `signoff run` in which 24 checks
-  pass, among them hold in both modes, LVS, DRC, routing, equivalence,
-  gate-level runs and crossings. Its insertion at SS is 309 ps against 400.
+- The cluster taken to GDS and through a whole `signoff run` (`cluster-strap`):
+  every check passes except hold, among them setup in both modes at every
+  corner, the static drop (0.73% and 0.77% against its 1% share), clock slew,
+  electrical, LVS, DRC, routing, equivalence, gate-level runs and crossings.
+  Its tree meets the 340 ps and 70 ps of the new split at SS and FF, with 9.52%
+  of hold cells. The ECO stage now reroutes only what it changes
+  (`runs/cluster_eco.rst`, `runs/cluster_grid.rst`).
 - The tile replanned within its outline (`runs/tile_floorplan.rst`): the
   clusters against the west and east edges, a 36 um spine whose logic lanes face
   the staging memories' pins, a power grid drawn for its strips and lanes, and
-  a relay beside each cluster's loader pins. It routes globally without
-  overflow. A review of the changed plan (`doc/design_review.rst`, rows R3-1
-  to R3-9) found five serious faults, all open but the listing of the plain
-  spine: hold at the west and east mesh inputs has no budget in the cluster,
-  the top's 195 ps clock budget and its balancing target cannot both hold,
-  the IR split is exceeded by the cluster alone, and the unbuffered mesh ports
-  may fail sign-off's port-buffer rule.
+  a relay beside each cluster's loader pins. Its clock reaches the cluster pins
+  in 238 to 250 ps at global routing from one SLVT buffer beside the test mux
+  (`runs/tile_clock_tree.rst`), and the top's registers are balanced to the
+  clusters' registers. The review of the changed plan (`doc/design_review.rst`,
+  rows R3-1 to R3-9) has fixes in the flow for R3-1 to R3-4 and part of R3-6.
+- The tile's scan chains run from `scan_in` through the four clusters and then
+  the top's own flops to `scan_out`, so that each cluster's chain input is
+  driven as in the RTL. Sign-off's crossing and structure checks pass on the
+  globally routed tile with the tile's `[[crossing]]` and `[[allow]]` entries.
 - The tile's shift mode leaves out, with written reasons, the paths that
-  shifting never uses (the resets and the request crossing's D inputs), and
-  the tile lists its constant outputs and unread inputs with their reasons.
-  The APB outputs keep their hold check in shift and miss it there.
-- The tile's scan chains: each runs through the top's chain and then the same
-  chain of each cluster, and shifts exactly its length through both routed
-  netlists of `tile-route`.
+  shifting never uses, and times the APB outputs' hold from their own branch.
 
 Open:
 
-- The cluster is not signed off. `signoff` reports setup at SS (-9.3 ps on one
-  stall copy), slew on 17 pins at SS, clock slew of 80.8 ps at TT on 16 DMA
-  row registers, and a static drop of 2.19% and 2.84% against its 1% share at
-  full load. Its skew at SS is 75.9 ps against 70 (`runs/cluster_route.rst`).
-- The replanned tile is not routed. At global routing its top tree reaches the
-  cluster pins in 329 to 353 ps against 195, and the top's registers spread over
-  389 ps, so the tile's clock targets, hold cells and shift mode stay open. The
-  spine above staging memory 1 is a plain region 36 um wide, which the outline
-  cannot avoid with the memories on the data flow (`doc/plan.rst`).
-- The tile's sign-off rows in `signoff/pending` still hold the figures of
-  `tile-route` on the earlier floorplan: crossings to list, cluster 0's chain
-  inputs under `[[inserted]]`, the macros of the final cluster LEF, and the
-  gate-level runs, whose checks now arm after eight cycles of reset.
-- The idle ratio is 18.8% against 15%. The breakdown puts most of idle power in
-  the clusters' free-running clock branch; the top's loader clock gate is not
-  yet measured on a routed tile.
+- Hold in the cluster at the east word link (-26.5 ps at FF), where the receive
+  registers' clock gates hang on a late leaf buffer; the ECO's hold repair timed
+  its new nets on wire-load estimates.
+- The replanned tile routed to 212 markers in the bound of four passes and has
+  no final sign-off: its routing, DRC, LVS, timing with routed parasitics, drop,
+  gate-level runs and clock report on the routed tile are still open, and it
+  was laid out with the early cluster views of `cluster-grid`.
+- The spine above staging memory 1 is a plain region 36 um wide, which the
+  outline cannot avoid with the memories on the data flow (`doc/plan.rst`).
+- The idle ratio is 18.8% against 15%. The clusters' free-running clock branch
+  holds most of idle power, and the top's new SLVT tree has 65 delay buffers
+  that the tree builder adds to balance the loader's gated branch.
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
   figure, and the project's own checks that miss.
 - Survivor of the tile's mutant draw: the cluster root gate's test enable,
@@ -148,7 +143,9 @@ Open:
   the final stage rather than where they are made, `dpc_quad` keeps its
   synthesized check in its frozen form beside the one that simulation reads,
   the scan-flop padding did not cut the first routing pass's markers on M2,
-  and `flow/handoff.mk` repeats the view rules of `flow/backend.mk`.
+  the ECO stage moves clock gates between leaf buffers without timing the new
+  clock arrival first, and `flow/handoff.mk` repeats the view rules of
+  `flow/backend.mk`.
 
 ## Using the repository
 
