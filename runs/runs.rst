@@ -410,11 +410,11 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
    * - tile-scan-route
      - tile
      - 50c645e
-     - detailed route of tile-scan's flow with the early views of cluster-grid (4 threads, four passes)
-     - not run
-     - not run
-     - not run
+     - detailed route of tile-scan's flow with the early views of cluster-grid (4 threads, four passes), final stage with the views of cluster-strap
+     - -16.4
+     - -49.6
+     - -4.8
      - 0
-     - see tile_clock_tree
+     - 212 router markers
      - 110,306
      - tile_clock_tree

@@ -66,3 +66,29 @@ Open
   582 ps at the top's latest register, within 595 ps, and the spread across
   the tile is close to the 100 ps limit. The clock report on a routed tile has
   not been run.
+
+Routed
+------
+
+``tile-scan-route`` carried ``tile-scan``'s flow (5407938), with the early
+views of ``cluster-grid`` from its globally routed database, through detailed
+routing on 4 threads in the bound of four passes (3 h 15 min), the ECO stage
+(no repair at the tile) and the final stage, whose timing reads the final
+views of ``cluster-strap``:
+
+==============================  ================================================
+Figure                          ``tile-scan-route``
+==============================  ================================================
+Router markers after each pass  14,450, 3,287, 2,739, 212 (1,935 after four
+                                passes on the earlier floorplan)
+Markers left, by kind           97 metal spacing, 42 end-of-line keep-out, 35
+                                recheck, 26 shorts, 12 cut and end-of-line spacing
+Setup WNS, TNS (SS)             -16.4 ps, -49.6 ps: the loader's enable
+                                register ``_19547_`` to ``u_loader.g_port[3]``
+                                and the core reset to a clock gate's enable
+Hold WNS                        -4.8 ps, cluster 3 to its relay's credits
+==============================  ================================================
+
+The run shows that the replanned tile routes far better than the earlier one,
+but not yet clean within four passes.
+
