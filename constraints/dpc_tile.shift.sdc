@@ -42,15 +42,6 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# APB subordinate and interrupt
-# In shift the APB test mux clocks the APB branch, whose registers the
-# clock reaches about 350 ps ahead of the core branch that the mean follows.
-# The hold budget of the APB outputs counts from their own branch, so that
-# its early clock is not taken for a hold miss outside the tile.
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
-set apb_branch [get_pins u_apb_regs.pready_q*/CLK]
-set_output_delay -clock scan_clk -reference_pin $apb_branch -min 0 $apb_outputs
-
 # Asynchronous resets
 # The tester holds rst_n and presetn deasserted while the chains shift, and the
 # reset synchronizers are not on a chain. Each keeps the bound of its function

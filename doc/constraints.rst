@@ -134,10 +134,11 @@ itself) stay timed and are repaired for hold in the flow.
 
 The APB outputs and ``irq`` keep their hold check in shift, as sign-off requires
 of every clocked port. They leave from the APB branch of the test muxes, about
-300 ps ahead of the mean arrival on the core branch that the other shift
-budgets count from. Their hold budget (0 ps) therefore counts from the clock
-pin of ``pready_q``, a register of their own branch, while the late budget
-counts from the mean as for every port.
+300 ps ahead of the mean arrival on the core branch that the shift budget counts
+from, so they miss hold in shift until the flow repairs them in that mode. A
+hold budget counted from their own branch's clock is no fix: against the mean
+it is a minimum output delay of about +290 ps, looser than the specification's
+0 ps, and sign-off's constraint check rejects it.
 
 A hold miss on the crossing paths in shift measures only the difference in insertion
 between the two branches of the test muxes (280 to 300 ps on the tile laid out

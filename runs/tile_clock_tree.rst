@@ -92,3 +92,30 @@ Hold WNS                        -4.8 ps, cluster 3 to its relay's credits
 The run shows that the replanned tile routes far better than the earlier one,
 but not yet clean within four passes.
 
+
+Sign-off subset
+---------------
+
+``signoff run signoff/dpc_tile.toml --only`` with every check but the bench,
+coverage, mutants, gate-level runs and DRC, at commit bdfb859 on the database
+of ``tile-scan-route`` and the final views of ``cluster-strap``:
+
+* Pass: lock, placement, size, grid, structure, corners, design, power,
+  constrained, exceptions, and equivalence and RTL comparison, which failed
+  before on cluster 0's chain inputs and now pass with the chains stitched
+  behind cluster 3.
+* Crossings pass their items, but the entry for the lockup latches into
+  cluster 0 matched nothing, since no chain enters cluster 0 from the top any
+  more. It was removed.
+* Slack: setup -16.4 ps at SS, hold -4.7 ps at FF (a handful of endpoints
+  each). The APB outputs met hold in shift only because their budget counted
+  from the APB branch, which the constraint check rejected (minimum output
+  delay +0.287 ns against the mean). The budget counts from the mean again.
+* Drop: 3.65% on VDD and 3.82% on VSS, worst at cluster 3's supply pins, in
+  the north-east, against 2%. The estimate of ``scripts/grid_drop.tcl``
+  (1.47% and 1.70%) was wrong by that much.
+* Parasitics: the 592 west and east mesh nets carry none, since each tile pin
+  lies on its cluster pin.
+* Clock slew 134.9 ps at TT on 52 pins, 85 pins over the slew limit at SS, 11
+  over the capacitance limit, 212 routing markers, and LVS not traced because
+  the cluster in the GDS is not the one that the layout was made with.

@@ -56,12 +56,6 @@ scheme = "qualified"
 from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
 reason = "the answer, held in clk while acknowledge is high, is taken into pclk only once the acknowledge synchronizer shows acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_cluster0.scan_in"]
-reason = "scan data from the APB branch's chains into cluster 0: in function scan_en is 0, so no register takes it, and in shift both sides run on scan_clk"
-
 # Scan data ports carry nothing in function, and keep 40% of the period on each side so that their
 # paths stay timed.
 [[timing.port]]
