@@ -66,7 +66,7 @@ the fakeram macros (typical-only views) is an estimate.
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
 | Setup at SS, cluster | met | met in both modes at every corner, after the ECO (-28.3 ps before it) | `cluster-strap`, `signoff` slack |
 | Hold, cluster | met at SS and FF | -26.5 ps at FF on 172 endpoints of the east word link against the mesh inputs' new -40 ps budget, -11.0 ps at TT, -19.8 ps in `shift` at FF (misses); met at SS | `cluster-strap`, `signoff` slack |
-| Setup and hold, tile | met at SS and FF | setup -276.4 ps at SS (loader data to cluster 2's port, 95 endpoints), -39.0 ps at TT; hold -3.2 ps at FF; in `shift` hold -471.1 ps and removal -131.1 ps at SS (misses) | `tile-route`, `signoff` slack |
+| Setup and hold, tile | met at SS and FF | setup -16.4 ps at SS on 5 endpoints, hold -4.7 ps at FF on 4, in both modes, on the replanned tile with the final cluster views (misses); -276.4 ps of setup on the earlier floorplan | `tile-scan-route`, `signoff` slack at bdfb859 |
 | Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 130 nets; `signoff` routing, drc and lvs pass | `cluster-strap` |
 | Routing, DRC, LVS, tile | clean | 212 router markers after the bound of four passes on the replanned tile (14,450, 3,287, 2,739, 212), not signed off; 1,935 on the earlier floorplan, where `signoff` found 104 LVS shorts | `tile-scan-route`, `tile-route` |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
@@ -75,7 +75,7 @@ the fakeram macros (typical-only views) is an estimate.
 | Tile insertion, skew | 595 ps, 100 ps | estimated at global routing: the top's registers at 514 to 582 ps and the clusters' at most 250 + 306 ps at SS; 783.3 ps and 176.4 ps on the earlier floorplan (misses) | `tile-scan` with `cluster-strap`; `tile-route`, `scripts/clock_report` |
 | Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.98% on the earlier floorplan (miss) | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.4%; top 1.4% and tile 0.5% on the earlier floorplan | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload (2.19% and 2.84% before the grid's halo pairs); tile 2.20% and 2.32% over the whole run on the earlier floorplan (miss), estimated 1.47% and 1.70% on the replanned grid | `cluster-strap`, `tile-route`, `signoff` ir; `tile-fp4`, `scripts/grid_drop.tcl` |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload (2.19% and 2.84% before the grid's halo pairs); tile 3.65% and 3.82% over the workload on the replanned tile, worst at cluster 3's supply pins (miss; estimated at 1.47% and 1.70% before routing) | `cluster-strap`, `tile-scan-route`, `signoff` ir |
 | Idle power ratio | at most 15% | 18.8% at SS (13.83 of 73.50 mW), on both levels routed before the loader clock gate (miss); 18.6% with its breakdown on the cluster's clock-tree netlist and the tile's synthesized one, the clusters' free-running clock branch the largest part (4.09 of 10.62 mW) | `cluster-final`, `tile-route` at 111ed6f; 40594e1, `scripts/idle_power_ratio` |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,162, 7,157, 7,157, 7,157 through the top and the four clusters; every chain shifts exactly its length in both routed netlists | `cluster-final`, `tile-route`, `scripts/scan_shift_sim` |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
@@ -110,20 +110,25 @@ Closed:
   rows R3-1 to R3-9) has fixes in the flow for R3-1 to R3-4 and part of R3-6.
 - The tile's scan chains run from `scan_in` through the four clusters and then
   the top's own flops to `scan_out`, so that each cluster's chain input is
-  driven as in the RTL. Sign-off's crossing and structure checks pass on the
-  globally routed tile with the tile's `[[crossing]]` and `[[allow]]` entries.
+  driven as in the RTL. On the routed replanned tile, sign-off's equivalence,
+  RTL comparison, structure and crossing checks pass with the tile's
+  `[[crossing]]` and `[[allow]]` entries.
 - The tile's shift mode leaves out, with written reasons, the paths that
-  shifting never uses, and times the APB outputs' hold from their own branch.
+  shifting never uses.
 
 Open:
 
 - Hold in the cluster at the east word link (-26.5 ps at FF), where the receive
   registers' clock gates hang on a late leaf buffer; the ECO's hold repair timed
   its new nets on wire-load estimates.
-- The replanned tile routed to 212 markers in the bound of four passes and has
-  no final sign-off: its routing, DRC, LVS, timing with routed parasitics, drop,
-  gate-level runs and clock report on the routed tile are still open, and it
-  was laid out with the early cluster views of `cluster-grid`.
+- The replanned tile routed to 212 markers in the bound of four passes and was
+  laid out with the early cluster views of `cluster-grid`. A sign-off run of
+  most checks on it (`runs/tile_clock_tree.rst`) leaves setup -16.4 ps and hold
+  -4.7 ps, a drop of 3.65% and 3.82% at cluster 3's supply pins against 2%,
+  clock slew and port-net slew, the 592 unwired west and east mesh nets without
+  parasitics, the routing markers and an untraced LVS open; DRC, the gate-level
+  runs and the clock report were not run on it. The APB outputs miss hold in
+  shift.
 - The spine above staging memory 1 is a plain region 36 um wide, which the
   outline cannot avoid with the memories on the data flow (`doc/plan.rst`).
 - The idle ratio is 18.8% against 15%. The clusters' free-running clock branch
