@@ -283,8 +283,11 @@ cluster views then built, so they are estimates.
        the cluster meets its share. Move the split only from drops measured at
        both levels, with their sum at most 3% on each rail. Done: M5 every
        5.4 um and a pair beside each memory halo, where the worst drop sat at
-       row ends fed from one side. Sign-off's drop script rerun on the routed
-       database of ``cluster-gates`` with the new grid read 0.36% and 0.39%.
+       row ends fed from one side. That grid made the 8 um middle channel's
+       wires detour (``cluster-grid``). M5 every 10.8 um with four pairs beside
+       the halos signed off at 0.73% and 0.77% (``cluster-strap``). The routed
+       replanned tile drops 3.65% and 3.82% (``tile-scan-route``), so the sum
+       still exceeds 3% and the top's grid is open.
      - Sign-off ``ir`` of the cluster and of the tile
    * - R3-5
      - The spine above staging memory 1 is plain over 35.96 um in
@@ -321,8 +324,10 @@ cluster views then built, so they are estimates.
        for them yet, because a buffer at those pins needs a side margin, and
        ``tile-fp2`` could not route one. Done in part: the north and south
        mesh ports keep their port buffers (``port_buffer_skip`` is
-       ``mesh_[ew]*``).
-     - Sign-off electrical check of the tile
+       ``mesh_[ew]*``). On the routed tile the electrical check did not list
+       the west and east ports, but their 592 nets have no wire and so no
+       parasitics, which sign-off's parasitics check fails.
+     - Sign-off electrical and parasitics checks of the tile
    * - R3-7
      - The derivations of the cluster's mesh budgets still count the tile's
        port buffer. The plan's table of cluster ports leaves 90 ps "for the
