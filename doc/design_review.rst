@@ -324,9 +324,10 @@ cluster views then built, so they are estimates.
        for them yet, because a buffer at those pins needs a side margin, and
        ``tile-fp2`` could not route one. Done in part: the north and south
        mesh ports keep their port buffers (``port_buffer_skip`` is
-       ``mesh_[ew]*``). On the routed tile the electrical check did not list
-       the west and east ports, but their 592 nets have no wire and so no
-       parasitics, which sign-off's parasitics check fails.
+       ``mesh_[ew]*``). The routed tile confirms the row: the electrical check
+       lists the 592 west and east ports under ``port_buffers``, and their
+       nets have no wire and so no parasitics. The plan has no floorplan for
+       a buffer at those pins yet.
      - Sign-off electrical and parasitics checks of the tile
    * - R3-7
      - The derivations of the cluster's mesh budgets still count the tile's

@@ -116,6 +116,7 @@ of ``tile-scan-route`` and the final views of ``cluster-strap``:
   (1.47% and 1.70%) was wrong by that much.
 * Parasitics: the 592 west and east mesh nets carry none, since each tile pin
   lies on its cluster pin.
-* Clock slew 134.9 ps at TT on 52 pins, 85 pins over the slew limit at SS, 11
-  over the capacitance limit, 212 routing markers, and LVS not traced because
+* The 592 west and east mesh ports meet logic with no port buffer, as review
+  row R3-6 feared. Clock slew 134.9 ps at TT on 52 pins, 85 pins over the slew
+  limit at SS, 11 over the capacitance limit, 212 routing markers, and LVS not traced because
   the cluster in the GDS is not the one that the layout was made with.
