@@ -125,8 +125,8 @@ Open:
   laid out with the early cluster views of `cluster-grid`. A sign-off run of
   most checks on it (`runs/tile_clock_tree.rst`) leaves setup -16.4 ps and hold
   -4.7 ps, a drop of 3.65% and 3.82% at cluster 3's supply pins against 2%,
-  clock slew and port-net slew, the 592 unwired west and east mesh nets without
-  parasitics, the routing markers and an untraced LVS open; DRC, the gate-level
+  clock slew and signal slew, the 592 west and east mesh ports without a port
+  buffer and their unwired nets without parasitics, the routing markers and an untraced LVS open; DRC, the gate-level
   runs and the clock report were not run on it. The APB outputs miss hold in
   shift.
 - The spine above staging memory 1 is a plain region 36 um wide, which the
