@@ -77,7 +77,7 @@ the fakeram macros (typical-only views) is an estimate.
 | SLVT share | at most 28% | cluster 0.4%; top 1.4% and tile 0.5% on the earlier floorplan | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload (2.19% and 2.84% before the grid's halo pairs); tile 3.65% and 3.82% over the workload on the replanned tile, worst at cluster 3's supply pins (miss; estimated at 1.47% and 1.70% before routing) | `cluster-strap`, `tile-scan-route`, `signoff` ir |
 | Idle power ratio | at most 15% | 18.8% at SS (13.83 of 73.50 mW), on both levels routed before the loader clock gate (miss); 18.6% with its breakdown on the cluster's clock-tree netlist and the tile's synthesized one, the clusters' free-running clock branch the largest part (4.09 of 10.62 mW) | `cluster-final`, `tile-route` at 111ed6f; 40594e1, `scripts/idle_power_ratio` |
-| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,162, 7,157, 7,157, 7,157 through the top and the four clusters; every chain shifts exactly its length in both routed netlists | `cluster-final`, `tile-route`, `scripts/scan_shift_sim` |
+| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-strap`, `tile-scan-route`, `scripts/scan_shift_sim` at 970c58e |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -276.4 ps at SS, +111.7 ps at FF; hold -63.3 ps at SS, -18.9 ps at FF (misses); the tile-edge hop meets both at SS and FF (worst setup +237.9 ps, E to W at SS; worst hold +48.9 ps, W to E at FF); both routed netlists with sign-off's parasitics | `cluster-final`, `tile-route`, `scripts/flat_timing` at 111ed6f |
 
