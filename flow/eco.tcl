@@ -21,11 +21,16 @@ foreach net [$block getNets] {
   }
 }
 
-# Extract only, when called from the repair session below
-if {[info exists ::env(ECO_EXTRACT)]} {
+proc extract {spef} {
+  global rcx_rules
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $::env(ECO_EXTRACT)
+  write_spef $spef
+}
+
+# Extract only, when called from the repair session below
+if {[info exists ::env(ECO_EXTRACT)]} {
+  extract $::env(ECO_EXTRACT)
   exit
 }
 
@@ -129,8 +134,7 @@ dict for {branch buffers} $leaves {
 # Take out the leaf buffers that the moves left with no load, and route their feeds again
 set touched [lsort -unique [lmap {net target} $rehung {set target}]]
 foreach net [lsort -unique [lmap {net target} $rehung {set net}]] {
-  set loads [llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
-  if {$loads} {
+  if {1 in [lmap iterm [$net getITerms] {$iterm isInputSignal}]} {
     lappend touched $net
     continue
   }
@@ -231,9 +235,7 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 write_db $build/eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco_after.spef
+extract $build/eco_after.spef
 foreach view $corners {
   read_spef -corner $view $build/eco_after.spef
 }

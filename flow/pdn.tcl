@@ -12,7 +12,8 @@ if {$top eq "dpc_cluster"} {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.5
+  set m5_offset 1.5
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset $m5_offset
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.5 \
     -extend_to_boundary
 
@@ -50,7 +51,7 @@ if {$top eq "dpc_cluster"} {
     return 0
   }
   set straps {}
-  for {set x [expr {$core_x + 1.5}]} {$x < $core_right} {set x [expr {$x + $m5_strap_pitch}]} {
+  for {set x [expr {$core_x + $m5_offset}]} {$x < $core_right} {set x [expr {$x + $m5_strap_pitch}]} {
     if {![in_halo $x $extents]} {
       lappend straps $x
     }
