@@ -12,8 +12,7 @@ database on 10 threads.
 Drop
 ----
 
-Sign-off's drop script for ``cluster-gates`` (``build/signoff/dpc_cluster/ir``)
-was run again on that run's routed database with the grid redrawn, before any
+The drop script that sign-off wrote for ``cluster-gates`` was run again on that run's routed database with the grid redrawn, before any
 rebuild, to choose the grid:
 
 ===================================================  ========  ========
@@ -27,6 +26,10 @@ Every 10.8 um, a pair where a row end is more than    0.80%     0.81%
 6.5 um from a strap (3 um back on the pin side)
 Same, 4.5 um back on the pin side                     0.80%     1.05%
 ===================================================  ========  ========
+
+These probes were run by hand, with the grid redrawn by a script that is not
+committed, so they stand only as the reason for the choice. The figure that
+counts is the sign-off run of ``cluster-strap`` below.
 
 The worst point of ``cluster-gates`` was two clock buffers at the end of rows
 beside quad 1's memory halo, at (55.35, 70.74) um, fed along the M2 rails
@@ -110,3 +113,11 @@ buffers' nets on wire-load estimates (``EST-0027``) before they were routed,
 and added too little delay. A second round of repair on the rerouted wires, or
 hold repair at global routing with the mesh inputs' budget in view, is the
 next step.
+
+Sign-off of ``cluster-strap`` (``signoff run signoff/dpc_cluster.toml -j 6
+--record``, figures in ``runs/signoff.csv``): 24 checks pass, slack is open on
+hold, and the drop reads 0.73% on VDD and 0.77% on VSS. ``scripts/clock_report``
+reads 306.1 ps and 69.8 ps of skew at SS, 193.5 ps and 55.6 ps at FF, and
+``scripts/layout_targets`` 9.52% of hold cells. The picture ``runs/dpc_cluster.png``
+is this run's GDS.
+

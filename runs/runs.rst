@@ -374,6 +374,17 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - not run
      - 110,330
      - tile_clock_tree
+   * - cluster-eco
+     - cluster
+     - 50c645e
+     - ECO stage (flow 387f4dd) on the routed database of cluster-gates with the mesh inputs' new hold budget, stopped by its one-hour bound in the fourth router pass
+     - -9.3 before repair
+     - -9.3 before repair
+     - -38.6 before repair
+     - 0
+     - 26 markers at 80% of pass 4
+     - not measured
+     - cluster_eco
    * - cluster-grid
      - cluster
      - 50c645e

@@ -120,3 +120,6 @@ of ``tile-scan-route`` and the final views of ``cluster-strap``:
   row R3-6 feared. Clock slew 134.9 ps at TT on 52 pins, 85 pins over the slew
   limit at SS, 11 over the capacitance limit, 212 routing markers, and LVS not traced because
   the cluster in the GDS is not the one that the layout was made with.
+
+The picture ``runs/dpc_tile.png`` is the GDS of ``tile-scan-route`` with the cluster of
+``cluster-strap``, drawn by ``flow/picture.py``.

@@ -13,8 +13,9 @@ credit-based word and byte links on all four edges.
 The picture is the replanned tile at global routing (`runs/dpc_tile_relay_density.png`,
 drawn by `scripts/cell_density.py` from the database of the run `tile-relay`, flow
 9103b4a, with the loader relays and the final cluster views). The last routed tile, on the earlier
-floorplan, is `runs/dpc_tile.png` (run `tile-route`), and the routed cluster is
-`runs/dpc_cluster.png` (run `cluster-final`).
+floorplan, was run `tile-route`. The routed replanned tile is `runs/dpc_tile.png`
+(run `tile-scan-route`, drawn by `flow/picture.py` from its GDS with the cluster of
+`cluster-strap`), and the routed cluster is `runs/dpc_cluster.png` (run `cluster-strap`).
 
 The design is specified in [doc/plan.rst](doc/plan.rst) (the plan, with its
 floorplan, clocking, sizes and budgets) and [doc/interface.rst](doc/interface.rst)
