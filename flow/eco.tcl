@@ -46,12 +46,8 @@ if {![info exists eco_repair] || !$eco_repair} {
   exit
 }
 
-# As in the flow's repair: scan_en free, so that shift paths get hold repair, and lockup latches left
-# to shift mode. In shift mode the scan enable arrives at the mean clock arrival at the earliest, which
-# the functional constraints leave untimed.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_cells -quiet scan_lockup_*]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+# Time shift mode's hold too
+shift_hold_budgets
 
 # Extract the routed wires in a session of their own, and time every corner with them. Extraction
 # rewrites each net's wire in its own order and drops the router's patches (76,809 on the cluster),
@@ -110,10 +106,27 @@ set rehung {}
 dict for {branch buffers} $leaves {
   foreach buffer $buffers {
     set net [[$buffer findITerm Y] getNet]
+    set loads {}
+    set far {}
     foreach iterm [$net getITerms] {
       set sink [$iterm getInst]
       if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$sink getMaster] getType] ne "CORE"} continue
-      if {[distance $buffer $sink] <= $leaf_reach} continue
+      lappend loads $iterm
+      if {[distance $buffer $sink] > $leaf_reach} {
+        lappend far $iterm
+      }
+    }
+    # A leaf whose loads are all far keeps them: emptying it would change its feed, which is routed and
+    # timed as the tree builder left it (removing three such leaves and rerouting their feed slowed a
+    # sibling leaf by 40 ps and broke hold at the east word link).
+    if {[llength $far] == [llength $loads]} {
+      if {[llength $far]} {
+        puts "eco: [$buffer getName] keeps its [llength $far] far loads"
+      }
+      continue
+    }
+    foreach iterm $far {
+      set sink [$iterm getInst]
       set nearest $buffer
       foreach other $buffers {
         if {[distance $other $sink] < [distance $nearest $sink]} {
@@ -130,21 +143,72 @@ dict for {branch buffers} $leaves {
     }
   }
 }
+set rehung [lsort -unique $rehung]
 
-# Take out the leaf buffers that the moves left with no load, and route their feeds again
-set touched [lsort -unique [lmap {net target} $rehung {set target}]]
-foreach net [lsort -unique [lmap {net target} $rehung {set net}]] {
-  if {1 in [lmap iterm [$net getITerms] {$iterm isInputSignal}]} {
-    lappend touched $net
-    continue
+# Give the far registers of a clock buffer a buffer of their own beside them, where the level asks for
+# it. The top's core registers stand in four corners of the tile, by the clusters' loader pins, and
+# the tree builder left some of them behind leaf buffers 100 um away (231 ps of clock slew at TT).
+if {[info exists eco_clock_reach]} {
+  set split_master [[$block getDb] findMaster $eco_clock_cell]
+  set splits 0
+  foreach buffer [$block getInsts] {
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set output [$buffer findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match BUF* [[$sink getMaster] getName]] || [[$sink getMaster] getType] ne "CORE"} continue
+      if {[distance $buffer $sink] > $eco_clock_reach} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+
+    # Group the far registers around the first one left, each group within half the reach
+    while {[llength $far]} {
+      set first [[lindex $far 0] getInst]
+      set group {}
+      set rest {}
+      foreach iterm $far {
+        if {[distance $first [$iterm getInst]] <= $eco_clock_reach / 2.0} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set far $rest
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+      set name clock_split_$splits
+      set split_net [odb::dbNet_create $block ${name}_net]
+      $split_net setSigType CLOCK
+      set split [odb::dbInst_create $block $split_master $name]
+      [$split findITerm A] connect $net
+      [$split findITerm Y] connect $split_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      $split setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+      $split setPlacementStatus PLACED
+      incr splits
+      puts [format "eco: %d registers of %s split off onto %s at (%.1f, %.1f)" [llength $group] [$buffer getName] \
+        $name [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+      lappend rehung $split_net
+      lappend rehung $net
+    }
   }
-  set buffer [[$net getFirstOutput] getInst]
-  lappend touched [[$buffer findITerm A] getNet]
-  puts "eco: [$buffer getName] left with no load, removed"
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
+  set rehung [lsort -unique $rehung]
+  puts "eco: $splits clock buffers added beside far registers"
 }
-set rehung [lsort -unique $touched]
 
 # Repair on the extracted parasitics
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
