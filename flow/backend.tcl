@@ -38,4 +38,27 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
 
+# Time shift mode's hold in a function session's repair. scan_en is left free, so that shift paths
+# get hold repair, and arrives at the mean clock at the earliest, as shift mode has it. It gets no late
+# arrival: in function it is held at 0, and at the tile a setup bound would reach the APB branch through
+# the crossing's maximum delay. A lockup latch opens half a cycle after its register, and at the tile it
+# leads into another clock's branch, so its paths are left to shift mode.
+proc shift_hold_budgets {} {
+  global corners
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_cells -quiet scan_lockup_*]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+
+  # Shift counts the hold of the APB outputs from the mean of every register, not from the APB
+  # branch's, so their registers must hold their data for as long as the core's arrival lags the APB's
+  if {[info exists ::shift_hold_outputs]} {
+    set lag 0.0
+    foreach corner $corners {
+      set lag [expr {max($lag, [mean_clock_arrival clk $corner] - [mean_clock_arrival pclk $corner])}]
+    }
+    puts [format "shift: APB outputs held %.1f ps after the APB branch's mean" $lag]
+    set_output_delay {*}[at_mean_arrival pclk] -min [expr {-$lag}] [get_ports $::shift_hold_outputs]
+  }
+}
+
 source flow/settings/$::env(LEVEL).backend.tcl

@@ -222,6 +222,12 @@ proc place_at_sinks {gate sinks} {
   $gate setPlacementStatus PLACED
 }
 
+# Bound the span of a leaf where the level asks for it
+set leaf_options {}
+if {[info exists clock_leaf_diameter]} {
+  set leaf_options [list -sink_clustering_max_diameter $clock_leaf_diameter]
+}
+
 if {$clock_gate_sinks} {
   set gate_master [[$block getDb] findMaster $clock_gate_leaf_cell]
   set gates [lsearch -all -inline -not -exact [lmap inst [$block getInsts] {
@@ -262,11 +268,11 @@ if {$clock_gate_sinks} {
   }
   $root setPlacementStatus FIRM
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -repair_clock_nets -clk_nets [join [lmap net $tree_nets {$net getName}]]
+    {*}$leaf_options -repair_clock_nets -clk_nets [join [lmap net $tree_nets {$net getName}]]
   $root setPlacementStatus PLACED
 } else {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -repair_clock_nets
+    {*}$leaf_options -repair_clock_nets
 }
 
 # Keep the enable register and its inverter beside the root gate, which the stock builder moves to the
@@ -547,14 +553,8 @@ if {[llength $trunk_pins]} {
   detailed_placement -max_displacement $place_max_displacement
 }
 
-# Leave scan_en free so that shift paths get hold repair. A lockup latch opens half a cycle after
-# its register, and at the tile it leads into another clock's branch, so its paths are left to shift mode.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_cells -quiet scan_lockup_*]
-# Give scan_en an early arrival at the mean clock, as shift mode does, so that hold repair reaches its
-# SE pins too. It gets no late arrival: in function it is held at 0, and at the tile a setup bound
-# would reach the APB branch through the crossing's maximum delay.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+# Time shift mode's hold too
+shift_hold_budgets
 
 # Repair setup, then hold at both corners
 estimate_parasitics -placement

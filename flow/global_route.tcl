@@ -7,14 +7,8 @@ source flow/backend.tcl
 source flow/rc.tcl
 set_dont_use $dont_use_repair
 set_wire_rc -clock -layer M5
-# Leave scan_en free so that shift paths get hold repair. A lockup latch opens half a cycle after
-# its register, and at the tile it leads into another clock's branch, so its paths are left to shift mode.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_cells -quiet scan_lockup_*]
-# Give scan_en an early arrival at the mean clock, as shift mode does, so that hold repair reaches its
-# SE pins too. It gets no late arrival: in function it is held at 0, and at the tile a setup bound
-# would reach the APB branch through the crossing's maximum delay.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+# Time shift mode's hold too
+shift_hold_budgets
 
 # Route the clock tree's upper levels, every net that drives a buffer, the root cell or a block's clock
 # pin, at double spacing, to cut their coupling. The kit's width tables allow no width between the

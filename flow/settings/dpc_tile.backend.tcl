@@ -35,11 +35,17 @@ set clock_memory_cell BUFx4_ASAP7_75t_SL
 set clock_pad_cell BUFx4_ASAP7_75t_SL
 set clock_gate_sinks 0
 set clock_skew_budget 60
+# Keep each leaf's registers within 25 um, since the builder's default span left a loader port's
+# register 45 ps of wire from its leaf buffer and 52 clock pins over the 60 ps slew limit at TT
+set clock_leaf_diameter 25
 set setup_margin 10
 # Repair hold to zero slack, not to a margin. Nearly every scan flop's scan input comes within 10 ps of
 # its hold check after the tree, and with a 10 ps margin the repair ran out of buffers (RSZ-0060 after
 # 3,223 of them) on the replanned tile.
 set hold_margin 0
+
+# APB outputs, whose hold shift counts from every register's mean clock arrival
+set shift_hold_outputs {apb_prdata* apb_pready apb_pslverr irq}
 
 # Repair at global routing, with a slew margin for the 84 pins that the routed tile left over the limit
 set route_setup_margin 10
@@ -53,6 +59,6 @@ set min_clock_layer M4
 # 0.25 global routing had not converged after 26 rounds, at 0 it ended without overflow in 15
 set route_adjustment 0.0
 
-# Four passes of the detailed router, about 2 h on eleven threads. The router does not converge
-# on the tile yet (runs/tile_route.rst), and a run without a bound would not end in a working day.
-set route_passes 4
+# Eight passes of the detailed router at most. Four on the replanned tile ended at 212 markers, most of
+# them beside the full-width via stacks from the rails to M7 in the spine, which the grid now narrows.
+set route_passes 8

@@ -1,0 +1,12 @@
+# Tile ECO settings
+
+set eco_repair 1
+
+# Repair margins on the extracted wires
+set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_slew_margin 15
+
+# Clock buffers for registers more than 25 um from their leaf buffer
+set eco_clock_reach 25.0
+set eco_clock_cell BUFx4_ASAP7_75t_SL
