@@ -280,10 +280,10 @@ Each loader relay is placed beside its cluster's ``ld_`` pins at the middle of
 the cluster's south edge: in the south strip for clusters 0 and 1, and in the
 row channel for clusters 2 and 3.
 
-The mesh ports have no port buffer. Each west and east tile pin lies on its
-cluster pin, and each north and south tile pin is joined to its cluster pin by a
-straight 12 um wire. The cluster's own output register and port buffer drive
-the pin. No cell can stand beside a west or east pin, so the flow keeps repair
+The west and east mesh ports have no port buffer at the top. Each of their tile
+pins lies on its cluster pin, and the cluster's own output register and port
+buffer drive the pin. Each north and south tile pin is joined to its cluster pin
+by a straight 12 um wire with a port buffer in the strip or channel. No cell can stand beside a west or east pin, so the flow keeps repair
 off those nets, and any hold delay that such an input needs must come from the
 cluster. A word hop therefore crosses the 12 um channel, the 36 um spine or the
 tile edge (0.04 um east and west, 24 um north and south). With any margin
@@ -437,11 +437,12 @@ For IR analysis each active 256x64 memory draws 1.5 mW and each 256x128 memory
 Layer    Straps (VDD and VSS pairs)              Joined to
 =======  ======================================  ============================================
 M1, M2   Rails on every row                      Each other along the rails
-M7       0.544 um wide, 0.544 um apart, every    The rails through stacked vias, the
-         6.48 um                                 clusters' M6 pins, the memories' M6 straps
-M8       1.6 um wide, 1.6 um apart, every 10.8   M7, cuts at 0.34 x 0.08 um
+M7       0.544 um wide, 0.544 um apart, every    The rails through stacked vias of two cuts
+         6.5808 um, and a second pair flanking   a layer, the clusters' M6 pins, the
+         each cluster's pin centre               memories' M6 straps
+M8       2.0 um wide, 1.0 um apart, every 6.0    M7, cuts at 0.34 x 0.08 um
          um
-M9       1.6 um wide, 1.6 um apart, every 10.8   M8, cuts at 0.114 um; supply pins
+M9       2.0 um wide, 1.2 um apart, every 7.2    M8, cuts at 0.114 um; supply pins
          um
 =======  ======================================  ============================================
 
@@ -466,14 +467,34 @@ the nearest pitched M5 strap from one side only. With M5 every 10.8 um, as at
 first, a clock buffer at such a row end dropped 2.84% on VSS over the sustained
 workload. The pair beside each halo feeds the row ends from both sides.
 
-The M7 pitch is counted back from the staging memories' halo. The pair nearest
-a memory ends 4.2 um before its halo and the next one stands 6.48 um further
-back, 0.9 um into the lane, so the 6.2 um in front of a memory's pins hold no
-strap and no via stack. Every row of the spine, the strips and the channel has
-a pair over it at most 6.48 um away, and pdngen finds no channel to repair. The
-M9 pairs keep the places that sign-off's bump points name (VSS at 27.14 um and
-VDD at 30.34 um from the west edge, then every 43.2 um), and a pair is added
-between each two of them.
+M8 and M9 carry no signal, so their straps are 2.0 um wide, the widest that M8
+allows, and spaced at the layers' wide-metal spacing. With 1.6 um straps every
+10.8 um the routed tile of tile-scan-route dropped 3.65% on VDD and 3.82% on
+VSS. The M9 pitch of 7.2 um divides the 43.2 um bump pitch, so the pairs keep
+the places that sign-off's bump points name (VSS at 27.14 um and VDD at 30.34 um
+from the west edge, then every 43.2 um).
+
+The M7 pairs are laid out from the clusters' supply pins. Sign-off draws each
+cluster's current at the centre of each of its M6 pin straps (80.73 um from the
+cluster's west edge), and the current of a whole cluster spread over a strap's
+centre crossing set the tile's worst drop. The M7 pitch of 6.5808 um divides the
+197.424 um between the west and east clusters, so one pair straddles that
+centre in every cluster, and a second pair flanks it so that the centre has a
+strap of its net on both sides. The pair nearest a staging memory then stands
+3.0 um in front of its halo. Each rail is fed through two cuts a layer, which
+leaves the M3 to M5 tracks beside a strap free: the full-width stacks of the
+first grid (0.53 um pads on M3 to M5 at every rail) caused 94 of the 212 markers
+that the detailed router left in the spine.
+
+=============================  ================  ================
+Grid (sign-off's drop check,   VDD               VSS
+tile-scan-route's placement)
+=============================  ================  ================
+First grid                     3.65%             3.82%
+Wide M8 and M9                 2.43%             2.41%
+And M7 from the cluster pins   2.00%             2.02%
+And the flanking pairs         1.79%             1.79%
+=============================  ================  ================
 
 ``scripts/grid_drop.tcl`` estimates the static drop of the top at the bump
 points of the sign-off configuration, before sign-off can measure it: OpenROAD's

@@ -82,26 +82,44 @@ if {$top eq "dpc_cluster"} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-  # Count the M7 pitch back from the staging memories' halo, so that the nearest pair leaves the rows in
-  # front of the memory's pins free of straps and via stacks. The pitch's origin is the centre of a
-  # pair's first strap.
+  # Lay the M7 pairs out from the clusters' supply pins. Sign-off's drop check draws each cluster's
+  # current at the centre of each of its M6 pin straps, so a pair straddles that centre in every
+  # cluster: the pitch divides the distance between the west and east clusters. The pair nearest a
+  # staging memory then stands 3 um in front of its halo.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-  set memory_x [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [[$inst getBBox] xMin] / double($dbu) : 1e9}
-  }]]
-  set pair_width [expr {3 * 0.544}]
-  set strap_centre [expr {$memory_x - $macro_halo - $tile_lane_front - $pair_width + 0.272}]
-  set strap_offset [expr {fmod($strap_centre - $core_x, $tile_strap_pitch)}]
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $tile_strap_pitch -offset $strap_offset
+  set cluster_x {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dpc_cluster"} {
+      lappend cluster_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    }
+  }
+  set cluster_x [lsort -real -unique $cluster_x]
+  set span [expr {[lindex $cluster_x end] - [lindex $cluster_x 0]}]
+  set m7_pitch [expr {$span / round($span / $tile_strap_pitch)}]
+  set pin_box [[lindex [[[[ord::get_db] findMaster dpc_cluster] findMTerm VDD] getMPins] 0] getGeometry]
+  set pin_centre [expr {[lindex $cluster_x 0] + ([[lindex $pin_box 0] xMin] + [[lindex $pin_box 0] xMax]) / 2.0 / $dbu}]
+  set strap_offset [expr {fmod($pin_centre - 0.544 - $core_x, $m7_pitch)}]
+  puts [format "pdn: M7 pairs every %.4f um, straddling the clusters' pin centre at %.3f um" $m7_pitch $pin_centre]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $strap_offset
 
-  # Keep the M9 pairs on sign-off's bump points, the first strap centred 5.54 um from the west edge
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset [expr {5.54 - $core_x}] \
-    -extend_to_boundary
+  # Flank that pair with a second one, its VDD strap to the west and its VSS strap to the east, so that
+  # each centre has a strap of its net on both sides
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {3 * 0.544 + 2 * 0.544}] -pitch $span \
+    -offset [expr {fmod($pin_centre - 3 * 0.544 - $core_x, $span)}] -starts_with POWER
+
+  # M8 and M9 carry no signal, so their pairs are as wide as the layers allow and as close as spacing
+  # allows. The M9 pitch divides the bump pitch, so that every bump point stays on a strap of its net,
+  # the first strap centred 5.54 um from the west edge.
+  add_pdn_stripe -grid core -layer M8 -width $tile_upper_width -spacing $tile_upper_spacing \
+    -pitch $tile_m8_pitch -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width $tile_upper_width -spacing $tile_m9_spacing \
+    -pitch $tile_m9_pitch -offset [expr {5.54 - $core_x}] -extend_to_boundary
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7}
+  # Feed each rail through two cuts a layer, so that the stacks from the rails to M7 leave the M3 to
+  # M5 tracks beside a strap free. Full-width stacks left 94 spacing markers on M3 in the spine.
+  add_pdn_connect -grid core -layers {M2 M7} -max_columns $tile_rail_cuts
 
   # Space the upper cuts as the rule deck wants
   add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}

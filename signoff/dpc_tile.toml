@@ -73,6 +73,15 @@ lef = "build/dpc_cluster/dpc_cluster.lef"
 gds = "build/dpc_cluster/final.gds"
 lib = { slow = "build/dpc_cluster/dpc_cluster.slow.lib", typical = "build/dpc_cluster/dpc_cluster.typical.lib", fast = "build/dpc_cluster/dpc_cluster.fast.lib" }
 
+# Compare the committed LEF and Liberty of the tile with the ones that make handoff writes
+[[rebuilt]]
+committed = "views/dpc_tile.lef"
+built = "build/handoff/dpc_tile.lef"
+
+[[rebuilt]]
+committed = "views/dpc_tile.*.lib"
+built = "build/handoff/dpc_tile.*.lib"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
@@ -96,9 +105,10 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "the registers are 32-bit words at word addresses, and the access phase is counted from apb_psel one cycle after the setup phase, where a compliant manager raises apb_penable"
 
-# The supply bumps stand on a 43.2 um grid, centred on every fourth M9 strap pair from 28.74 um, with
-# VDD and VSS alternating like a chessboard. Each bump is a 16 um pad over the one M9 strap of its net
-# in its footprint, and feeds that strap at its centre and 6 um to either side.
+# The supply bumps stand on a 43.2 um grid, centred on every sixth M9 strap pair from 28.74 um, with
+# VDD and VSS alternating like a chessboard. Each bump is a 16 um pad whose centre lies on an M9 strap
+# of its net, and only that strap is fed, at the pad's centre and 6 um to either side, although the pad
+# also covers parts of the next strap of its net on either side.
 [power]
 # Power and drop are judged over the sustained workload alone, which the workload run marks with its
 # workload_start_ns and workload_end_ns figures; the loading before it would dilute full load.

@@ -43,7 +43,12 @@ set pin_middle_window 0.25
 set tap_distance 25
 set strap_pitch 10.8
 set tile_strap_pitch 6.48
-set tile_lane_front 4.2
+set tile_rail_cuts 2
+set tile_upper_width 2.0
+set tile_upper_spacing 1.0
+set tile_m8_pitch 6.0
+set tile_m9_spacing 1.2
+set tile_m9_pitch 7.2
 
 # Placement. The west and east mesh ports, whose pins lie on the clusters' pins, keep no port buffer
 # and take no repair buffer. The north and south ones keep theirs in the strips.
