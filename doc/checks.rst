@@ -2,7 +2,7 @@ Project checks
 ==============
 
 The sign-off command judges each level of the tile on its own. The targets that span both levels,
-and the few that the command does not measure at all, are held by six scripts of the project's own
+and the few that the command does not measure at all, are held by eight scripts of the project's own
 under ``scripts/``. Each one reads the build of both levels, prints what it read and ran and the
 figures it found, and ends with PASS or FAIL. It exits with 1 on a missed target and also on a
 missing input, so a check never passes on a build that does not exist yet.
@@ -10,7 +10,7 @@ missing input, so a check never passes on a build that does not exist yet.
 Running the checks
 ------------------
 
-Run all six from the repository root::
+Run all eight from the repository root::
 
     make checks
 
@@ -34,7 +34,13 @@ Target                 Script                Passes when
                                              30 ps, tile insertion at most 595 ps with 100 ps of skew
 ``check-flat-timing``  ``flat_timing``       Setup and hold slack of the flat tile are not negative at SS
                                              and FF in both modes, nor is the hop between abutted tiles
+``check-edge-hop``     ``edge_hop``          Two abutted tiles give every hop net the same setup and hold
+                                             slack within 5 ps with the tile's timing abstract as flat, at
+                                             SS and FF, and the flat slack is not negative
 ``check-idle-power``   ``idle_power_ratio``  Idle standard-cell power is at most 15% of full load at SS
+``check-mesh-ports``   ``mesh_ports``        Every tile port without a port buffer lies on exactly one
+                                             cluster pin, with no wire, and the cluster has a buffer or
+                                             inverter behind that pin
 =====================  ====================  ==============================================================
 
 The checks are written for the routed build: ``build/LEVEL/final.odb`` and ``final.v`` from the
@@ -51,8 +57,8 @@ Scan shift simulation
 
 ``scan_shift_sim`` traces every chain of a level's netlist from ``scan_in[i]`` through the SI pins,
 buffers, inverters and lockup latches to ``scan_out[i]``. At the tile it follows chain ``i`` of the
-top into the clusters and checks the order that the interface specification gives: the top's own
-flops first, then clusters 0, 1, 2 and 3. Every scan flop must lie on a chain.
+top into the clusters and checks the order that the interface specification gives: clusters 0, 1,
+2 and 3 first, then the top's own flops. Every scan flop must lie on a chain.
 
 The balance rule is applied to each level's own flops. The four chains of a cluster, and the four
 segments of the top, must be within one flop of each other. A whole tile chain also passes through
@@ -146,6 +152,96 @@ edge at their ``clk`` pins. For each group of mesh outputs the script takes the 
 the pin, and for each group of inputs on the opposite edge the required time at the pin (slack plus
 arrival). The hop slack is the difference. Hold is taken the same way from the earliest arrival.
 The port budgets of the constraints cancel out of both figures.
+
+Edge hop
+--------
+
+``edge_hop`` compares the tile's timing abstract with flat timing where two tiles abut. It writes a
+top with two copies of ``dpc_tile`` that share ``clk``, ``scan_mode`` and ``scan_en``, once joined at
+the east edge (``u_west`` and ``u_east``) and once at the north edge (``u_south`` and ``u_north``).
+Every mesh port of the one edge meets its partner on the other, ``mesh_e0_word_o_data`` on
+``mesh_w0_word_i_data`` and ``mesh_e0_word_i_credit`` on ``mesh_w0_word_o_credit`` for example, so
+both directions of each edge are timed, with 148 hop nets in each. The tops, their hop nets and
+their constraints are written to ``build/checks/edge_hop/``.
+
+Each case is timed in ``sta`` at SS and FF in two views:
+
+========  ======================================  ==========================  ===========================
+View      Tile                                    Clusters                    Parasitics
+========  ======================================  ==========================  ===========================
+Abstract  ``build/dpc_tile/dpc_tile.CORNER.lib``  Inside the abstract         None between the tiles,
+                                                                              since the pins abut
+Flat      ``build/dpc_tile/final.v``              ``dpc_cluster.CORNER.lib``  The tile's SPEF for each
+                                                                              copy, port nets joined
+========  ======================================  ==========================  ===========================
+
+The abstract is written with ``flow/abstract.tcl``, as ``make handoff`` writes it, when it is missing
+or older than the routed tile, its SPEF, the cluster's view or the tile's constraints. The SPEF is
+sign-off's at each corner where it exists and the flow's ``final.spef`` otherwise. Both views read
+the clock, the uncertainty, the derates and the test-mode case analysis of
+``constraints/dpc_tile.func.sdc``, so both carry the 5% OCV.
+
+With ``read_spef -path`` alone for each copy, the timer leaves out the wires of the nets that
+cross between the tiles. On ``mesh_n0_word_o_data[3]`` the driving port buffer then sees 0.52 fF
+and no wire delay, against 1.35 fF and 0.45 ps with both tiles' wires, and every port left open at
+the top draws a warning. The script therefore reads each copy's SPEF without its port nets, and
+writes the port nets of both copies as one net under the top's name, with the two port nodes made
+one node where the pins abut (``edge_hop_CASE.CORNER.spef``). The west and east mesh nets have no
+wire in the tile's SPEF, so they are timed on pin capacitance in both views.
+
+The figures are taken at the first pin inside the capturing tile on every hop net. A net misses
+when its setup or hold slack differs by more than 5 ps between the views, when its flat slack is
+negative, or when either view leaves it untimed. The arrival is counted from the clock edge at the
+shared ``clk`` pin, so it holds the launching tile's clock tree, the cluster's clock-to-output arc
+and the wire. Note that the registers at both ends sit inside the cluster's Liberty view in both
+views, so the check compares the tile's abstract only, not the cluster's.
+
+Results on the routed tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run read the routed tile of ``tile-scan-route`` with the views of ``cluster-strap``
+(``THREADS=2 make check-edge-hop`` over commit e5e977f, 85 s). Sign-off's parasitics of that tile
+were not at hand, so the flow's ``final.spef`` served at both corners. Slack is the worst over the
+148 nets, and the difference is the largest on one net, abstract less flat, in ps:
+
+=========  =====  ======  ==========  ==============  ==========
+Hop        Check  Corner  Flat slack  Abstract slack  Difference
+=========  =====  ======  ==========  ==============  ==========
+E to W     Setup  SS      442.1       451.3           +9.8
+W to E     Setup  SS      474.7       484.6           +9.9
+N to S     Setup  SS      427.9       434.9           +7.7
+S to N     Setup  SS      387.5       393.8           +7.1
+E to W     Hold   SS      233.8       251.3           +19.0
+W to E     Hold   SS      189.2       208.8           +19.5
+N to S     Hold   SS      271.4       297.8           +26.6
+S to N     Hold   SS      271.5       295.2           +24.1
+E to W     Setup  FF      757.3       763.9           +6.6
+W to E     Setup  FF      730.9       737.5           +6.6
+N to S     Setup  FF      728.1       732.5           +4.9
+S to N     Setup  FF      720.7       725.4           +5.2
+E to W     Hold   FF      103.0       113.9           +12.6
+W to E     Hold   FF      63.6        76.6            +13.0
+N to S     Hold   FF      143.0       159.2           +16.3
+S to N     Hold   FF      123.3       137.1           +14.4
+=========  =====  ======  ==========  ==============  ==========
+
+Every hop meets setup and hold flat, and the abstract is optimistic on every net. Fifteen of the
+sixteen figures miss the 5 ps agreement, and only N to S setup at FF meets it.
+
+On the west and east edges the launching side agrees exactly (the late arrivals match to 0.1 ps),
+and the setup difference lies wholly in the capturing tile. The abstract's setup and hold arcs are
+scalar and contain the capturing tile's clock insertion from its ``clk`` pin to the cluster pin
+(about 196 ps at SS). A derate never reaches a check arc, while flat timing takes 5% off that
+insertion for setup and adds 5% for hold, which is the 9.2 to 9.9 ps at SS and 6.3 to 6.6 ps at
+FF. Hold loses more, because the abstract has one clock-to-output arc for each output, taken from
+the late path. The early analysis applies the early derate to that delay, so the early arrivals
+are 7 to 10 ps late at SS on the west and east edges and 16 to 19 ps late on the north and south
+edges.
+
+On the north and south edges the abstract's clock-to-output arc is 8 to 9 ps later than flat at SS
+and 4 to 5 ps later at FF, which takes back part of the setup difference. These outputs leave
+through a port buffer and a 12 um wire and see about 1.2 fF from the neighbour, below the first
+index of the abstract's load table (2.88 fF). The cause of this difference was not isolated.
 
 Idle power ratio
 ----------------
@@ -284,11 +380,81 @@ The top has no clock tree yet, so its clock network here is only its clock gates
 and the top's tree and padding, hold buffers and routed wires are not measured. Its clock gates and
 muxes were given a 50 ps slew as described above.
 
+Mesh ports
+----------
+
+At the west and east edges each mesh pin of the tile lies on its cluster's pin, with no wire and no
+cell between them (the plan, section Tile). Sign-off sees the cluster as a macro, so its electrical
+check lists these 592 ports as having no port buffer, and its parasitics check lists their nets as
+having no parasitics. ``mesh_ports`` stands in for both items. It shows that the cluster's own port
+buffer serves each of these tile ports and that the abutment alone joins the two pins.
+
+The script reads ``build/dpc_tile/final.v``, ``build/dpc_cluster/final.v``,
+``build/dpc_tile/final.odb``, the cluster's LEF ``build/dpc_cluster/dpc_cluster.lef`` and the tile's
+constraints of both modes. It first sorts every bit of every tile port by what the port's net
+reaches at the tile level:
+
+================  ===============================================================================
+Class             Net at the tile
+================  ===============================================================================
+Port buffer       Exactly one other pin, the input of a buffer or inverter for an input port or
+                  its output for an output port
+Tied off          Tie cells or a constant only
+Unused            Nothing at all, on an input port
+Clock source      A port that ``create_clock`` names in either mode, when it reaches no cluster pin
+Held              A port that ``set_case_analysis`` holds in every mode
+Joined            At least one cluster pin
+================  ===============================================================================
+
+Any other port is a miss, and so is an output that reaches nothing. Clock sources and held ports
+are printed as notes with what they reach, since they have no port buffer either. A buffer or
+inverter is recognised by its function in the kit's Liberty, so the ``HB*`` delay cells count as
+buffers. A connected cell that is neither a kit cell, a fakeram nor ``dpc_cluster`` stops the check.
+
+Each joined port must then meet all of these rules:
+
+* The tile net holds the port and one cluster pin and nothing else, and the two directions agree.
+* In the cluster's netlist, the net of an input pin reaches exactly one cell pin, the input of a
+  buffer or inverter. The net of an output pin is driven by one buffer or inverter and has no other
+  load and no other port. The cluster's flow buffers every port (``buffer_ports`` at placement),
+  which leaves nothing else on these nets, so logic that reads its own output port is a miss.
+* In the routed database the net has no wire or special wire, the database joins the port to the
+  same cluster pin, and the tile's pin shape overlaps the cluster pin on the same layer with a
+  positive area. The cluster pin is taken from the LEF and placed through the instance's transform.
+
+The abstract of ``dpc_cluster`` inside the database is also compared pin by pin with the LEF,
+because the tile may have been laid out with an earlier abstract. The result is printed for each
+side and cluster (``west u_cluster0`` and so on) with the smallest overlap, and at most 20 failing
+ports of each group are named. ``--tile``, ``--cluster``, ``--database`` (an ``.odb``, or a ``.def``
+that is read with the kit's LEF and ``--lef``), ``--lef`` and ``--sdc`` (once for each mode) replace
+the defaults.
+
+The last run took 4 s with two threads on the routed tile of ``tile-scan-route`` and the netlist and
+LEF of ``cluster-strap``. Every group passed:
+
+===================  =====  ======  =======================
+Group                Ports  Passed  Smallest overlap (um)
+===================  =====  ======  =======================
+``west u_cluster0``  148    148     0.192 x 0.024
+``west u_cluster2``  148    148     0.192 x 0.024
+``east u_cluster1``  148    148     0.156 x 0.024
+``east u_cluster3``  148    148     0.156 x 0.024
+===================  =====  ======  =======================
+
+The east clusters stand 0.036 um short of the east edge, on their pins' track grid, which shortens
+their overlap. Behind the 592 cluster pins stand 288 ``BUFx2_ASAP7_75t_R``, 302
+``BUFx4_ASAP7_75t_L`` and 2 ``BUFx16f_ASAP7_75t_R``. Of the other 1,131 port bits, 1,041 have a
+port buffer, 74 AXI outputs with fixed values are tied off, and 13 inputs are unused
+(``apb_penable``, ``apb_paddr[1:0]``, ``m_axi_bid``, ``m_axi_rid``, ``m_axi_bresp[0]`` and
+``m_axi_rresp[0]``). ``clk`` and ``pclk`` go straight to the clock root's muxes (``AO22x2``), and
+``scan_mode`` reaches the two muxes, their inverters, one ``AND2`` and the four clusters with no
+port buffer. The notes name all three.
+
 Bad inputs
 ----------
 
 ``make check-cases`` runs each script on a small input under ``tests/cases/`` that it must reject,
-and ends with ``8 bad inputs rejected, 0 accepted``.
+and ends with ``10 bad inputs rejected, 0 accepted``.
 
 ====================  ==========================================================================
 Input                 Expected misses
@@ -302,7 +468,13 @@ Input                 Expected misses
                       and 3 leave on each other's outputs
 ``clock``             A chain of 16 buffers ahead of three of four registers (500 ps at SS)
 ``flat_timing``       A 150 ps clock and an east output four inverters behind its register
+``edge_hop``          A tile model that claims 20 ps from clock to the east output, where its
+                      netlist takes about 150 ps at SS
 ``power``             Two power reports whose standard cells give 15.1%
+``mesh_ports``        Two clusters and nine mesh ports: a cluster input into a register, a cluster
+                      output driven by a register, another read by the cluster's own logic, a tile
+                      net that also feeds a gate, a wired net, a pin 0.5 um off its cluster pin,
+                      and an interrupt output driven by a register with no port buffer
 ====================  ==========================================================================
 
 Last results

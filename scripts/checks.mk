@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 
-CHECKS := xprop layout scan-shift clock flat-timing idle-power
+CHECKS := xprop layout scan-shift clock flat-timing edge-hop idle-power mesh-ports
 CHECK_LOGS := build/checks/logs
 CASES := tests/cases
 
@@ -23,8 +23,14 @@ check-clock:
 check-flat-timing:
 	scripts/flat_timing
 
+check-edge-hop:
+	scripts/edge_hop
+
 check-idle-power:
 	scripts/idle_power_ratio
+
+check-mesh-ports:
+	scripts/mesh_ports
 
 # Run every check, keep its log, and count the results
 checks:
@@ -67,6 +73,10 @@ check-cases:
 	expect_failure flat-timing scripts/flat_timing --modes func --corners SS \
 	  --tile $(CASES)/flat_timing/tile.v $(CASES)/flat_timing/tile.spef \
 	  --cluster $(CASES)/flat_timing/cluster.v $(CASES)/flat_timing/cluster.spef --sdc $(CASES)/flat_timing/case.sdc; \
+	expect_failure edge-hop scripts/edge_hop --cases east --corners SS \
+	  --tile $(CASES)/edge_hop/tile.v $(CASES)/edge_hop/tile.spef --abstract $(CASES)/edge_hop/tile.CORNER.lib; \
 	expect_failure idle-power scripts/idle_power_ratio --power $(CASES)/power/idle.json $(CASES)/power/workload.json; \
+	expect_failure mesh-ports scripts/mesh_ports --tile $(CASES)/mesh_ports/tile.v --cluster $(CASES)/mesh_ports/cluster.v \
+	  --database $(CASES)/mesh_ports/tile.def --lef $(CASES)/mesh_ports/cluster.lef --sdc $(CASES)/mesh_ports/case.sdc; \
 	echo "$$rejected bad inputs rejected, $$accepted accepted"; \
 	test $$accepted -eq 0
