@@ -210,8 +210,16 @@ if {[info exists eco_clock_reach]} {
   puts "eco: $splits clock buffers added beside far registers"
 }
 
-# Repair on the extracted parasitics
+# Repair on the extracted parasitics. Ports that case analysis holds in function, which the repair
+# would leave alone, are released for the electrical repair where the level names them: sign-off
+# holds their slew to the limit all the same.
+if {[info exists eco_held_ports]} {
+  unset_case_analysis [get_ports $eco_held_ports]
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+if {[info exists eco_held_ports]} {
+  set_case_analysis 0 [get_ports $eco_held_ports]
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin
 

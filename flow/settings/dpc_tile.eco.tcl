@@ -10,3 +10,7 @@ set eco_slew_margin 15
 # Clock buffers for registers more than 25 um from their leaf buffer
 set eco_clock_reach 25.0
 set eco_clock_cell BUFx4_ASAP7_75t_SL
+
+# scan_mode reaches both test muxes and the four clusters without a buffer, and its slew reached
+# 0.47 ns at SS on tile-scan-route
+set eco_held_ports {scan_mode}
