@@ -111,3 +111,54 @@ reached the one-hour limit that it was started with during the fourth pass, at
 its report, the final stage and the sign-off run of timing and routing were
 therefore not run, and this record has no slack, slew or marker count after
 the ECO. The restart after DRT-1231 did not occur and is untested.
+
+Leaf buffers left in place
+--------------------------
+
+The ECO stage of ``cluster-strap`` (flow ``5511f7f``) moved the far registers
+of three leaf buffers to nearer leaves, found those three leaves empty, and
+removed them. Their feed net, ``clkbuf_2_2_0_clk_free``, was then routed again,
+and its new route slowed the sibling leaf ``clkbuf_leaf_32_clk_free`` from 28.6
+ps to 69.2 ps at FF. That leaf carries the clock gates of the east word link's
+receive entries, so hold at FF fell from -8.7 ps before the stage to -26.5 ps
+after it, on 172 endpoints. The repair could not see it, because it timed the
+feed net on its old parasitics.
+
+A leaf whose loads are all far now keeps them, and its feed is not touched.
+The run ``cluster-keep`` took the routed database of ``cluster-strap`` through
+the ECO stage of ``20bf6ac`` on eight threads, then the final stage, the views
+and the GDS::
+
+   eco: clkbuf_leaf_18_clk_free keeps its 4 far loads
+   eco: clkbuf_leaf_25_clk_free keeps its 4 far loads
+   eco: clkbuf_leaf_37_clk_free keeps its 4 far loads
+   eco: 45 new or resized cells
+   eco: 116 nets to route again
+
+The router ended with no marker, and the stage's second extraction read setup
+met and hold +6.3 ps.
+
+==========================  ======================  ======================
+Sign-off figure             ``cluster-strap``       ``cluster-keep``
+==========================  ======================  ======================
+Setup, worst (SS)           +24.7 ps                +17.8 ps
+Hold, FF                    -26.5 ps                +6.3 ps
+Hold, TT                    -11.0 ps                +18.6 ps
+Hold in shift, FF           -19.8 ps                +6.3 ps
+Static drop, worst rail     0.77%                   0.77%
+Insertion and skew, SS      306.1 ps, 69.8 ps       305.8 ps, 69.3 ps
+Insertion and skew, FF      193.5 ps, 55.6 ps       187.7 ps, 50.1 ps
+==========================  ======================  ======================
+
+The sign-off figures are from ``signoff run signoff/dpc_cluster.toml -j 6
+--record``, and the clock figures from ``scripts/clock_report dpc_cluster``.
+
+An earlier attempt of the same run wrote no database: the stage's script was
+edited while the stage ran, and OpenROAD reads its script in pieces as it runs,
+so it read the edited file from its old offset and the session ended without an
+error after the fill. The final stage then ran on the old ECO database. That
+attempt is not counted. The script was edited during the counted run as well,
+while its router ran, but that session had by then read the rest of the old
+script: its log shows the fill, the database, the second extraction and the
+report in their order, and only then an error on the edited file's last lines
+(exit status 1). Its database and reports are those of the old script.

@@ -429,3 +429,25 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 212 router markers
      - 110,306
      - tile_clock_tree
+   * - cluster-keep
+     - cluster
+     - 50c645e
+     - ECO stage of 20bf6ac on the routed database of cluster-strap (leaves with only far loads kept), final stage, whole sign-off: SIGNOFF PASS
+     - 0.0
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 15,149
+     - cluster_eco
+   * - tile-grid
+     - tile
+     - 50c645e
+     - grid probes: the routed database of tile-scan-route with each new grid drawn by scripts/grid_probe.tcl, sign-off's drop check alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile_grid
