@@ -278,9 +278,13 @@ if {[llength $unguided]} {
 # Route again. A pin of an untouched net next to a new cell can lose its access point, which stops
 # the router with DRT-1231: destroy that net's wires too and start again.
 set rerouted [dict size $nets]
+set passes {}
+if {[info exists eco_route_passes]} {
+  set passes [list -droute_end_iter [expr {$eco_route_passes - 1}]]
+}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt {*}$passes -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]

@@ -14,3 +14,6 @@ set eco_clock_cell BUFx4_ASAP7_75t_SL
 # scan_mode reaches both test muxes and the four clusters without a buffer, and its slew reached
 # 0.47 ns at SS on tile-scan-route
 set eco_held_ports {scan_mode}
+
+# Bound the reroute, which also takes up the markers that the detailed route left
+set eco_route_passes 6
