@@ -17,3 +17,8 @@ set eco_held_ports {scan_mode}
 
 # Bound the reroute, which also takes up the markers that the detailed route left
 set eco_route_passes 6
+
+# Keep the rails' via stacks out of the south strip under the spine's west lane, where the south-edge
+# pins fan out: every one of the 761 markers that eight passes of the detailed router left lay there,
+# 100 of them against VDD and VSS stacks
+set eco_stack_free {161.4 0.0 176.0 10.0}
