@@ -73,8 +73,8 @@ budgets are chosen so that each of these hops fits.
 * A cluster output must reach its own pin 300 ps after the mean clock. The
   output delay is 1111 - 33 - 300 = 778 ps.
 * At the tile edge, the wire to the tile pin takes the next 90 ps at most (the
-  mesh ports have no port buffer, and the wire is 0.04 um east and west and
-  12 um north and south), so the output reaches the tile pin by 390 ps, as the tile
+  west and east mesh ports have no port buffer at the top, and the wire is
+  0.04 um east and west and 12 um north and south with a port buffer), so the output reaches the tile pin by 390 ps, as the tile
   budget demands.
 * A mesh input reaches the tile pin at 390 ps and the cluster pin at 460 ps,
   after at most 70 ps of wire in the tile. That leaves the cluster

@@ -53,8 +53,9 @@ Port                Dir    Bits  Function
 ==================  =====  ====  ========================================================
 
 ``scan_mode`` and ``scan_en`` are 0 in functional mode. The chains are stitched
-in the layout. Chain ``i`` of the tile runs through chain ``i`` of the top and
-then chain ``i`` of clusters 0, 1, 2 and 3.
+in the layout. Chain ``i`` of the tile runs from ``scan_in[i]`` through chain
+``i`` of clusters 0, 1, 2 and 3 and then through chain ``i`` of the top to
+``scan_out[i]``.
 
 Mesh links
 ~~~~~~~~~~

@@ -37,17 +37,15 @@ flow, and the tile outline is 2P + 36 = 358.92 um square, both locked goals.
 ## Targets and results
 
 Figures are from the commit and run named beside them. SS is 0.63 V and 100 C,
-with 5% derates and the locked uncertainty. The run `cluster-strap` is the routed
-cluster (flow of 5511f7f, with its ECO), signed off whole by `signoff run
-signoff/dpc_cluster.toml --record`: 24 checks pass and slack is open on hold at
-the east word link; the drop, clock and electrical checks passed their items and
-failed only on pending rows that the run made stale, which are now removed
-(`runs/cluster_grid.rst`). The run `tile-route` is the last tile signed off, on
-the earlier floorplan (`runs/tile_route.rst`). The replanned top
-(`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was routed as
-`tile-scan-route` with the early views of `cluster-grid`, whose LEF differs from
-the final one only in the supply pins' pieces on M6. Every figure that rests on
-the fakeram macros (typical-only views) is an estimate.
+with 5% derates and the locked uncertainty. The run `cluster-keep` is the routed
+cluster of `cluster-strap` (flow 5511f7f) taken through the ECO stage of 20bf6ac
+and the final stage, and `signoff run signoff/dpc_cluster.toml --record` gives it
+SIGNOFF PASS with all 28 checks (`runs/cluster_eco.rst`). The run `tile-route` is
+the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
+The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
+routed as `tile-scan-route`, and its power grid was redrawn and probed on that
+database as `tile-grid` (`runs/tile_grid.rst`). Every figure that rests on the
+fakeram macros (typical-only views) is an estimate.
 
 | Target | Specification | Result | Commit, run |
 | --- | --- | --- | --- |
@@ -65,22 +63,23 @@ the fakeram macros (typical-only views) is an estimate.
 | Tile cells | about 123,000 | 147,465 at synthesis, 202,938 routed | 24fb24a, `cluster-final`, `tile-route` |
 | Cluster utilization | 54% | 54.0% at floorplan, 58.9% routed | `cluster-strap`, `scripts/layout_targets` |
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
-| Setup at SS, cluster | met | met in both modes at every corner, after the ECO (-28.3 ps before it) | `cluster-strap`, `signoff` slack |
-| Hold, cluster | met at SS and FF | -26.5 ps at FF on 172 endpoints of the east word link against the mesh inputs' new -40 ps budget, -11.0 ps at TT, -19.8 ps in `shift` at FF (misses); met at SS | `cluster-strap`, `signoff` slack |
+| Setup at SS, cluster | met | +17.8 ps at SS, met in both modes at every corner | `cluster-keep` at 9e3a985, `signoff` slack |
+| Hold, cluster | met at SS and FF | +6.3 ps at FF, +18.6 ps at TT, +23.9 ps at SS, in both modes (was -26.5 ps at FF on `cluster-strap`) | `cluster-keep` at 9e3a985, `signoff` slack |
 | Setup and hold, tile | met at SS and FF | setup -16.4 ps at SS on 5 endpoints, hold -4.7 ps at FF on 4, in both modes, on the replanned tile with the final cluster views (misses); -276.4 ps of setup on the earlier floorplan | `tile-scan-route`, `signoff` slack at bdfb859 |
-| Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 130 nets; `signoff` routing, drc and lvs pass | `cluster-strap` |
+| Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 116 nets; `signoff` routing, drc and lvs pass | `cluster-strap`, `cluster-keep` |
 | Routing, DRC, LVS, tile | clean | 212 router markers after the bound of four passes on the replanned tile (14,450, 3,287, 2,739, 212), not signed off; 1,935 on the earlier floorplan, where `signoff` found 104 LVS shorts | `tile-scan-route`, `tile-route` |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
-| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 306.1 ps and 69.8 ps at SS, 193.5 ps and 55.6 ps at FF | `cluster-strap`, `scripts/clock_report` |
+| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-keep`, `scripts/clock_report` |
 | Top insertion, matching | 255 ps, 30 ps | 238.3 to 249.6 ps to the cluster pins at SS at global routing, matched within 11.3 ps (not yet from a routed tile) | `tile-scan`, `runs/tile_clock_tree.rst` |
 | Tile insertion, skew | 595 ps, 100 ps | estimated at global routing: the top's registers at 514 to 582 ps and the clusters' at most 250 + 306 ps at SS; 783.3 ps and 176.4 ps on the earlier floorplan (misses) | `tile-scan` with `cluster-strap`; `tile-route`, `scripts/clock_report` |
 | Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.98% on the earlier floorplan (miss) | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.4%; top 1.4% and tile 0.5% on the earlier floorplan | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload (2.19% and 2.84% before the grid's halo pairs); tile 3.65% and 3.82% over the workload on the replanned tile, worst at cluster 3's supply pins (miss; estimated at 1.47% and 1.70% before routing) | `cluster-strap`, `tile-scan-route`, `signoff` ir |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.79% on both rails with the new grid drawn on the routed tile of `tile-scan-route` (3.65% and 3.82% with the first grid, a miss) | `cluster-keep`; `tile-grid` at ff801b3, `signoff` ir |
 | Idle power ratio | at most 15% | 18.8% at SS (13.83 of 73.50 mW), on both levels routed before the loader clock gate (miss); 18.6% with its breakdown on the cluster's clock-tree netlist and the tile's synthesized one, the clusters' free-running clock branch the largest part (4.09 of 10.62 mW) | `cluster-final`, `tile-route` at 111ed6f; 40594e1, `scripts/idle_power_ratio` |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-strap`, `tile-scan-route`, `scripts/scan_shift_sim` at 970c58e |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -276.4 ps at SS, +111.7 ps at FF; hold -63.3 ps at SS, -18.9 ps at FF (misses); the tile-edge hop meets both at SS and FF (worst setup +237.9 ps, E to W at SS; worst hold +48.9 ps, W to E at FF); both routed netlists with sign-off's parasitics | `cluster-final`, `tile-route`, `scripts/flat_timing` at 111ed6f |
+| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 9.9 ps of setup and 26.6 ps of hold at SS and 6.6 ps and 16.3 ps at FF (miss); the hops meet setup and hold flat, worst +387.5 ps of setup at SS and +63.6 ps of hold at FF | `tile-scan-route` with `cluster-strap` views, `scripts/edge_hop` |
 
 ## What is closed and what is open
 
@@ -94,13 +93,13 @@ Closed:
   testbenches of the tile (twelve runs) and the cluster (two runs), which
   pass, with line and branch coverage and the mutant bars met. The cluster
   draw now leaves no survivor.
-- The cluster taken to GDS and through a whole `signoff run` (`cluster-strap`):
-  every check passes except hold, among them setup in both modes at every
-  corner, the static drop (0.73% and 0.77% against its 1% share), clock slew,
-  electrical, LVS, DRC, routing, equivalence, gate-level runs and crossings.
-  Its tree meets the 340 ps and 70 ps of the new split at SS and FF, with 9.52%
-  of hold cells. The ECO stage now reroutes only what it changes
-  (`runs/cluster_eco.rst`, `runs/cluster_grid.rst`).
+- The cluster signed off: `cluster-keep` passes every one of the 28 checks of
+  `signoff run signoff/dpc_cluster.toml`, among them setup and hold in both
+  modes at every corner, the static drop (0.73% and 0.77% against its 1%
+  share), clock slew, electrical, LVS, DRC, routing, equivalence, gate-level
+  runs and crossings. Its tree meets the 340 ps and 70 ps of the split at SS and
+  FF, with 9.52% of hold cells. The ECO stage reroutes only what it changes and
+  leaves the clock tree's feeds as they were routed (`runs/cluster_eco.rst`).
 - The tile replanned within its outline (`runs/tile_floorplan.rst`): the
   clusters against the west and east edges, a 36 um spine whose logic lanes face
   the staging memories' pins, a power grid drawn for its strips and lanes, and
@@ -119,9 +118,6 @@ Closed:
 
 Open:
 
-- Hold in the cluster at the east word link (-26.5 ps at FF), where the receive
-  registers' clock gates hang on a late leaf buffer; the ECO's hold repair timed
-  its new nets on wire-load estimates.
 - The replanned tile routed to 212 markers in the bound of four passes and was
   laid out with the early cluster views of `cluster-grid`. A sign-off run of
   most checks on it (`runs/tile_clock_tree.rst`) leaves setup -16.4 ps and hold
@@ -132,6 +128,10 @@ Open:
   shift.
 - The spine above staging memory 1 is a plain region 36 um wide, which the
   outline cannot avoid with the memories on the data flow (`doc/plan.rst`).
+- The tile's timing abstract is optimistic at the tile-edge hop by up to 9.9 ps
+  of setup and 26.6 ps of hold at SS against flat timing, because its check arcs
+  hold the capturing tile's clock insertion without derate and its one
+  clock-to-output arc per output serves hold as well (`doc/checks.rst`).
 - The idle ratio is 18.8% against 15%. The clusters' free-running clock branch
   holds most of idle power, and the top's new SLVT tree has 65 delay buffers
   that the tree builder adds to balance the loader's gated branch.
@@ -150,8 +150,11 @@ Open:
   synthesized check in its frozen form beside the one that simulation reads,
   the scan-flop padding did not cut the first routing pass's markers on M2,
   the ECO stage moves clock gates between leaf buffers without timing the new
-  clock arrival first, and `flow/handoff.mk` repeats the view rules of
-  `flow/backend.mk`.
+  clock arrival first, the tile's rail stacks are taken out of the south strip
+  under the spine in the ECO stage rather than by the grid, OpenROAD reads a
+  stage's script as it runs, so that a script edited under a running stage can
+  end it early without an error (`runs/cluster_eco.rst`), and `flow/handoff.mk`
+  repeats the view rules of `flow/backend.mk`.
 
 ## Using the repository
 
@@ -164,9 +167,9 @@ Open:
 | `make ci-place` | The cluster's flow through global placement, with its constraint, macro and supply checks |
 | `make check-floorplan` | Holds the placed cluster to the floorplan and scan targets |
 | `make scan cts grt route eco final gds LEVEL=...` | The back-end stages: scan chains, clock tree, global and detailed routing, the ECO stage, final database and GDS; `make abstract` writes the cluster's views for the tile |
-| `make checks` | The project's own checks beyond sign-off: scan shift, reset four-state simulation, floorplan and cell-mix targets, clock report, flat timing, idle power ratio (about 30 minutes) |
+| `make checks` | The project's own checks beyond sign-off: scan shift, reset four-state simulation, floorplan and cell-mix targets, clock report, flat timing, the tile-edge hop with the tile's abstract against flat, idle power ratio, and the abutted mesh ports (about 30 minutes) |
 | `make signoff` | The whole sign-off of the cluster, then of the tile (`signoff run signoff/dpc_cluster.toml`, then `signoff/dpc_tile.toml`), then `make checks`; fails if any of the three fails |
-| `make handoff` | Writes the tile's GDS, LEF and Liberty at three corners, both levels' netlists and parasitics, the tile's constraints and the clock report into `build/handoff` |
+| `make handoff` | Writes the tile's GDS, its LEF and its Liberty at three corners in both modes, both levels' netlists, parasitics and constraints, and the clock report into `build/handoff`; `make views` copies the LEF and Liberty to `views/` |
 | `bash .ci/run` | Everything that CI runs, ending with `N passed, N failed` |
 
 `build/` holds every result and is never committed. Each flow stage writes its
