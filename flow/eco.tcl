@@ -243,21 +243,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the rails' via stacks out of the boxes that the level names, where pins fan out too densely
-# for them. The rails there are fed along their length from the stacks beside the box.
+# Take the rails' via stacks, their vias and the patches between them on M3 to M6, out of the boxes
+# that the level names, where pins fan out too densely for them. The rails there are fed along their
+# length from the stacks beside the box.
 if {[info exists eco_stack_free]} {
   set removed 0
   foreach name {VDD VSS} {
     foreach wire [[$block findNet $name] getSWires] {
       foreach box [$wire getWires] {
-        if {![$box isVia]} continue
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set bottom [[[$box getTechVia] getBottomLayer] getRoutingLevel]
-        } else {
-          set bottom [[$via getBottomLayer] getRoutingLevel]
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set bottom [[[$box getTechVia] getBottomLayer] getRoutingLevel]
+          } else {
+            set bottom [[$via getBottomLayer] getRoutingLevel]
+          }
+          if {$bottom < 2 || $bottom > 6} continue
+        } elseif {[[$box getTechLayer] getRoutingLevel] < 3 || [[$box getTechLayer] getRoutingLevel] > 6} {
+          continue
         }
-        if {$bottom < 2 || $bottom > 6} continue
         set x [expr {[$box xMin] / double($dbu)}]
         set y [expr {[$box yMin] / double($dbu)}]
         foreach {x1 y1 x2 y2} $eco_stack_free {
@@ -270,7 +274,7 @@ if {[info exists eco_stack_free]} {
       }
     }
   }
-  puts "eco: $removed vias of the rails' stacks taken out"
+  puts "eco: $removed vias and patches of the rails' stacks taken out"
 }
 
 # Destroy the wires of every net on a new or resized cell, and route those nets again
