@@ -451,3 +451,14 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - n/a
      - n/a
      - tile_grid
+   * - tile-grid-route
+     - tile
+     - 50c645e
+     - the replanned tile laid out again from its floorplan with the new grid, the views of cluster-keep, hold repair of the APB outputs in shift, eight routing passes and the ECO stage (flow d4a9ac4, patches c1344e1)
+     - -96.6
+     - -828.4
+     - -12.0 (FF)
+     - 0
+     - 575 router markers
+     - 110,387
+     - tile_grid_route

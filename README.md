@@ -65,21 +65,21 @@ fakeram macros (typical-only views) is an estimate.
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
 | Setup at SS, cluster | met | +17.8 ps at SS, met in both modes at every corner | `cluster-keep` at 9e3a985, `signoff` slack |
 | Hold, cluster | met at SS and FF | +6.3 ps at FF, +18.6 ps at TT, +23.9 ps at SS, in both modes (was -26.5 ps at FF on `cluster-strap`) | `cluster-keep` at 9e3a985, `signoff` slack |
-| Setup and hold, tile | met at SS and FF | setup -16.4 ps at SS on 5 endpoints, hold -4.7 ps at FF on 4, in both modes, on the replanned tile with the final cluster views (misses); -276.4 ps of setup on the earlier floorplan | `tile-scan-route`, `signoff` slack at bdfb859 |
+| Setup and hold, tile | met at SS and FF | setup -96.6 ps at SS on 12 endpoints (the reset distribution to a clock gate's enable), hold -12.0 ps at FF on 25 and -4.7 ps in `shift` at SS on 6 (misses); -16.4 ps and -4.7 ps on `tile-scan-route` | `tile-grid-route` at c1344e1, `signoff` slack |
 | Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 116 nets; `signoff` routing, drc and lvs pass | `cluster-strap`, `cluster-keep` |
-| Routing, DRC, LVS, tile | clean | 212 router markers after the bound of four passes on the replanned tile (14,450, 3,287, 2,739, 212), not signed off; 1,935 on the earlier floorplan, where `signoff` found 104 LVS shorts | `tile-scan-route`, `tile-route` |
+| Routing, DRC, LVS, tile | clean | 761 router markers after the bound of eight passes and 575 after the ECO's six, all in a 12 by 8 um box at the foot of the spine where the south-edge pins fan out; `signoff` LVS traces 56 shorts there (misses) | `tile-grid-route`, `runs/tile_grid_route.rst` |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
 | Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-keep`, `scripts/clock_report` |
-| Top insertion, matching | 255 ps, 30 ps | 238.3 to 249.6 ps to the cluster pins at SS at global routing, matched within 11.3 ps (not yet from a routed tile) | `tile-scan`, `runs/tile_clock_tree.rst` |
-| Tile insertion, skew | 595 ps, 100 ps | estimated at global routing: the top's registers at 514 to 582 ps and the clusters' at most 250 + 306 ps at SS; 783.3 ps and 176.4 ps on the earlier floorplan (misses) | `tile-scan` with `cluster-strap`; `tile-route`, `scripts/clock_report` |
-| Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.98% on the earlier floorplan (miss) | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
-| SLVT share | at most 28% | cluster 0.4%; top 1.4% and tile 0.5% on the earlier floorplan | `cluster-strap`, `tile-route`, `scripts/layout_targets` |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.79% on both rails with the new grid drawn on the routed tile of `tile-scan-route` (3.65% and 3.82% with the first grid, a miss) | `cluster-keep`; `tile-grid` at ff801b3, `signoff` ir |
+| Top insertion, matching | 255 ps, 30 ps | 223.1 ps to the latest cluster pin at SS (150.8 ps at FF), pins matched within 9.0 ps (11.4 ps at FF) | `tile-grid-route`, `scripts/clock_report` |
+| Tile insertion, skew | 595 ps, 100 ps | 567.1 ps and 121.6 ps of skew at SS, 388.9 ps and 112.0 ps at FF (skew misses; 783.3 ps and 176.4 ps on the earlier floorplan) | `tile-grid-route` with `cluster-keep`, `scripts/clock_report` |
+| Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.76% (miss) | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` |
+| SLVT share | at most 28% | cluster 0.4%, top 11.2%, tile 1.6% | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-keep`; `tile-grid-route`, `signoff` ir |
 | Idle power ratio | at most 15% | 18.8% at SS (13.83 of 73.50 mW), on both levels routed before the loader clock gate (miss); 18.6% with its breakdown on the cluster's clock-tree netlist and the tile's synthesized one, the clusters' free-running clock branch the largest part (4.09 of 10.62 mW) | `cluster-final`, `tile-route` at 111ed6f; 40594e1, `scripts/idle_power_ratio` |
-| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-strap`, `tile-scan-route`, `scripts/scan_shift_sim` at 970c58e |
+| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-keep`, `tile-grid-route`, `scripts/scan_shift_sim` at c1344e1 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -276.4 ps at SS, +111.7 ps at FF; hold -63.3 ps at SS, -18.9 ps at FF (misses); the tile-edge hop meets both at SS and FF (worst setup +237.9 ps, E to W at SS; worst hold +48.9 ps, W to E at FF); both routed netlists with sign-off's parasitics | `cluster-final`, `tile-route`, `scripts/flat_timing` at 111ed6f |
-| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 9.9 ps of setup and 26.6 ps of hold at SS and 6.6 ps and 16.3 ps at FF (miss); the hops meet setup and hold flat, worst +387.5 ps of setup at SS and +63.6 ps of hold at FF | `tile-scan-route` with `cluster-strap` views, `scripts/edge_hop` |
+| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 10.0 ps of setup and 26.3 ps of hold at SS and 5.1 ps and 16.0 ps at FF (miss); the hops meet setup and hold flat, worst +389.3 ps of setup at SS and +94.0 ps of hold at FF | `tile-grid-route` with `cluster-keep`, `scripts/edge_hop` |
 
 ## What is closed and what is open
 
@@ -118,14 +118,22 @@ Closed:
 
 Open:
 
-- The replanned tile routed to 212 markers in the bound of four passes and was
-  laid out with the early cluster views of `cluster-grid`. A sign-off run of
-  most checks on it (`runs/tile_clock_tree.rst`) leaves setup -16.4 ps and hold
-  -4.7 ps, a drop of 3.65% and 3.82% at cluster 3's supply pins against 2%,
-  clock slew and signal slew, the 592 west and east mesh ports without a port
-  buffer and their unwired nets without parasitics, the routing markers and an untraced LVS open; DRC, the gate-level
-  runs and the clock report were not run on it. The APB outputs miss hold in
-  shift.
+- The tile, laid out again as `tile-grid-route` with a grid drawn for its
+  strips and the clusters' pins (`runs/tile_grid.rst`), the signed-off cluster's
+  views, hold repair of the APB outputs in shift and an ECO stage
+  (`runs/tile_grid_route.rst`), is not signed off. Its drop now meets the 2%
+  share (1.87% and 1.82%), its clock reaches the cluster pins in 223 ps, and
+  gate-level runs, equivalence, crossings and the hand-off views' comparison
+  pass, but 575 router markers and 56 LVS shorts remain in a 12 by 8 um box at
+  the foot of the spine where the south-edge pins fan out, setup misses by 96.6
+  ps on the reset distribution to a clock gate's enable (the ECO's clock buffer
+  beside the reset register added 52 ps after the repair), hold by 12.0 ps at FF,
+  and the tile's skew is 121.6 ps against 100 ps.
+- Two sign-off items are open for the tool: sign-off sees the cluster as a
+  macro, so the 592 west and east mesh ports, whose tile pins lie on the
+  cluster's own buffered pins with no wire, show no port buffer and no
+  parasitics. `scripts/mesh_ports` stands in for both and passes
+  (`doc/checks.rst`).
 - The spine above staging memory 1 is a plain region 36 um wide, which the
   outline cannot avoid with the memories on the data flow (`doc/plan.rst`).
 - The tile's timing abstract is optimistic at the tile-edge hop by up to 9.9 ps
@@ -181,4 +189,8 @@ The project needs these tools where the machine installs them: Yosys with
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (its fakeram macros
 too), and `signoff`, the machine's sign-off command, which judges every level
 from `signoff/dpc_cluster.toml` and `signoff/dpc_tile.toml`. Only SIGNOFF PASS
-from `signoff` counts as signed off.
+from `signoff` counts as signed off. Where `signoff` cannot serve the design,
+the item stays open in `signoff/pending` with a reason that starts with
+`tool:`, and a check of the project's own stands in: the tile's port-buffer and
+parasitics items for the abutted west and east mesh ports, for which
+`scripts/mesh_ports` stands in.
