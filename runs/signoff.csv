@@ -23,24 +23,26 @@ dpc_cluster,synth_cells,34407
 dpc_cluster,timed_endpoints,36000
 dpc_cluster,wire_length_um,382427
 dpc_tile,bench_byte_adds_per_cluster_cycle,8
-dpc_tile,bench_cycles,12468
+dpc_tile,bench_cycles,12471
 dpc_tile,bench_element_ops_per_cluster_cycle,16
 dpc_tile,bench_idle_end_ns,4989.56
 dpc_tile,bench_idle_start_ns,3213.8
 dpc_tile,bench_int16_macs_per_cluster_cycle,2
+dpc_tile,bench_loader_words_per_link_cycle_four_clusters,1
+dpc_tile,bench_loader_words_per_link_cycle_one_cluster,1
 dpc_tile,bench_words_per_link_cycle,1
 dpc_tile,bench_workload_end_ns,13547.7
 dpc_tile,bench_workload_start_ns,13103.7
-dpc_tile,cell_area_um2,2791.05
-dpc_tile,core_area_um2,128004
+dpc_tile,cell_area_um2,3192.51
+dpc_tile,core_area_um2,128391
 dpc_tile,die_area_um2,128824
-dpc_tile,excepted_endpoints,180
-dpc_tile,exceptions,11
-dpc_tile,hold_slack_ns,-0.471116
+dpc_tile,excepted_endpoints,228
+dpc_tile,exceptions,16
+dpc_tile,hold_slack_ns,-0.01201
 dpc_tile,max_delays_ns,11.111
 dpc_tile,period_ns,1.111
-dpc_tile,power_mw,123.756
-dpc_tile,setup_slack_ns,-0.27637
-dpc_tile,synth_cells,9799
-dpc_tile,timed_endpoints,19764
-dpc_tile,wire_length_um,280590
+dpc_tile,power_mw,226.5
+dpc_tile,setup_slack_ns,-0.09656
+dpc_tile,synth_cells,12490
+dpc_tile,timed_endpoints,24604
+dpc_tile,wire_length_um,222949

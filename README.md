@@ -67,7 +67,7 @@ fakeram macros (typical-only views) is an estimate.
 | Hold, cluster | met at SS and FF | +6.3 ps at FF, +18.6 ps at TT, +23.9 ps at SS, in both modes (was -26.5 ps at FF on `cluster-strap`) | `cluster-keep` at 9e3a985, `signoff` slack |
 | Setup and hold, tile | met at SS and FF | setup -96.6 ps at SS on 12 endpoints (the reset distribution to a clock gate's enable), hold -12.0 ps at FF on 25 and -4.7 ps in `shift` at SS on 6 (misses); -16.4 ps and -4.7 ps on `tile-scan-route` | `tile-grid-route` at c1344e1, `signoff` slack |
 | Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 116 nets; `signoff` routing, drc and lvs pass | `cluster-strap`, `cluster-keep` |
-| Routing, DRC, LVS, tile | clean | 761 router markers after the bound of eight passes and 575 after the ECO's six, all in a 12 by 8 um box at the foot of the spine where the south-edge pins fan out; `signoff` LVS traces 56 shorts there (misses) | `tile-grid-route`, `runs/tile_grid_route.rst` |
+| Routing, DRC, LVS, tile | clean | 761 router markers after the bound of eight passes and 575 after the ECO's six, all in a 12 by 8 um box at the foot of the spine where the south-edge pins fan out; `signoff` LVS traces 56 shorts there, and DRC fails spacing there and V6 spacing at the rail vias in the spine (misses) | `tile-grid-route`, `signoff` at 7c6a668 |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
 | Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-keep`, `scripts/clock_report` |
 | Top insertion, matching | 255 ps, 30 ps | 223.1 ps to the latest cluster pin at SS (150.8 ps at FF), pins matched within 9.0 ps (11.4 ps at FF) | `tile-grid-route`, `scripts/clock_report` |
@@ -121,14 +121,16 @@ Open:
 - The tile, laid out again as `tile-grid-route` with a grid drawn for its
   strips and the clusters' pins (`runs/tile_grid.rst`), the signed-off cluster's
   views, hold repair of the APB outputs in shift and an ECO stage
-  (`runs/tile_grid_route.rst`), is not signed off. Its drop now meets the 2%
-  share (1.87% and 1.82%), its clock reaches the cluster pins in 223 ps, and
-  gate-level runs, equivalence, crossings and the hand-off views' comparison
-  pass, but 575 router markers and 56 LVS shorts remain in a 12 by 8 um box at
-  the foot of the spine where the south-edge pins fan out, setup misses by 96.6
-  ps on the reset distribution to a clock gate's enable (the ECO's clock buffer
-  beside the reset register added 52 ps after the repair), hold by 12.0 ps at FF,
-  and the tile's skew is 121.6 ps against 100 ps.
+  (`runs/tile_grid_route.rst`), is not signed off. `signoff run
+  signoff/dpc_tile.toml --record` passes 19 checks, among them the drop (1.87%
+  and 1.82% against 2%), clock slew (54.6 ps at TT), gate-level runs,
+  equivalence, crossings, macros, levels and the hand-off views' comparison.
+  Open: routing (575 router markers), LVS (56 shorts) and DRC, all in a 12 by 8
+  um box at the foot of the spine where the south-edge pins fan out, apart from
+  DRC's V6 spacing at the two-cut rail vias in the spine; setup -96.6 ps on the
+  reset distribution to a clock gate's enable (the ECO's clock buffer beside the
+  reset register added 52 ps after the repair), hold -12.0 ps at FF; and the
+  tile's skew of 121.6 ps against 100 ps.
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
   macro, so the 592 west and east mesh ports, whose tile pins lie on the
   cluster's own buffered pins with no wire, show no port buffer and no
