@@ -210,13 +210,11 @@ Cluster  340 ps from its clock pin to every register    57% of the    305.8 ps, 
          and memory clock pin, skew 70 ps               insertion,    (187.7 ps and 50.1 ps at
                                                         70% of the    FF)
                                                         skew
-Top      255 ps from the tile pin, test mux included,   43% and 30%   238.3 to 249.6 ps, matched   ``tile-scan``, at global
-         to the four cluster pins, matched within                     within 11.3 ps               routing
+Top      255 ps from the tile pin, test mux included,   43% and 30%   223.1 ps to the latest pin,  ``tile-grid-route``, clock
+         to the four cluster pins, matched within                     matched within 9.0 ps        report
          30 ps
-Tile     595 ps, skew 100 ps                            The sum       Estimated at most 250 + 306  ``tile-scan`` with
-                                                                      ps through the clusters,     ``cluster-strap``
-                                                                      the top's registers at 514
-                                                                      to 582 ps
+Tile     595 ps, skew 100 ps                            The sum       567.1 ps, skew 121.6 ps      ``tile-grid-route`` with
+                                                                      (miss)                       ``cluster-keep``
 =======  =============================================  ============  ===========================  ===============================
 
 The top's own registers and memories are not held to the 255 ps. They are
@@ -239,10 +237,9 @@ Level    Share  Where it is measured              Latest measured, VDD and VSS  
 =======  =====  ================================  ======================================  =============================
 Cluster  1%     From the cluster's M6 supply      0.73% and 0.77% over the workload       ``cluster-keep``, sign-off
                 pins
-Top      2%     From the 32 bumps of each net to  3.65% and 3.82% over the workload,      ``tile-scan-route``, sign-off
-                the cells and cluster pins        worst at cluster 3's supply pins        at bdfb859
-                                                  (miss)
-Tile     3%     The sum                           4.38% and 4.59% (miss)                  Both runs above
+Top      2%     From the 32 bumps of each net to  1.87% and 1.82% over the workload       ``tile-grid-route``, sign-off
+                the cells and cluster pins        (3.65% and 3.82% with the first grid)   at 7c6a668
+Tile     3%     The sum                           2.60% and 2.59%                         Both runs above
 =======  =====  ================================  ======================================  =============================
 
 The cluster met its share once its M5 straps gained a pair beside the memory
@@ -278,6 +275,9 @@ Run                    Level    Commit                      Command
                                                             ``signoff run signoff/dpc_tile.toml --only`` on every
                                                             check but the bench, coverage, mutants, gate-level
                                                             runs and DRC at bdfb859
+``tile-grid-route``    tile     RTL 50c645e, flow d4a9ac4   The flow from floorplan to GDS, ``signoff run
+                                                            signoff/dpc_tile.toml -j 10 --record`` at 7c6a668
+                                                            and ``scripts/clock_report``
 ``tile-route``         tile     RTL 24fb24a, flow 111ed6f   Detailed route (four passes), ``signoff run
                                                             signoff/dpc_tile.toml -j 12 --record``, and ``make
                                                             checks`` at 111ed6f with ``cluster-final``

@@ -10,7 +10,8 @@ and reset roots.
 
 The tile is not signed off yet. Each figure below names the run that measured
 it, and the section `Runs`_ gives the commit and command of each run. The tile
-run named most often is ``tile-scan-route``, the routed replanned tile, and the
+run named most often is ``tile-grid-route``, the replanned tile laid out with
+its new grid, and the
 cluster run is ``cluster-keep``, the signed-off cluster that the tile's final stage
 reads.
 
@@ -97,15 +98,19 @@ Mesh output delay          688 ps, min 0   1111 - 390 - 33, so an output reaches
                                            within 390 ps
 Left for setup, wire and   331 ps          1111 - 390 - 390
 uncertainty
-Worst edge hop, setup      +237.9 ps       E to W at SS, ``cluster-final`` with
-                                           ``tile-route``
-Worst edge hop, hold       +48.9 ps        W to E at FF, ``cluster-final`` with
-                                           ``tile-route``
+Worst edge hop, setup      +389.3 ps       S to N at SS, flat, ``tile-grid-route`` with
+                                           ``cluster-keep`` (``scripts/edge_hop``)
+Worst edge hop, hold       +94.0 ps        W to E at FF, flat, same run
 =========================  ==============  ===============================================
 
-The hop figures come from the earlier floorplan and cluster. No run has checked
-the hop on the replanned tile. Any skew between the ``clk`` pins of two
-neighbours comes out of these margins, so keep it well under the hold figure.
+The hop is timed flat over both tiles' netlists and parasitics, with the
+clusters as their Liberty views. The tile's own Liberty view is optimistic
+against that by up to 10.0 ps of setup and 26.3 ps of hold at SS (5.1 ps and
+16.0 ps at FF), because its check arcs carry the capturing tile's clock
+insertion with no derate and one clock-to-output arc serves setup and hold.
+Keep that margin when you time the hop with the abstract. Any skew between the
+``clk`` pins of two neighbours also comes out of these margins.
+
 Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs into 5 fF.
 
 Clock
@@ -135,24 +140,23 @@ Level       Budget                                Latest measured (SS)          
 ==========  ====================================  ============================  ===========================
 Cluster     340 ps from its clock pin, skew       305.8 ps, skew 69.3 ps        ``cluster-keep``
             70 ps                                 (187.7 ps and 50.1 ps at FF)
-Top         255 ps from the tile pin to the four  238.3 to 249.6 ps, matched    ``tile-scan``, at global
-            cluster pins, matched within 30 ps    within 11.3 ps                routing
-Tile        595 ps to any register or memory      Estimated at most 250 + 306   ``tile-scan`` with
-            clock pin, skew 100 ps                ps through the clusters, the  ``cluster-strap``
-                                                  top's registers at 514 to
-                                                  582 ps
+Top         255 ps from the tile pin to the four  223.1 ps to the latest pin,   ``tile-grid-route``
+            cluster pins, matched within 30 ps    matched within 9.0 ps
+Tile        595 ps to any register or memory      567.1 ps, skew 121.6 ps       ``tile-grid-route`` with
+            clock pin, skew 100 ps                (388.9 ps and 112.0 ps at     ``cluster-keep``
+                                                  FF), skew a miss
 ==========  ====================================  ============================  ===========================
 
 The top's own registers and memories are padded until their median meets the
 clusters' registers, so every sink of the tile lies in one window below 595 ps.
-The estimate puts the tile's spread close to the 100 ps limit (``tile-scan``).
-No clock report
-has been run on a routed replanned tile. The last routed tile, on the earlier
-floorplan, read 783.3 ps and 176.4 ps of skew at SS (``tile-route``).
+The tile's skew misses its 100 ps by 12 to 22 ps, so allow for it between
+neighbouring tiles. The last routed tile on the earlier floorplan read 783.3 ps
+and 176.4 ps of skew at SS (``tile-route``).
 
 The insertion of ``pclk`` and of ``scan_clk`` has not been reported by any run.
-In shift the APB outputs and ``irq`` miss hold against the mean clock of the
-core branch (``tile-scan-route``).
+In shift the APB outputs and ``irq`` are held against the mean clock of every
+register, 192 to 280 ps after the APB branch's own, by hold buffers that the
+flow adds for shift (``tile-grid-route``).
 
 Power
 -----
@@ -183,9 +187,9 @@ comes ahead of it.
 Level    Share     Latest measured, VDD and VSS                Run
 =======  ========  ==========================================  ============================
 Cluster  1%        0.73% and 0.77% over the workload           ``cluster-keep``, sign-off
-Top      2%        3.65% and 3.82% over the workload, worst    ``tile-scan-route``, sign-off
-                   at cluster 3's supply pins (miss)           at bdfb859
-Tile     3%        4.38% and 4.59%, the sum of the two (miss)  Both runs above
+Top      2%        1.87% and 1.82% over the workload, worst    ``tile-grid-route``, sign-off
+                   at cluster 3's and cluster 1's supply pins  at 7c6a668
+Tile     3%        2.60% and 2.59%, the sum of the two         Both runs above
 =======  ========  ==========================================  ============================
 
 Power by mode:
@@ -292,8 +296,8 @@ the top's core and APB branches. The reset synchronizers are on no chain.
 Level          Chain lengths (flops)       Shift simulation       Run
 =============  ==========================  =====================  =====================
 Cluster        1,607, 1,606, 1,606, 1,606  Each in its length     ``cluster-strap``
-Top segment    972 on each chain           Within the tile chain  ``tile-scan-route``
-Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-scan-route``
+Top segment    972 on each chain           Within the tile chain  ``tile-grid-route``
+Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-grid-route``
 =============  ==========================  =====================  =====================
 
 In function ``scan_mode`` and ``scan_en`` must be 0. In shift the constraints
@@ -397,6 +401,12 @@ Run                    Level    Commit                      Command
                                                             check but the bench, coverage, mutants, gate-level
                                                             runs and DRC at bdfb859, and
                                                             ``scripts/scan_shift_sim`` at 970c58e
+``tile-grid-route``    tile     RTL 50c645e, flow d4a9ac4   The flow from floorplan to GDS in a scratch checkout
+                                                            (eight routing passes, the ECO), the rail patches of
+                                                            c1344e1, ``signoff run signoff/dpc_tile.toml -j 10
+                                                            --record`` at 7c6a668, ``scripts/clock_report``,
+                                                            ``scan_shift_sim``, ``layout_targets``,
+                                                            ``mesh_ports`` and ``edge_hop``
 ``tile-route``         tile     RTL 24fb24a, flow 111ed6f   Detailed route (four passes), ``signoff run
                                                             signoff/dpc_tile.toml -j 12 --record``, and ``make
                                                             checks`` at 111ed6f with ``cluster-final``
