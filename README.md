@@ -78,7 +78,7 @@ fakeram macros (typical-only views) is an estimate.
 | Idle power ratio | at most 15% | 18.8% at SS (13.83 of 73.50 mW), on both levels routed before the loader clock gate (miss); 18.6% with its breakdown on the cluster's clock-tree netlist and the tile's synthesized one, the clusters' free-running clock branch the largest part (4.09 of 10.62 mW) | `cluster-final`, `tile-route` at 111ed6f; 40594e1, `scripts/idle_power_ratio` |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-keep`, `tile-grid-route`, `scripts/scan_shift_sim` at c1344e1 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
-| Flat timing across both levels | met at SS and FF | setup -276.4 ps at SS, +111.7 ps at FF; hold -63.3 ps at SS, -18.9 ps at FF (misses); the tile-edge hop meets both at SS and FF (worst setup +237.9 ps, E to W at SS; worst hold +48.9 ps, W to E at FF); both routed netlists with sign-off's parasitics | `cluster-final`, `tile-route`, `scripts/flat_timing` at 111ed6f |
+| Flat timing across both levels | met at SS and FF | setup -103.0 ps at SS, +178.1 ps at FF; hold -20.9 ps at SS and -23.7 ps at FF in function, -26.5 ps at SS in `shift` (misses); every tile-edge hop meets both (worst setup +352.1 ps, S to N at SS; worst hold +56.9 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-keep`, `tile-grid-route`, `scripts/flat_timing` at 554418f |
 | Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 10.0 ps of setup and 26.3 ps of hold at SS and 5.1 ps and 16.0 ps at FF (miss); the hops meet setup and hold flat, worst +389.3 ps of setup at SS and +94.0 ps of hold at FF | `tile-grid-route` with `cluster-keep`, `scripts/edge_hop` |
 
 ## What is closed and what is open
