@@ -77,7 +77,7 @@ fakeram macros (typical-only views) is an estimate.
 | Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.76% (miss) | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.4%, top 11.2%, tile 1.6% | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-keep`; `tile-grid-route`, `signoff` ir |
-| Idle power ratio | at most 15% | 18.8% at SS (13.83 of 73.50 mW), on both levels routed before the loader clock gate (miss); 18.6% with its breakdown on the cluster's clock-tree netlist and the tile's synthesized one, the clusters' free-running clock branch the largest part (4.09 of 10.62 mW) | `cluster-final`, `tile-route` at 111ed6f; 40594e1, `scripts/idle_power_ratio` |
+| Idle power ratio | at most 15% | 19.2% at SS (11.47 of 59.60 mW of standard cells, miss), 14.7% at TT; the clusters' free-running clock branch is the largest part of idle power (4.13 mW), then the word switch (2.15 mW) and the byte-switch link ends (1.11 mW) | `cluster-keep`, `tile-grid-route`, `scripts/idle_power_ratio` at 554418f |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-keep`, `tile-grid-route`, `scripts/scan_shift_sim` at c1344e1 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -103.0 ps at SS, +178.1 ps at FF; hold -20.9 ps at SS and -23.7 ps at FF in function, -26.5 ps at SS in `shift` (misses); every tile-edge hop meets both (worst setup +352.1 ps, S to N at SS; worst hold +56.9 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-keep`, `tile-grid-route`, `scripts/flat_timing` at 554418f |
@@ -144,9 +144,9 @@ Open:
   of setup and 26.6 ps of hold at SS against flat timing, because its check arcs
   hold the capturing tile's clock insertion without derate and its one
   clock-to-output arc per output serves hold as well (`doc/checks.rst`).
-- The idle ratio is 18.8% against 15%. The clusters' free-running clock branch
-  holds most of idle power, and the top's new SLVT tree has 65 delay buffers
-  that the tree builder adds to balance the loader's gated branch.
+- The idle ratio is 19.2% against 15% at SS on the final netlists. The
+  clusters' free-running clock branch holds most of idle power, then the word
+  switch and the byte-switch link ends, whose gating is cluster RTL.
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
   figure, and the project's own checks that miss.
 - Survivor of the tile's mutant draw: the cluster root gate's test enable,
