@@ -106,9 +106,10 @@ Closed:
   clusters against the west and east edges, a 36 um spine whose logic lanes face
   the staging memories' pins, a power grid drawn for its strips and lanes, and
   a relay beside each cluster's loader pins. Its clock reaches the cluster pins
-  in 238 to 250 ps at global routing from one SLVT buffer beside the test mux
-  (`runs/tile_clock_tree.rst`), and the top's registers are balanced to the
-  clusters' registers. The review of the changed plan (`doc/design_review.rst`,
+  in 214 to 223 ps at SS on the routed tile from one SLVT buffer beside the test
+  mux (`runs/tile_clock_tree.rst`, `runs/tile_grid_route.rst`), and the top's
+  registers are balanced to the clusters' registers. Its power grid meets the
+  top's 2% share of the drop (`runs/tile_grid.rst`). The review of the changed plan (`doc/design_review.rst`,
   rows R3-1 to R3-9) has fixes in the flow for R3-1 to R3-4 and part of R3-6.
 - The tile's scan chains run from `scan_in` through the four clusters and then
   the top's own flops to `scan_out`, so that each cluster's chain input is
@@ -124,10 +125,11 @@ Open:
   strips and the clusters' pins (`runs/tile_grid.rst`), the signed-off cluster's
   views, hold repair of the APB outputs in shift and an ECO stage
   (`runs/tile_grid_route.rst`), is not signed off. `signoff run
-  signoff/dpc_tile.toml --record` passes 19 checks, among them the drop (1.87%
-  and 1.82% against 2%), clock slew (54.6 ps at TT), gate-level runs,
-  equivalence, crossings, macros, levels and the hand-off views' comparison.
-  Open: routing (575 router markers), LVS (56 shorts) and DRC, all in a 12 by 8
+  signoff/dpc_tile.toml --record` passes 19 checks, equivalence, crossings and
+  the hand-off views' comparison among them. The drop (1.87% and 1.82% against
+  2%), clock slew (54.6 ps at TT), gate-level runs, macros and levels passed
+  every item and failed only on pending rows that the run made stale, which are
+  now removed. Open: routing (575 router markers), LVS (56 shorts) and DRC, all in a 12 by 8
   um box at the foot of the spine where the south-edge pins fan out, apart from
   DRC's V6 spacing at the two-cut rail vias in the spine; setup -96.6 ps on the
   reset distribution to a clock gate's enable (the ECO's clock buffer beside the
