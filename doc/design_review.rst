@@ -286,8 +286,10 @@ cluster views then built, so they are estimates.
        row ends fed from one side. That grid made the 8 um middle channel's
        wires detour (``cluster-grid``). M5 every 10.8 um with four pairs beside
        the halos signed off at 0.73% and 0.77% (``cluster-strap``). The routed
-       replanned tile drops 3.65% and 3.82% (``tile-scan-route``), so the sum
-       still exceeds 3% and the top's grid is open.
+       replanned tile dropped 3.65% and 3.82% (``tile-scan-route``). With M8
+       and M9 widened and the M7 pairs laid out from the clusters' pins it
+       drops 1.87% and 1.82% (``tile-grid-route``), so the sums are 2.60% and
+       2.59%, within 3%.
      - Sign-off ``ir`` of the cluster and of the tile
    * - R3-5
      - The spine above staging memory 1 is plain over 35.96 um in
@@ -327,8 +329,13 @@ cluster views then built, so they are estimates.
        ``mesh_[ew]*``). The routed tile confirms the row: the electrical check
        lists the 592 west and east ports under ``port_buffers``, and their
        nets have no wire and so no parasitics. The plan has no floorplan for
-       a buffer at those pins yet.
-     - Sign-off electrical and parasitics checks of the tile
+       a buffer at those pins. Both items are now pending as the tool's, since
+       sign-off cannot see the cluster's own port buffer behind each pin, and
+       ``scripts/mesh_ports`` shows on ``tile-grid-route`` that each of the 592
+       ports lies on exactly one cluster pin with a buffer behind it and no
+       wire.
+     - Sign-off electrical and parasitics checks of the tile,
+       ``scripts/mesh_ports``
    * - R3-7
      - The derivations of the cluster's mesh budgets still count the tile's
        port buffer. The plan's table of cluster ports leaves 90 ps "for the
