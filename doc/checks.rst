@@ -480,30 +480,32 @@ Input                 Expected misses
 Last results
 ------------
 
-The last run (``make checks`` at commit 111ed6f) read the routed cluster of ``cluster-final`` and the
-routed tile of ``tile-route`` (``final.odb``, their netlists and sign-off's parasitics of each level).
-The tile's routing stopped after four passes with 1,935 markers, so its parasitics include wires that
-break the rules.
+The last runs read the routed cluster of ``cluster-keep`` and the routed tile of ``tile-grid-route``
+(``final.odb``, their netlists and sign-off's parasitics of each level), each check run on its own
+with ``make check-NAME`` at commits c1344e1 to 554418f. The tile's routing left 575 markers at the
+foot of the spine, so its parasitics there include wires that break the rules. The four-state reset
+simulation was not run again.
 
 ======================  ===================================================================  ======
 Check                   Figure                                                               Result
 ======================  ===================================================================  ======
-Control outputs         42 of 42 known after reset (RTL)                                     Pass
-Cluster utilization     54.0% at floorplan, 59.6% routed, 161.46 um square                   Pass
-Plain strips            14.13 um square with no logic cell at (177.39, 206.46) um, in the    Miss
-                        spine above the row channel
-Hold buffers            Cluster 6.90% of its logic area, the top's own 13.98%                Miss
-SLVT share              0.4% of the cluster's cells, 1.4% of the top's, 0.5% of the tile's   Pass
+Cluster utilization     54.0% at floorplan, 58.9% routed, 161.46 um square                   Pass
+Plain strips            35.96 um square with no logic cell at (161.46, 322.33) um, in the    Miss
+                        spine above staging memory 1
+Hold buffers            Cluster 9.52% of its logic area, the top's own 13.76%                Miss
+SLVT share              0.4% of the cluster's cells, 11.2% of the top's, 1.6% of the tile's  Pass
 Cluster scan chains     1607, 1606, 1606 and 1606 flops, each shifting in exactly its        Pass
                         length, in agreement with the flow's description
-Tile scan chains        7162, 7157, 7157 and 7157 flops, the top's chain and then the same   Pass
-                        chain of each cluster, each shifting in exactly its length through
-                        both routed netlists
-Clock tree              Cluster 469.5 ps, skew 117.9 ps at SS. Cluster pins at 277.7 ps,     Miss
-                        matched within 22.4 ps. Tile 783.3 ps, skew 176.4 ps at SS
-Flat timing             Setup -276.4 ps at SS and +111.7 ps at FF, hold -63.3 ps at SS and    Miss
-                        -18.9 ps at FF, in ``func``
-Edge hop                Setup at least +237.9 ps (E to W, SS), hold at least +48.9 ps (W to  Pass
-                        E, FF)
-Idle ratio              18.8% at SS (13.83 of 73.50 mW), with the clock trees                Miss
+Tile scan chains        7400, 7396, 7396 and 7396 flops, the clusters' chains and then the   Pass
+                        top's, each shifting in exactly its length through both routed
+                        netlists
+Clock tree              Cluster 305.8 ps, skew 69.3 ps at SS. Cluster pins at 223.1 ps,      Miss
+                        matched within 9.0 ps. Tile 567.1 ps, skew 121.6 ps at SS
+Flat timing             Setup -103.0 ps at SS and +178.1 ps at FF, hold -20.9 ps at SS and   Miss
+                        -23.7 ps at FF in ``func``, -26.5 ps at SS in ``shift``
+Edge hop (flat)         Setup at least +352.1 ps (S to N, SS), hold at least +56.9 ps (E to  Pass
+                        W, FF)
+Abstract at the hop     Up to 10.0 ps of setup and 26.3 ps of hold at SS off flat            Miss
+Mesh ports              592 of 592 on one buffered cluster pin, no wire                      Pass
+Idle ratio              19.2% at SS (11.47 of 59.60 mW), with the clock trees                Miss
 ======================  ===================================================================  ======
