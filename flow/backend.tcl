@@ -38,6 +38,16 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set klayout_tech $platform_dir/KLayout/asap7.lyt
 set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
 
+# The router's bound for a level that names its passes in the setting given, so that the stage ends
+# with its markers reported
+proc pass_bound {setting} {
+  upvar #0 $setting passes
+  if {![info exists passes]} {
+    return {}
+  }
+  return [list -droute_end_iter [expr {$passes - 1}]]
+}
+
 # Time shift mode's hold in a function session's repair. scan_en is left free, so that shift paths
 # get hold repair, and arrives at the mean clock at the earliest, as shift mode has it. It gets no late
 # arrival: in function it is held at 0, and at the tile a setup bound would reach the APB branch through

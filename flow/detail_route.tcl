@@ -7,10 +7,5 @@ source flow/backend.tcl
 
 # Route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# A level may bound the router's passes, so that the stage ends with its markers reported
-set passes {}
-if {[info exists route_passes]} {
-  set passes [list -droute_end_iter [expr {$route_passes - 1}]]
-}
-detailed_route -output_drc $build/route_drc.rpt {*}$passes -verbose 1
+detailed_route -output_drc $build/route_drc.rpt {*}[pass_bound route_passes] -verbose 1
 write_db $build/route.odb

@@ -253,15 +253,14 @@ if {[info exists eco_stack_free]} {
       foreach box [$wire getWires] {
         if {[$box isVia]} {
           set via [$box getBlockVia]
-          if {$via eq "NULL"} {
-            set bottom [[[$box getTechVia] getBottomLayer] getRoutingLevel]
-          } else {
-            set bottom [[$via getBottomLayer] getRoutingLevel]
-          }
-          if {$bottom < 2 || $bottom > 6} continue
-        } elseif {[[$box getTechLayer] getRoutingLevel] < 3 || [[$box getTechLayer] getRoutingLevel] > 6} {
-          continue
+          set layer [expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}]
+          set lowest 2
+        } else {
+          set layer [$box getTechLayer]
+          set lowest 3
         }
+        set level [$layer getRoutingLevel]
+        if {$level < $lowest || $level > 6} continue
         set x [expr {[$box xMin] / double($dbu)}]
         set y [expr {[$box yMin] / double($dbu)}]
         foreach {x1 y1 x2 y2} $eco_stack_free {
@@ -312,13 +311,9 @@ if {[llength $unguided]} {
 # Route again. A pin of an untouched net next to a new cell can lose its access point, which stops
 # the router with DRT-1231: destroy that net's wires too and start again.
 set rerouted [dict size $nets]
-set passes {}
-if {[info exists eco_route_passes]} {
-  set passes [list -droute_end_iter [expr {$eco_route_passes - 1}]]
-}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt {*}$passes -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $build/eco_drc.rpt {*}[pass_bound eco_route_passes] -verbose 1} message]
   set route_log [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
