@@ -238,7 +238,7 @@ Level    Share  Where it is measured              Latest measured, VDD and VSS  
 Cluster  1%     From the cluster's M6 supply      0.73% and 0.77% over the workload       ``cluster-keep``, sign-off
                 pins
 Top      2%     From the 32 bumps of each net to  1.87% and 1.82% over the workload       ``tile-grid-route``, sign-off
-                the cells and cluster pins        (3.65% and 3.82% with the first grid)   at 7c6a668
+                the cells and cluster pins        (3.65% and 3.82% with the first grid)   at c1344e1
 Tile     3%     The sum                           2.60% and 2.59%                         Both runs above
 =======  =====  ================================  ======================================  =============================
 
@@ -276,7 +276,7 @@ Run                    Level    Commit                      Command
                                                             check but the bench, coverage, mutants, gate-level
                                                             runs and DRC at bdfb859
 ``tile-grid-route``    tile     RTL 50c645e, flow d4a9ac4   The flow from floorplan to GDS, ``signoff run
-                                                            signoff/dpc_tile.toml -j 10 --record`` at 7c6a668
+                                                            signoff/dpc_tile.toml -j 10 --record`` at c1344e1
                                                             and ``scripts/clock_report``
 ``tile-route``         tile     RTL 24fb24a, flow 111ed6f   Detailed route (four passes), ``signoff run
                                                             signoff/dpc_tile.toml -j 12 --record``, and ``make

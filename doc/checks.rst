@@ -482,7 +482,7 @@ Last results
 
 The last runs read the routed cluster of ``cluster-keep`` and the routed tile of ``tile-grid-route``
 (``final.odb``, their netlists and sign-off's parasitics of each level), each check run on its own
-with ``make check-NAME`` at commits c1344e1 to 554418f. The tile's routing left 575 markers at the
+with ``make check-NAME`` or the script itself at commits 04fc765 to 6b93f06. The tile's routing left 575 markers at the
 foot of the spine, so its parasitics there include wires that break the rules. The four-state reset
 simulation was not run again.
 

@@ -188,7 +188,7 @@ Level    Share     Latest measured, VDD and VSS                Run
 =======  ========  ==========================================  ============================
 Cluster  1%        0.73% and 0.77% over the workload           ``cluster-keep``, sign-off
 Top      2%        1.87% and 1.82% over the workload, worst    ``tile-grid-route``, sign-off
-                   at cluster 3's and cluster 1's supply pins  at 7c6a668
+                   at cluster 3's and cluster 1's supply pins  at c1344e1
 Tile     3%        2.60% and 2.59%, the sum of the two         Both runs above
 =======  ========  ==========================================  ============================
 
@@ -404,7 +404,7 @@ Run                    Level    Commit                      Command
 ``tile-grid-route``    tile     RTL 50c645e, flow d4a9ac4   The flow from floorplan to GDS in a scratch checkout
                                                             (eight routing passes, the ECO), the rail patches of
                                                             c1344e1, ``signoff run signoff/dpc_tile.toml -j 10
-                                                            --record`` at 7c6a668, ``scripts/clock_report``,
+                                                            --record`` at c1344e1, ``scripts/clock_report``,
                                                             ``scan_shift_sim``, ``layout_targets``,
                                                             ``mesh_ports`` and ``edge_hop``
 ``tile-route``         tile     RTL 24fb24a, flow 111ed6f   Detailed route (four passes), ``signoff run

@@ -67,21 +67,21 @@ fakeram macros (typical-only views) is an estimate.
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
 | Setup at SS, cluster | met | +17.8 ps at SS, met in both modes at every corner | `cluster-keep` at 9e3a985, `signoff` slack |
 | Hold, cluster | met at SS and FF | +6.3 ps at FF, +18.6 ps at TT, +23.9 ps at SS, in both modes (was -26.5 ps at FF on `cluster-strap`) | `cluster-keep` at 9e3a985, `signoff` slack |
-| Setup and hold, tile | met at SS and FF | setup -96.6 ps at SS on 12 endpoints (the reset distribution to a clock gate's enable), hold -12.0 ps at FF on 25 and -4.7 ps in `shift` at SS on 6 (misses); -16.4 ps and -4.7 ps on `tile-scan-route` | `tile-grid-route` at c1344e1, `signoff` slack |
-| Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 116 nets; `signoff` routing, drc and lvs pass | `cluster-strap`, `cluster-keep` |
-| Routing, DRC, LVS, tile | clean | 761 router markers after the bound of eight passes and 575 after the ECO's six, all in a 12 by 8 um box at the foot of the spine where the south-edge pins fan out; `signoff` LVS traces 56 shorts there, and DRC fails spacing there and V6 spacing at the rail vias in the spine (misses) | `tile-grid-route`, `signoff` at 7c6a668 |
+| Setup and hold, tile | met at SS and FF | setup -96.6 ps at SS on 12 endpoints (the reset distribution to a clock gate's enable), hold -12.0 ps at FF on 25 and -4.7 ps in `shift` at SS on 6 (misses); -16.4 ps and -4.7 ps on `tile-scan-route` | `tile-grid-route`, `signoff` slack at c1344e1 |
+| Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 116 nets; `signoff` routing, drc and lvs pass | `cluster-strap`, `cluster-keep` at 9e3a985 |
+| Routing, DRC, LVS, tile | clean | 761 router markers after the bound of eight passes and 575 after the ECO's six, all in a 12 by 8 um box at the foot of the spine where the south-edge pins fan out; `signoff` LVS traces 56 shorts there, and DRC fails spacing there and V6 spacing at the rail vias in the spine (misses) | `tile-grid-route`, `signoff` at c1344e1 |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
-| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-keep`, `scripts/clock_report` |
-| Top insertion, matching | 255 ps, 30 ps | 223.1 ps to the latest cluster pin at SS (150.8 ps at FF), pins matched within 9.0 ps (11.4 ps at FF) | `tile-grid-route`, `scripts/clock_report` |
-| Tile insertion, skew | 595 ps, 100 ps | 567.1 ps and 121.6 ps of skew at SS, 388.9 ps and 112.0 ps at FF (skew misses; 783.3 ps and 176.4 ps on the earlier floorplan) | `tile-grid-route` with `cluster-keep`, `scripts/clock_report` |
-| Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.76% (miss) | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` |
-| SLVT share | at most 28% | cluster 0.4%, top 11.2%, tile 1.6% | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-keep`; `tile-grid-route`, `signoff` ir |
-| Idle power ratio | at most 15% | 19.2% at SS (11.47 of 59.60 mW of standard cells, miss), 14.7% at TT; the clusters' free-running clock branch is the largest part of idle power (4.13 mW), then the word switch (2.15 mW) and the byte-switch link ends (1.11 mW) | `cluster-keep`, `tile-grid-route`, `scripts/idle_power_ratio` at 554418f |
-| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-keep`, `tile-grid-route`, `scripts/scan_shift_sim` at c1344e1 |
+| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-keep`, `scripts/clock_report` at 6b93f06 |
+| Top insertion, matching | 255 ps, 30 ps | 223.1 ps to the latest cluster pin at SS (150.8 ps at FF), pins matched within 9.0 ps (11.4 ps at FF) | `tile-grid-route`, `scripts/clock_report` at 6b93f06 (`runs/clock_report.txt`) |
+| Tile insertion, skew | 595 ps, 100 ps | 567.1 ps and 121.6 ps of skew at SS, 388.9 ps and 112.0 ps at FF (skew misses; 783.3 ps and 176.4 ps on the earlier floorplan) | `tile-grid-route` with `cluster-keep`, `scripts/clock_report` at 6b93f06 |
+| Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.76% (miss) | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` at c1344e1 |
+| SLVT share | at most 28% | cluster 0.4%, top 11.2%, tile 1.6% | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` at c1344e1 |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-keep` at 9e3a985; `tile-grid-route` at c1344e1, `signoff` ir |
+| Idle power ratio | at most 15% | 19.2% at SS (11.47 of 59.60 mW of standard cells, miss), 14.7% at TT; the clusters' free-running clock branch is the largest part of idle power (4.13 mW), then the word switch (2.15 mW) and the byte-switch link ends (1.11 mW) | `cluster-keep`, `tile-grid-route`, `scripts/idle_power_ratio` at 6b93f06 |
+| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-keep`, `tile-grid-route`, `scripts/scan_shift_sim` at 04fc765 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
-| Flat timing across both levels | met at SS and FF | setup -103.0 ps at SS, +178.1 ps at FF; hold -20.9 ps at SS and -23.7 ps at FF in function, -26.5 ps at SS in `shift` (misses); every tile-edge hop meets both (worst setup +352.1 ps, S to N at SS; worst hold +56.9 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-keep`, `tile-grid-route`, `scripts/flat_timing` at 554418f |
-| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 10.0 ps of setup and 26.3 ps of hold at SS and 5.1 ps and 16.0 ps at FF (miss); the hops meet setup and hold flat, worst +389.3 ps of setup at SS and +94.0 ps of hold at FF | `tile-grid-route` with `cluster-keep`, `scripts/edge_hop` |
+| Flat timing across both levels | met at SS and FF | setup -103.0 ps at SS, +178.1 ps at FF; hold -20.9 ps at SS and -23.7 ps at FF in function, -26.5 ps at SS in `shift` (misses); every tile-edge hop meets both (worst setup +352.1 ps, S to N at SS; worst hold +56.9 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-keep`, `tile-grid-route`, `scripts/flat_timing` at e34e22e |
+| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 10.0 ps of setup and 26.3 ps of hold at SS and 5.1 ps and 16.0 ps at FF (miss); the hops meet setup and hold flat, worst +389.3 ps of setup at SS and +94.0 ps of hold at FF | `tile-grid-route` with `cluster-keep`, `scripts/edge_hop` at c1344e1 |
 
 ## What is closed and what is open
 
