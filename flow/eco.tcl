@@ -168,6 +168,7 @@ if {[info exists eco_clock_reach]} {
     return $worst
   }
   set kept 0
+  set strengthen {}
   foreach buffer [$block getInsts] {
     if {![string match BUF* [[$buffer getMaster] getName]]} continue
     set output [$buffer findITerm Y]
@@ -189,6 +190,9 @@ if {[info exists eco_clock_reach]} {
         puts [format "eco: %s stays on %s, launching at %.1f ps of setup slack" [$sink getName] \
           [$buffer getName] $slack]
         incr kept
+        if {[info exists eco_clock_slew_bound] && [get_property $clock_pin slew_max] > $eco_clock_slew_bound} {
+          lappend strengthen $buffer
+        }
         continue
       }
       lappend far $iterm
@@ -236,6 +240,19 @@ if {[info exists eco_clock_reach]} {
   }
   set rehung [lsort -unique $rehung]
   puts "eco: $splits clock buffers added beside far registers, $kept registers kept for setup"
+
+  # Drive a kept register's clock harder where its slew would break the limit. A larger buffer keeps
+  # the net and its extracted wire, so the repair below times it exactly, and it clocks the register
+  # earlier, not later as a buffer of its own would.
+  set strong_master [[$block getDb] findMaster $eco_clock_strong_cell]
+  foreach buffer [lsort -unique $strengthen] {
+    if {[$buffer getMaster] eq $strong_master} {
+      puts "eco: [$buffer getName] is already $eco_clock_strong_cell"
+      continue
+    }
+    puts "eco: [$buffer getName] resized from [[$buffer getMaster] getName] to $eco_clock_strong_cell"
+    $buffer swapMaster $strong_master
+  }
 }
 
 # Repair on the extracted parasitics. Ports that case analysis holds in function, which the repair
