@@ -48,6 +48,16 @@ for cell in layout.each_cell():
 for path in streams:
     layout.read(path)
 
+# Shapes of a cell by layer, to compare vias of the same name
+def drawing(source, cell):
+    shapes = {}
+    for index in source.layer_indexes():
+        found = sorted(str(shape) for shape in cell.shapes(index).each())
+        if found:
+            info = source.get_info(index)
+            shapes[(info.layer, info.datatype)] = found
+    return shapes
+
 # Fill each hardened block from its own stream, keeping the library cells already read
 skip = db.LoadLayoutOptions()
 skip.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
@@ -58,6 +68,14 @@ for path in arguments.blocks:
     block = layout.cell(name)
     if block is None:
         sys.exit(f"gds: {path} holds {name}, which {arguments.level} does not use")
+
+    # Rename the level's own generated vias where the block draws a via of the same name otherwise,
+    # since the merge keeps the level's cell and would redraw the block with it
+    for cell in stream.each_cell():
+        own = layout.cell(cell.name)
+        if cell.name.startswith("VIA") and own is not None and drawing(layout, own) != drawing(stream, cell):
+            layout.rename_cell(own.cell_index(), f"{cell.name}_{arguments.level}")
+            print(f"gds: {cell.name} of {arguments.level} renamed, since {name} draws it otherwise")
     block.ghost_cell = True
     layout.read(path, skip)
     print(f"gds: merged {name} from {path}")
