@@ -473,3 +473,36 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0 after routing, 1 after the ECO
      - 110,352
      - tile_pins
+   * - cluster-rebuild
+     - cluster
+     - 50c645e
+     - the cluster from synthesis with make on a new machine (flow 9a13ce6), 21 routing passes in 33 min and the ECO stage, whole sign-off: SIGNOFF PASS with the figures of cluster-keep
+     - 0.0
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 15,149
+     - tile_rebuild
+   * - tile-rebuild
+     - tile
+     - 50c645e
+     - the tile from synthesis with make on the views of cluster-rebuild (flow 9a13ce6, GDS b912fd3), ECO reroute bound of ten passes
+     - -13.5
+     - -16.3
+     - -3.6 (FF)
+     - 0
+     - 0 after routing and after the ECO; sign-off routing, DRC and LVS pass
+     - 110,352
+     - tile_rebuild
+   * - tile-eco2
+     - tile
+     - 50c645e
+     - probe: a copy of the ECO on tile-rebuild's routed database, far registers moved to the top's level-4 register-tree buffers and kept registers split when their clock slew exceeds 60 ps; stopped in its first reroute pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - tile_rebuild

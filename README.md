@@ -14,8 +14,8 @@ The picture is the replanned tile at global routing (`runs/dpc_tile_relay_densit
 drawn by `scripts/cell_density.py` from the database of the run `tile-relay`, flow
 9103b4a, with the loader relays and the final cluster views). The last routed tile, on the earlier
 floorplan, was run `tile-route`. The routed replanned tile is `runs/dpc_tile.png`
-(run `tile-grid-route`, drawn by `flow/picture.py` from its GDS with the cluster of
-`cluster-keep`; the wide M8 and M9 straps cover most of it), and the routed cluster
+(run `tile-rebuild`, drawn by `flow/picture.py` from its GDS with the cluster of
+`cluster-rebuild`; the wide M8 and M9 straps cover most of it), and the routed cluster
 is `runs/dpc_cluster.png` (run `cluster-strap`, whose layout `cluster-keep` changed
 only in 116 nets).
 
@@ -42,7 +42,11 @@ Figures are from the commit and run named beside them. SS is 0.63 V and 100 C,
 with 5% derates and the locked uncertainty. The run `cluster-keep` is the routed
 cluster of `cluster-strap` (flow 5511f7f) taken through the ECO stage of 20bf6ac
 and the final stage, and `signoff run signoff/dpc_cluster.toml --record` gives it
-SIGNOFF PASS with all 28 checks (`runs/cluster_eco.rst`). The run `tile-route` is
+SIGNOFF PASS with all 28 checks (`runs/cluster_eco.rst`). Both levels were
+built again from synthesis with `make` on the flow of 9a13ce6 as `cluster-rebuild`
+and `tile-rebuild` (`runs/tile_rebuild.rst`): the cluster came out with the same
+sign-off figures as `cluster-keep` and passes all 28 checks again, and the tile
+routed as `tile-pins` had. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
 routed as `tile-scan-route`, and its power grid was redrawn and probed on that
@@ -61,27 +65,27 @@ fakeram macros (typical-only views) is an estimate.
 | Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (29 and 19 by the tile testbench alone) | cedfb65, `signoff` mutants on `dpc_cluster` |
 | Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | d9e29a5, `signoff` coverage |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 46,192 routed with clock and hold buffers | 24fb24a synthesis, `cluster-strap` |
-| Top's own cells | about 15,000 (ceiling 30,000) | 12,496 at synthesis with the loader relays and clock gate (9,805 before), 19,642 routed on the earlier floorplan | 50c645e synthesis, `tile-route` |
-| Tile cells | about 123,000 | 147,465 at synthesis, 202,938 routed | 24fb24a, `cluster-final`, `tile-route` |
+| Top's own cells | about 15,000 (ceiling 30,000) | 12,496 at synthesis with the loader relays and clock gate (9,805 before), 21,820 routed with clock, repair and hold buffers | 50c645e synthesis, `tile-rebuild` (`scripts/layout_targets`) |
+| Tile cells | about 123,000 | 147,465 at synthesis, 206,588 routed | 24fb24a, `cluster-rebuild`, `tile-rebuild` (`scripts/layout_targets`) |
 | Cluster utilization | 54% | 54.0% at floorplan, 58.9% routed | `cluster-strap`, `scripts/layout_targets` |
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
-| Setup at SS, cluster | met | +17.8 ps at SS, met in both modes at every corner | `cluster-keep` at 9e3a985, `signoff` slack |
-| Hold, cluster | met at SS and FF | +6.3 ps at FF, +18.6 ps at TT, +23.9 ps at SS, in both modes (was -26.5 ps at FF on `cluster-strap`) | `cluster-keep` at 9e3a985, `signoff` slack |
-| Setup and hold, tile | met at SS and FF | setup -96.6 ps at SS on 12 endpoints (the reset distribution to a clock gate's enable), hold -12.0 ps at FF on 25 and -4.7 ps in `shift` at SS on 6 (misses); -16.4 ps and -4.7 ps on `tile-scan-route` | `tile-grid-route`, `signoff` slack at c1344e1 |
+| Setup at SS, cluster | met | +17.8 ps at SS, met in both modes at every corner | `cluster-keep` at 9e3a985 and `cluster-rebuild` at 9a13ce6, `signoff` slack |
+| Hold, cluster | met at SS and FF | +6.3 ps at FF, +18.6 ps at TT, +23.9 ps at SS, in both modes (was -26.5 ps at FF on `cluster-strap`) | `cluster-keep` at 9e3a985 and `cluster-rebuild` at 9a13ce6, `signoff` slack |
+| Setup and hold, tile | met at SS and FF | setup -13.5 ps at SS on 2 endpoints (the loader's send pointer into the staging buffer's write data, and `core_rst_n` into a clock gate's enable at -2.7 ps), hold -3.6 ps at FF on 8 in both modes (a loader receive entry into a scan input) (misses); -96.6 ps and -12.0 ps on `tile-grid-route` | `tile-rebuild`, `signoff` slack at 9a13ce6 |
 | Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 116 nets; `signoff` routing, drc and lvs pass | `cluster-strap`, `cluster-keep` at 9e3a985 |
-| Routing, DRC, LVS, tile | clean | 761 router markers after the bound of eight passes and 575 after the ECO's six, all in a 12 by 8 um box at the foot of the spine where the south-edge pins fan out; `signoff` LVS traces 56 shorts there, and DRC fails spacing there and V6 spacing at the rail vias in the spine (misses) | `tile-grid-route`, `signoff` at c1344e1 |
+| Routing, DRC, LVS, tile | clean | 0 router markers after eight passes in 1 h 26 min, and 0 after the ECO's seven passes over 875 nets; `signoff` routing, LVS (no short, no open) and DRC (0 markers on the 260 windows that it draws of 1,296) pass (761 markers, 56 shorts and V6 spacing at the rail vias on `tile-grid-route`) | `tile-rebuild`, `signoff` at 9a13ce6 with the GDS stage of b912fd3 |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
-| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-keep`, `scripts/clock_report` at 6b93f06 |
-| Top insertion, matching | 255 ps, 30 ps | 223.1 ps to the latest cluster pin at SS (150.8 ps at FF), pins matched within 9.0 ps (11.4 ps at FF) | `tile-grid-route`, `scripts/clock_report` at 6b93f06 (`runs/clock_report.txt`) |
-| Tile insertion, skew | 595 ps, 100 ps | 567.1 ps and 121.6 ps of skew at SS, 388.9 ps and 112.0 ps at FF (skew misses; 783.3 ps and 176.4 ps on the earlier floorplan) | `tile-grid-route` with `cluster-keep`, `scripts/clock_report` at 6b93f06 |
-| Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.76% (miss) | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` at c1344e1 |
-| SLVT share | at most 28% | cluster 0.4%, top 11.2%, tile 1.6% | `cluster-keep`, `tile-grid-route`, `scripts/layout_targets` at c1344e1 |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-keep` at 9e3a985; `tile-grid-route` at c1344e1, `signoff` ir |
+| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-rebuild`, `scripts/clock_report` at 9a13ce6 |
+| Top insertion, matching | 255 ps, 30 ps | 222.2 ps to the latest cluster pin at SS (150.5 ps at FF), pins matched within 10.0 ps (12.2 ps at FF) | `tile-rebuild`, `scripts/clock_report` at 9a13ce6 (`runs/clock_report.txt`) |
+| Tile insertion, skew | 595 ps, 100 ps | 544.8 ps and 96.1 ps of skew at SS, 376.5 ps and 100.7 ps at FF (skew misses at FF by 0.7 ps; 121.6 ps and 112.0 ps on `tile-grid-route`) | `tile-rebuild` with `cluster-rebuild`, `scripts/clock_report` at 9a13ce6 |
+| Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.78% (miss) | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
+| SLVT share | at most 28% | cluster 0.4%, top 10.3%, tile 1.5% | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-keep` at 9e3a985 and `cluster-rebuild` at 9a13ce6; `tile-rebuild` at 9a13ce6, `signoff` ir |
 | Idle power ratio | at most 15% | 19.2% at SS (11.47 of 59.60 mW of standard cells, miss), 14.7% at TT; the clusters' free-running clock branch is the largest part of idle power (4.13 mW), then the word switch (2.15 mW) and the byte-switch link ends (1.11 mW) | `cluster-keep`, `tile-grid-route`, `scripts/idle_power_ratio` at 6b93f06 |
-| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-keep`, `tile-grid-route`, `scripts/scan_shift_sim` at 04fc765 |
+| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-rebuild`, `tile-rebuild`, `scripts/scan_shift_sim` at 9a13ce6 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
-| Flat timing across both levels | met at SS and FF | setup -103.0 ps at SS, +178.1 ps at FF; hold -20.9 ps at SS and -23.7 ps at FF in function, -26.5 ps at SS in `shift` (misses); every tile-edge hop meets both (worst setup +352.1 ps, S to N at SS; worst hold +56.9 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-keep`, `tile-grid-route`, `scripts/flat_timing` at e34e22e |
-| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 10.0 ps of setup and 26.3 ps of hold at SS and 5.1 ps and 16.0 ps at FF (miss); the hops meet setup and hold flat, worst +389.3 ps of setup at SS and +94.0 ps of hold at FF | `tile-grid-route` with `cluster-keep`, `scripts/edge_hop` at c1344e1 |
+| Flat timing across both levels | met at SS and FF | setup -15.0 ps at SS (`core_rst_n` into cluster 0's reset register), +225.4 ps at FF; hold +6.0 ps at SS and -3.6 ps at FF in function and in `shift` (misses; -103.0 ps of setup and -23.7 ps of hold on `tile-grid-route`); every tile-edge hop meets both (worst setup +350.6 ps, S to N at SS; worst hold +56.8 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-rebuild`, `tile-rebuild`, `scripts/flat_timing` at 9a13ce6 |
+| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 10.0 ps of setup and 26.0 ps of hold at SS and 6.8 ps and 15.8 ps at FF (miss); the hops meet setup and hold flat, worst +387.8 ps of setup at SS and +91.3 ps of hold at FF | `tile-rebuild` with `cluster-rebuild`, `scripts/edge_hop` at 9a13ce6 |
 
 ## What is closed and what is open
 
@@ -95,7 +99,7 @@ Closed:
   testbenches of the tile (twelve runs) and the cluster (two runs), which
   pass, with line and branch coverage and the mutant bars met. The cluster
   draw now leaves no survivor.
-- The cluster signed off: `cluster-keep` passes every one of the 28 checks of
+- The cluster signed off: `cluster-keep`, and `cluster-rebuild` built from synthesis with `make` on a new machine, pass every one of the 28 checks of
   `signoff run signoff/dpc_cluster.toml`, among them setup and hold in both
   modes at every corner, the static drop (0.73% and 0.77% against its 1%
   share), clock slew, electrical, LVS, DRC, routing, equivalence, gate-level
@@ -121,40 +125,29 @@ Closed:
 
 Open:
 
-- The tile was laid out again as `tile-pins` (`runs/tile_pins.rst`, flow e34fed2)
-  with the AXI4 pins every 0.192 um and the APB pins apart under cluster 0. Its
-  detailed route ended clean in eight passes (761 markers on `tile-grid-route`),
-  and the ECO's reroute left one marker. Its whole sign-off run at 22a2f52 had
-  passed 22 checks, IR drop, gate-level runs, equivalence and the hand-off views'
-  comparison among them, and failed clock slew at TT on 2 pins (89.4 ps) and levels, when
-  this was written. Levels failed because the tile's GDS stage wrote the
-  cluster's GDS again; the cluster's own run at 8c193ef then passed 29 checks
-  and `--only levels` passed; slack, routing, DRC, LVS, electrical and parasitics had not
-  been reported, so their rows below keep the figures of `tile-grid-route`. The
-  committed `views/` are those of `tile-pins`.
-- The tile, laid out before as `tile-grid-route` with a grid drawn for its
-  strips and the clusters' pins (`runs/tile_grid.rst`), the signed-off cluster's
-  views, hold repair of the APB outputs in shift and an ECO stage
-  (`runs/tile_grid_route.rst`), is not signed off. `signoff run
-  signoff/dpc_tile.toml --record` passes 19 checks, equivalence, crossings and
-  the hand-off views' comparison among them. The drop (1.87% and 1.82% against
-  2%), clock slew (54.6 ps at TT), gate-level runs, macros and levels passed
-  every item and failed only on pending rows that the run made stale, which are
-  now removed. Open: routing (575 router markers), LVS (56 shorts) and DRC, all in a 12 by 8
-  um box at the foot of the spine where the south-edge pins fan out, apart from
-  DRC's V6 spacing at the two-cut rail vias in the spine; setup -96.6 ps on the
-  reset distribution to a clock gate's enable (the ECO's clock buffer beside the
-  reset register added 52 ps after the repair), hold -12.0 ps at FF; and the
-  tile's skew of 121.6 ps against 100 ps.
+- The tile, laid out again from synthesis as `tile-rebuild` (`runs/tile_rebuild.rst`,
+  flow 9a13ce6, GDS stage b912fd3) on the views of `cluster-rebuild`, is not signed
+  off. `signoff run signoff/dpc_tile.toml --record` passes 23 checks, among them
+  routing, DRC, LVS, the drop (1.87% and 1.82% against 2%), gate-level runs,
+  equivalence, levels and the hand-off views' comparison. It failed routing, DRC
+  and LVS only on pending rows that it made stale, which are now removed. Open:
+  setup -13.5 ps at SS on 2 endpoints, hold -3.6 ps at FF on 8, clock slew at TT
+  on 2 pins (89.4 ps against 60 ps) at loader registers that hang on register-tree
+  buffers about 100 um away, and slew at SS on 2 pins (0.335 ns against 0.32 ns).
+  The cause of the far registers is known (the ECO's move to a nearer leaf never
+  took the top's register tree, whose last level is not named as leaves), and a
+  probe of the changed ECO was stopped before its reroute ended.
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
   macro, so the 592 west and east mesh ports, whose tile pins lie on the
   cluster's own buffered pins with no wire, show no port buffer and no
   parasitics. `scripts/mesh_ports` stands in for both and passes
   (`doc/checks.rst`).
+- The tile's skew is 100.7 ps at FF against 100 ps (96.1 ps at SS), and the
+  top's hold cells cover 13.78% of its logic area against 10% (`tile-rebuild`).
 - The spine above staging memory 1 is a plain region 36 um wide, which the
   outline cannot avoid with the memories on the data flow (`doc/plan.rst`).
-- The tile's timing abstract is optimistic at the tile-edge hop by up to 9.9 ps
-  of setup and 26.6 ps of hold at SS against flat timing, because its check arcs
+- The tile's timing abstract is optimistic at the tile-edge hop by up to 10.0 ps
+  of setup and 26.0 ps of hold at SS against flat timing (`tile-rebuild`), because its check arcs
   hold the capturing tile's clock insertion without derate and its one
   clock-to-output arc per output serves hold as well (`doc/checks.rst`).
 - The idle ratio is 19.2% against 15% at SS on the final netlists. The
@@ -175,7 +168,9 @@ Open:
   synthesized check in its frozen form beside the one that simulation reads,
   the scan-flop padding did not cut the first routing pass's markers on M2,
   the ECO stage moves clock gates between leaf buffers without timing the new
-  clock arrival first, the tile's rail stacks are taken out of the south strip
+  clock arrival first, its resizing of the buffer of a register kept for setup
+  changed nothing on `tile-rebuild` because both such buffers were already the
+  largest, the tile's rail stacks are taken out of the south strip
   under the spine in the ECO stage rather than by the grid, OpenROAD reads a
   stage's script as it runs, so that a script edited under a running stage can
   end it early without an error (`runs/cluster_eco.rst`), and `flow/handoff.mk`
