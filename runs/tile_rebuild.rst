@@ -85,6 +85,9 @@ Sign-off
 ``signoff run signoff/dpc_tile.toml -j 12 --record`` at ``9a13ce6``, on the GDS
 written by the stage of ``b912fd3``, passed 23 checks. Routing, DRC and LVS
 passed every item and failed only on their pending rows, which are now removed.
+``signoff run signoff/dpc_tile.toml --only routing,drc,lvs`` with the committed
+pending list then passed all three on the same database (its own output
+folder, not recorded).
 
 =======================  ==============================  ==============================
 Item                     tile-grid-route                 tile-rebuild

@@ -81,7 +81,7 @@ fakeram macros (typical-only views) is an estimate.
 | Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.78% (miss) | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
 | SLVT share | at most 28% | cluster 0.4%, top 10.3%, tile 1.5% | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-keep` at 9e3a985 and `cluster-rebuild` at 9a13ce6; `tile-rebuild` at 9a13ce6, `signoff` ir |
-| Idle power ratio | at most 15% | 19.2% at SS (11.47 of 59.60 mW of standard cells, miss), 14.7% at TT; the clusters' free-running clock branch is the largest part of idle power (4.13 mW), then the word switch (2.15 mW) and the byte-switch link ends (1.11 mW) | `cluster-keep`, `tile-grid-route`, `scripts/idle_power_ratio` at 6b93f06 |
+| Idle power ratio | at most 15% | 19.1% at SS (11.38 of 59.50 mW of standard cells, miss), 14.6% at TT; the clusters' free-running clock branch is the largest part of idle power (4.13 mW), then the word switch (2.15 mW), the top's clock tree (1.42 mW) and the byte-switch link ends (1.11 mW) | `cluster-rebuild`, `tile-rebuild`, `scripts/idle_power_ratio` at 9a13ce6 |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-rebuild`, `tile-rebuild`, `scripts/scan_shift_sim` at 9a13ce6 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -15.0 ps at SS (`core_rst_n` into cluster 0's reset register), +225.4 ps at FF; hold +6.0 ps at SS and -3.6 ps at FF in function and in `shift` (misses; -103.0 ps of setup and -23.7 ps of hold on `tile-grid-route`); every tile-edge hop meets both (worst setup +350.6 ps, S to N at SS; worst hold +56.8 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-rebuild`, `tile-rebuild`, `scripts/flat_timing` at 9a13ce6 |
@@ -130,7 +130,8 @@ Open:
   off. `signoff run signoff/dpc_tile.toml --record` passes 23 checks, among them
   routing, DRC, LVS, the drop (1.87% and 1.82% against 2%), gate-level runs,
   equivalence, levels and the hand-off views' comparison. It failed routing, DRC
-  and LVS only on pending rows that it made stale, which are now removed. Open:
+  and LVS only on pending rows that it made stale, which are now removed, and
+  `--only routing,drc,lvs` with the committed pending list passed all three. Open:
   setup -13.5 ps at SS on 2 endpoints, hold -3.6 ps at FF on 8, clock slew at TT
   on 2 pins (89.4 ps against 60 ps) at loader registers that hang on register-tree
   buffers about 100 um away, and slew at SS on 2 pins (0.335 ns against 0.32 ns).
@@ -150,7 +151,7 @@ Open:
   of setup and 26.0 ps of hold at SS against flat timing (`tile-rebuild`), because its check arcs
   hold the capturing tile's clock insertion without derate and its one
   clock-to-output arc per output serves hold as well (`doc/checks.rst`).
-- The idle ratio is 19.2% against 15% at SS on the final netlists. The
+- The idle ratio is 19.1% against 15% at SS on the final netlists (`tile-rebuild`). The
   clusters' free-running clock branch holds most of idle power, then the word
   switch and the byte-switch link ends, whose gating is cluster RTL.
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
