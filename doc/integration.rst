@@ -10,10 +10,9 @@ and reset roots.
 
 The tile is not signed off yet. Each figure below names the run that measured
 it, and the section `Runs`_ gives the commit and command of each run. The tile
-run named most often is ``tile-grid-route``, the replanned tile laid out with
-its new grid, and the
-cluster run is ``cluster-keep``, the signed-off cluster that the tile's final stage
-reads.
+run named most often is ``tile-rebuild``, the replanned tile built from
+synthesis with ``make``, and the cluster run is ``cluster-rebuild``, the
+signed-off cluster that it reads.
 
 Outline
 -------
@@ -98,9 +97,9 @@ Mesh output delay          688 ps, min 0   1111 - 390 - 33, so an output reaches
                                            within 390 ps
 Left for setup, wire and   331 ps          1111 - 390 - 390
 uncertainty
-Worst edge hop, setup      +389.3 ps       S to N at SS, flat, ``tile-grid-route`` with
-                                           ``cluster-keep`` (``scripts/edge_hop``)
-Worst edge hop, hold       +94.0 ps        W to E at FF, flat, same run
+Worst edge hop, setup      +387.8 ps       S to N at SS, flat, ``tile-rebuild`` with
+                                           ``cluster-rebuild`` (``scripts/edge_hop``)
+Worst edge hop, hold       +91.3 ps        W to E at FF, flat, same run
 =========================  ==============  ===============================================
 
 The hop is timed flat over both tiles' netlists and parasitics, with the
@@ -138,19 +137,19 @@ skew are split between its levels, because the cluster is hardened first:
 ==========  ====================================  ============================  ===========================
 Level       Budget                                Latest measured (SS)          Run
 ==========  ====================================  ============================  ===========================
-Cluster     340 ps from its clock pin, skew       305.8 ps, skew 69.3 ps        ``cluster-keep``
+Cluster     340 ps from its clock pin, skew       305.8 ps, skew 69.3 ps        ``cluster-rebuild``
             70 ps                                 (187.7 ps and 50.1 ps at FF)
-Top         255 ps from the tile pin to the four  223.1 ps to the latest pin,   ``tile-grid-route``
-            cluster pins, matched within 30 ps    matched within 9.0 ps
-Tile        595 ps to any register or memory      567.1 ps, skew 121.6 ps       ``tile-grid-route`` with
-            clock pin, skew 100 ps                (388.9 ps and 112.0 ps at     ``cluster-keep``
-                                                  FF), skew a miss
+Top         255 ps from the tile pin to the four  222.2 ps to the latest pin,   ``tile-rebuild``
+            cluster pins, matched within 30 ps    matched within 10.0 ps
+Tile        595 ps to any register or memory      544.8 ps, skew 96.1 ps        ``tile-rebuild`` with
+            clock pin, skew 100 ps                (376.5 ps and 100.7 ps at     ``cluster-rebuild``
+                                                  FF), skew a miss at FF
 ==========  ====================================  ============================  ===========================
 
 The top's own registers and memories are padded until their median meets the
 clusters' registers, so every sink of the tile lies in one window below 595 ps.
-The tile's skew misses its 100 ps by 12 to 22 ps, so allow for it between
-neighbouring tiles. The last routed tile on the earlier floorplan read 783.3 ps
+The tile's skew meets its 100 ps at SS and misses it by 0.7 ps at FF, so allow
+for it between neighbouring tiles. The last routed tile on the earlier floorplan read 783.3 ps
 and 176.4 ps of skew at SS (``tile-route``).
 
 The insertion of ``pclk`` and of ``scan_clk`` has not been reported by any run.
@@ -186,9 +185,9 @@ comes ahead of it.
 =======  ========  ==========================================  ============================
 Level    Share     Latest measured, VDD and VSS                Run
 =======  ========  ==========================================  ============================
-Cluster  1%        0.73% and 0.77% over the workload           ``cluster-keep``, sign-off
-Top      2%        1.87% and 1.82% over the workload, worst    ``tile-grid-route``, sign-off
-                   at cluster 3's and cluster 1's supply pins  at c1344e1
+Cluster  1%        0.73% and 0.77% over the workload           ``cluster-rebuild``, sign-off
+Top      2%        1.87% and 1.82% over the workload, worst    ``tile-rebuild``, sign-off
+                   at cluster 3's and cluster 1's supply pins  at 9a13ce6
 Tile     3%        2.60% and 2.59%, the sum of the two         Both runs above
 =======  ========  ==========================================  ============================
 
@@ -295,9 +294,9 @@ the top's core and APB branches. The reset synchronizers are on no chain.
 =============  ==========================  =====================  =====================
 Level          Chain lengths (flops)       Shift simulation       Run
 =============  ==========================  =====================  =====================
-Cluster        1,607, 1,606, 1,606, 1,606  Each in its length     ``cluster-strap``
-Top segment    972 on each chain           Within the tile chain  ``tile-grid-route``
-Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-grid-route``
+Cluster        1,607, 1,606, 1,606, 1,606  Each in its length     ``cluster-rebuild``
+Top segment    972 on each chain           Within the tile chain  ``tile-rebuild``
+Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-rebuild``
 =============  ==========================  =====================  =====================
 
 In function ``scan_mode`` and ``scan_en`` must be 0. In shift the constraints
@@ -407,6 +406,16 @@ Run                    Level    Commit                      Command
                                                             --record`` at c1344e1, ``scripts/clock_report``,
                                                             ``scan_shift_sim``, ``layout_targets``,
                                                             ``mesh_ports`` and ``edge_hop``
+``cluster-rebuild``    cluster  RTL 50c645e, flow 9a13ce6   ``make`` from synthesis to views and GDS on a new
+                                                            machine, ``signoff run signoff/dpc_cluster.toml -j 4
+                                                            --record`` at 9a13ce6
+``tile-rebuild``       tile     RTL 50c645e, flow 9a13ce6   ``make`` from synthesis to GDS on the views of
+                                                            ``cluster-rebuild``, GDS stage of b912fd3,
+                                                            ``signoff run signoff/dpc_tile.toml -j 12 --record``
+                                                            at 9a13ce6, ``scripts/clock_report``,
+                                                            ``scan_shift_sim``, ``layout_targets``,
+                                                            ``mesh_ports``, ``flat_timing``, ``edge_hop`` and
+                                                            ``idle_power_ratio`` at 9a13ce6
 ``tile-route``         tile     RTL 24fb24a, flow 111ed6f   Detailed route (four passes), ``signoff run
                                                             signoff/dpc_tile.toml -j 12 --record``, and ``make
                                                             checks`` at 111ed6f with ``cluster-final``
