@@ -206,15 +206,15 @@ The 595 ps are split from these two trees as built:
 =======  =============================================  ============  ===========================  ===============================
 Level    Budget                                         Share         Latest measured (SS)         Run
 =======  =============================================  ============  ===========================  ===============================
-Cluster  340 ps from its clock pin to every register    57% of the    305.8 ps, skew 69.3 ps       ``cluster-keep``, clock report
+Cluster  340 ps from its clock pin to every register    57% of the    305.8 ps, skew 69.3 ps       ``cluster-rebuild``, clock
          and memory clock pin, skew 70 ps               insertion,    (187.7 ps and 50.1 ps at
-                                                        70% of the    FF)
+                                                        70% of the    FF)                          report
                                                         skew
-Top      255 ps from the tile pin, test mux included,   43% and 30%   223.1 ps to the latest pin,  ``tile-grid-route``, clock
-         to the four cluster pins, matched within                     matched within 9.0 ps        report
+Top      255 ps from the tile pin, test mux included,   43% and 30%   222.2 ps to the latest pin,  ``tile-rebuild``, clock
+         to the four cluster pins, matched within                     matched within 10.0 ps       report
          30 ps
-Tile     595 ps, skew 100 ps                            The sum       567.1 ps, skew 121.6 ps      ``tile-grid-route`` with
-                                                                      (miss)                       ``cluster-keep``
+Tile     595 ps, skew 100 ps                            The sum       544.8 ps, skew 96.1 ps       ``tile-rebuild`` with
+                                                                      (100.7 ps at FF, a miss)     ``cluster-rebuild``
 =======  =============================================  ============  ===========================  ===============================
 
 The top's own registers and memories are not held to the 255 ps. They are
@@ -235,10 +235,10 @@ limit holds its own share.
 =======  =====  ================================  ======================================  =============================
 Level    Share  Where it is measured              Latest measured, VDD and VSS            Run
 =======  =====  ================================  ======================================  =============================
-Cluster  1%     From the cluster's M6 supply      0.73% and 0.77% over the workload       ``cluster-keep``, sign-off
+Cluster  1%     From the cluster's M6 supply      0.73% and 0.77% over the workload       ``cluster-rebuild``, sign-off
                 pins
-Top      2%     From the 32 bumps of each net to  1.87% and 1.82% over the workload       ``tile-grid-route``, sign-off
-                the cells and cluster pins        (3.65% and 3.82% with the first grid)   at c1344e1
+Top      2%     From the 32 bumps of each net to  1.87% and 1.82% over the workload       ``tile-rebuild``, sign-off
+                the cells and cluster pins        (3.65% and 3.82% with the first grid)   at 9a13ce6
 Tile     3%     The sum                           2.60% and 2.59%                         Both runs above
 =======  =====  ================================  ======================================  =============================
 
@@ -278,6 +278,12 @@ Run                    Level    Commit                      Command
 ``tile-grid-route``    tile     RTL 50c645e, flow d4a9ac4   The flow from floorplan to GDS, ``signoff run
                                                             signoff/dpc_tile.toml -j 10 --record`` at c1344e1
                                                             and ``scripts/clock_report``
+``cluster-rebuild``    cluster  RTL 50c645e, flow 9a13ce6   ``make`` from synthesis on a new machine, ``signoff
+                                                            run signoff/dpc_cluster.toml -j 4 --record``
+``tile-rebuild``       tile     RTL 50c645e, flow 9a13ce6   ``make`` from synthesis on the views of
+                                                            ``cluster-rebuild``, ``signoff run
+                                                            signoff/dpc_tile.toml -j 12 --record`` and
+                                                            ``scripts/clock_report`` at 9a13ce6
 ``tile-route``         tile     RTL 24fb24a, flow 111ed6f   Detailed route (four passes), ``signoff run
                                                             signoff/dpc_tile.toml -j 12 --record``, and ``make
                                                             checks`` at 111ed6f with ``cluster-final``
