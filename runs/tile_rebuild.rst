@@ -76,8 +76,9 @@ to 46.0 um of its buffer and the relay of cluster 3 from 135 um to 57 um, split
 19 groups off and kept none. Its repair reported setup met at +10.9 ps, with the
 moved and new clock nets timed without their wires. The probe ran on three
 threads beside the main run and was stopped in its first reroute pass to free
-the cores for the tile's sign-off, so its routed result is unknown, and the
-change is not in the flow.
+the cores for the tile's sign-off. Started again on ten threads after the
+sign-off, it was still in its first reroute pass when these records were
+written, so its routed result is unknown, and the change is not in the flow.
 
 Sign-off
 --------
