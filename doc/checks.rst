@@ -480,11 +480,10 @@ Input                 Expected misses
 Last results
 ------------
 
-The last runs read the routed cluster of ``cluster-keep`` and the routed tile of ``tile-grid-route``
+The last runs read the routed cluster of ``cluster-rebuild`` and the routed tile of ``tile-rebuild``
 (``final.odb``, their netlists and sign-off's parasitics of each level), each check run on its own
-with ``make check-NAME`` or the script itself at commits 04fc765 to 6b93f06. The tile's routing left 575 markers at the
-foot of the spine, so its parasitics there include wires that break the rules. The four-state reset
-simulation was not run again.
+with the script itself at commit 9a13ce6. The tile's routing, DRC and LVS pass in sign-off. The
+four-state reset simulation ran in the CI dry run at 6384b46 and passed.
 
 ======================  ===================================================================  ======
 Check                   Figure                                                               Result
@@ -492,20 +491,21 @@ Check                   Figure                                                  
 Cluster utilization     54.0% at floorplan, 58.9% routed, 161.46 um square                   Pass
 Plain strips            35.96 um square with no logic cell at (161.46, 322.33) um, in the    Miss
                         spine above staging memory 1
-Hold buffers            Cluster 9.52% of its logic area, the top's own 13.76%                Miss
-SLVT share              0.4% of the cluster's cells, 11.2% of the top's, 1.6% of the tile's  Pass
+Hold buffers            Cluster 9.52% of its logic area, the top's own 13.78%                Miss
+SLVT share              0.4% of the cluster's cells, 10.3% of the top's, 1.5% of the tile's  Pass
 Cluster scan chains     1607, 1606, 1606 and 1606 flops, each shifting in exactly its        Pass
                         length, in agreement with the flow's description
 Tile scan chains        7400, 7396, 7396 and 7396 flops, the clusters' chains and then the   Pass
                         top's, each shifting in exactly its length through both routed
                         netlists
-Clock tree              Cluster 305.8 ps, skew 69.3 ps at SS. Cluster pins at 223.1 ps,      Miss
-                        matched within 9.0 ps. Tile 567.1 ps, skew 121.6 ps at SS
-Flat timing             Setup -103.0 ps at SS and +178.1 ps at FF, hold -20.9 ps at SS and   Miss
-                        -23.7 ps at FF in ``func``, -26.5 ps at SS in ``shift``
-Edge hop (flat)         Setup at least +352.1 ps (S to N, SS), hold at least +56.9 ps (E to  Pass
+Clock tree              Cluster 305.8 ps, skew 69.3 ps at SS. Cluster pins at 222.2 ps,      Miss
+                        matched within 10.0 ps. Tile 544.8 ps, skew 96.1 ps at SS and
+                        100.7 ps at FF
+Flat timing             Setup -15.0 ps at SS and +225.4 ps at FF, hold +6.0 ps at SS and     Miss
+                        -3.6 ps at FF in ``func`` and ``shift``
+Edge hop (flat)         Setup at least +350.6 ps (S to N, SS), hold at least +56.8 ps (E to  Pass
                         W, FF)
-Abstract at the hop     Up to 10.0 ps of setup and 26.3 ps of hold at SS off flat            Miss
+Abstract at the hop     Up to 10.0 ps of setup and 26.0 ps of hold at SS off flat            Miss
 Mesh ports              592 of 592 on one buffered cluster pin, no wire                      Pass
-Idle ratio              19.2% at SS (11.47 of 59.60 mW), with the clock trees                Miss
+Idle ratio              19.1% at SS (11.38 of 59.50 mW), with the clock trees                Miss
 ======================  ===================================================================  ======
