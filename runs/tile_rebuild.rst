@@ -77,8 +77,9 @@ to 46.0 um of its buffer and the relay of cluster 3 from 135 um to 57 um, split
 moved and new clock nets timed without their wires. The probe ran on three
 threads beside the main run and was stopped in its first reroute pass to free
 the cores for the tile's sign-off. Started again on ten threads after the
-sign-off, it was still in its first reroute pass when these records were
-written, so its routed result is unknown, and the change is not in the flow.
+sign-off, its first reroute pass left 4,057 markers (4,214 in the main ECO),
+and it had not ended when these records were written, so its routed result is
+unknown, and the change is not in the flow.
 
 Sign-off
 --------
