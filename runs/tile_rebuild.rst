@@ -29,6 +29,13 @@ at its 10 ps margin and hold -14.0 ps with the clusters' early arcs derated
 at global routing. The detailed route gave the same markers pass by pass as
 ``tile-pins`` (13,402 / 3,028 / 2,426 / 137 / 19 / 2 / 2 / 0) in 1 h 26 min.
 
+The ECO then added 152 repair buffers and 260 hold buffers, added 24 clock
+buffers beside far registers, kept two registers on their far buffers for setup, and
+rerouted 875 nets. Its reroute left 4,214, 378, 249, 3, 1, 1 and 0 markers, so
+the seventh pass of the new bound of ten cleared the marker that ``tile-pins``
+kept after six. After the ECO the flow reports setup -13.5 ps at SS and hold
+-3.6 ps with the clusters' early arcs derated, as on ``tile-pins``.
+
 The ECO's new rule for registers kept on a far clock buffer did nothing: both
 kept registers, ``u_loader.g_port[2].u_rx.head_valid`` (-22.7 ps of setup) and
 ``u_loader.g_port[3].u_rx.read_ptr[1]`` (53.2 ps), already hang on BUFx12f
@@ -43,13 +50,6 @@ The top's register tree ends in 16 level-4 buffers (``clkbuf_4_*__f_core_clk_reg
 not in buffers named as leaves, so the ECO's move of far registers to the
 nearest leaf of their branch never applied to it. The relays and loader ports
 beside each cluster's loader pins hang on those buffers from 40 to 136 um away.
-
-The ECO then added 152 repair buffers and 260 hold buffers, gave 24 registers a
-clock buffer of their own, kept the two registers above on their buffers, and
-rerouted 875 nets. Its reroute left 4,214, 378, 249, 3, 1, 1 and 0 markers, so
-the seventh pass of the new bound of ten cleared the marker that ``tile-pins``
-kept after six. After the ECO the flow reports setup -13.5 ps at SS and hold
--3.6 ps with the clusters' early arcs derated, as on ``tile-pins``.
 
 GDS
 ---
