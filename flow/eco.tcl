@@ -1,15 +1,7 @@
 # Post-route ECO: repair slew, setup and hold on extracted parasitics, then route only what changed
 
 set ::clock_tree_built 1
-
-# A level may ask for more than one round (eco_rounds). Each later round starts in a session of its own
-# from the database that the round before wrote, and repairs what the extraction of its new wires shows.
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round == 1} {
-  set input_db $::env(BUILD_DIR)/route.odb
-} else {
-  set input_db $::env(BUILD_DIR)/eco_[expr {$eco_round - 1}].odb
-}
+set input_db $::env(BUILD_DIR)/route.odb
 source flow/load.tcl
 source flow/backend.tcl
 source flow/rc.tcl
@@ -60,12 +52,11 @@ shift_hold_budgets
 # Extract the routed wires in a session of their own, and time every corner with them. Extraction
 # rewrites each net's wire in its own order and drops the router's patches (76,809 on the cluster),
 # which the detailed router then read as markers across the whole block.
-set round_suffix [expr {$eco_round == 1 ? "" : "_$eco_round"}]
-set ::env(ECO_EXTRACT) $build/eco_before$round_suffix.spef
+set ::env(ECO_EXTRACT) $build/eco_before.spef
 exec openroad -no_init -threads $::env(THREADS) -exit flow/eco.tcl >@ stdout 2>@ stderr
 unset ::env(ECO_EXTRACT)
 foreach view $corners {
-  read_spef -corner $view $build/eco_before$round_suffix.spef
+  read_spef -corner $view $build/eco_before.spef
 }
 proc report {name} {
   global build
@@ -74,7 +65,7 @@ proc report {name} {
   tee -append -file $build/$name.txt {report_worst_slack -min}
   tee -append -file $build/$name.txt {report_check_types -max_slew -max_capacitance -violators}
 }
-report eco_before$round_suffix
+report eco_before
 
 # Remember each cell's master, to tell new and resized cells from the rest
 set masters [dict create]
@@ -89,175 +80,178 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_route -start_incremental
 
 # Hang each register that the tree builder left far from its leaf buffer on the nearest leaf buffer of
-# the same branch: one such register, 72 um from its leaf, broke the clock slew limit. The clock is
-# changed in the first round only.
+# the same branch: one such register, 72 um from its leaf, broke the clock slew limit
 set leaf_reach 30.0
 set dbu [$block getDbUnitsPerMicron]
-set rehung {}
-if {$eco_round == 1} {
-  if {![info exists eco_leaf_patterns]} {
-    set eco_leaf_patterns {{^clkbuf_leaf_\d+_(.+)$}}
+proc leaf_branch {inst} {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> branch]} {
+    return $branch
   }
-  proc leaf_branch {inst} {
-    global eco_leaf_patterns
-    foreach pattern $eco_leaf_patterns {
-      set groups [lrange [regexp -inline $pattern [$inst getName]] 1 end]
-      if {[llength $groups]} {
-        return [join $groups :]
+  return ""
+}
+proc distance {a b} {
+  global dbu
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set branch [leaf_branch $inst]
+  if {$branch ne ""} {
+    dict lappend leaves $branch $inst
+  }
+}
+set rehung {}
+dict for {branch buffers} $leaves {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    set loads {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$sink getMaster] getType] ne "CORE"} continue
+      lappend loads $iterm
+      if {[distance $buffer $sink] > $leaf_reach} {
+        lappend far $iterm
       }
     }
-    return ""
-  }
-  proc distance {a b} {
-    global dbu
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}
-  }
-  set leaves [dict create]
-  foreach inst [$block getInsts] {
-    set branch [leaf_branch $inst]
-    if {$branch ne ""} {
-      dict lappend leaves $branch $inst
+    # A leaf whose loads are all far keeps them: emptying it would change its feed, which is routed and
+    # timed as the tree builder left it (removing three such leaves and rerouting their feed slowed a
+    # sibling leaf by 40 ps and broke hold at the east word link).
+    if {[llength $far] == [llength $loads]} {
+      if {[llength $far]} {
+        puts "eco: [$buffer getName] keeps its [llength $far] far loads"
+      }
+      continue
     }
-  }
-  dict for {branch buffers} $leaves {
-    foreach buffer $buffers {
-      set net [[$buffer findITerm Y] getNet]
-      set loads {}
-      set far {}
-      foreach iterm [$net getITerms] {
-        set sink [$iterm getInst]
-        if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$sink getMaster] getType] ne "CORE"} continue
-        lappend loads $iterm
-        if {[distance $buffer $sink] > $leaf_reach} {
-          lappend far $iterm
+    foreach iterm $far {
+      set sink [$iterm getInst]
+      set nearest $buffer
+      foreach other $buffers {
+        if {[distance $other $sink] < [distance $nearest $sink]} {
+          set nearest $other
         }
       }
-      # A leaf whose loads are all far keeps them: emptying it would change its feed, which is routed and
-      # timed as the tree builder left it (removing three such leaves and rerouting their feed slowed a
-      # sibling leaf by 40 ps and broke hold at the east word link).
-      if {[llength $far] == [llength $loads]} {
-        if {[llength $far]} {
-          puts "eco: [$buffer getName] keeps its [llength $far] far loads"
+      if {$nearest eq $buffer} continue
+      set target [[$nearest findITerm Y] getNet]
+      puts [format "eco: %s moved from %s (%.1f um) to %s (%.1f um)" [$sink getName] [$buffer getName] \
+        [distance $buffer $sink] [$nearest getName] [distance $nearest $sink]]
+      $iterm disconnect
+      $iterm connect $target
+      lappend rehung $net $target
+    }
+  }
+}
+set rehung [lsort -unique $rehung]
+
+# Give the far registers of a clock buffer a buffer of their own beside them, where the level asks for
+# it. The top's core registers stand in four corners of the tile, by the clusters' loader pins, and
+# the tree builder left some of them behind leaf buffers 100 um away (231 ps of clock slew at TT).
+if {[info exists eco_clock_reach]} {
+  set split_master [[$block getDb] findMaster $eco_clock_cell]
+  set splits 0
+
+  # Leave a register that launches within the level's margin on its buffer, because a buffer of its
+  # own delays its clock by about 50 ps. On tile-grid-route that broke setup by 96.6 ps from the reset
+  # distribution register to the clock gates' enables.
+  proc launch_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
+  }
+  set kept 0
+  set strengthen {}
+  foreach buffer [$block getInsts] {
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set output [$buffer findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match BUF* [[$sink getMaster] getName]] || [[$sink getMaster] getType] ne "CORE"} continue
+      if {[distance $buffer $sink] <= $eco_clock_reach} continue
+
+      # Split off only registers whose clock is slow to rise, since each split adds its buffer's delay
+      # to the tile's latest arrival
+      set clock_pin [sta::find_pin "[$sink getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $clock_pin slew_max] < $eco_clock_split_slew} continue
+      set slack [launch_slack $sink]
+      if {$slack < $eco_clock_launch_margin} {
+        puts [format "eco: %s stays on %s, launching at %.1f ps of setup slack" [$sink getName] \
+          [$buffer getName] $slack]
+        incr kept
+        if {[info exists eco_clock_slew_bound] && [get_property $clock_pin slew_max] > $eco_clock_slew_bound} {
+          lappend strengthen $buffer
         }
         continue
       }
+      lappend far $iterm
+    }
+    if {![llength $far]} continue
+
+    # Group the far registers around the first one left, each group within half the reach
+    while {[llength $far]} {
+      set first [[lindex $far 0] getInst]
+      set group {}
+      set rest {}
       foreach iterm $far {
-        set sink [$iterm getInst]
-        set nearest $buffer
-        foreach other $buffers {
-          if {[distance $other $sink] < [distance $nearest $sink]} {
-            set nearest $other
-          }
+        if {[distance $first [$iterm getInst]] <= $eco_clock_reach / 2.0} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
         }
-        if {$nearest eq $buffer} continue
-        set target [[$nearest findITerm Y] getNet]
-        puts [format "eco: %s moved from %s (%.1f um) to %s (%.1f um)" [$sink getName] [$buffer getName] \
-          [distance $buffer $sink] [$nearest getName] [distance $nearest $sink]]
-        $iterm disconnect
-        $iterm connect $target
-        lappend rehung $net $target
       }
+      set far $rest
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+      set name clock_split_$splits
+      set split_net [odb::dbNet_create $block ${name}_net]
+      $split_net setSigType CLOCK
+      set split [odb::dbInst_create $block $split_master $name]
+      [$split findITerm A] connect $net
+      [$split findITerm Y] connect $split_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      $split setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+      $split setPlacementStatus PLACED
+      incr splits
+      puts [format "eco: %d registers of %s split off onto %s at (%.1f, %.1f)" [llength $group] [$buffer getName] \
+        $name [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+      lappend rehung $split_net
+      lappend rehung $net
     }
   }
   set rehung [lsort -unique $rehung]
+  puts "eco: $splits clock buffers added beside far registers, $kept registers kept for setup"
 
-  # Give the far registers of a clock buffer a buffer of their own beside them, where the level asks for
-  # it. The top's core registers stand in four corners of the tile, by the clusters' loader pins, and
-  # the tree builder left some of them behind leaf buffers 100 um away (231 ps of clock slew at TT).
-  if {[info exists eco_clock_reach]} {
-    set split_master [[$block getDb] findMaster $eco_clock_cell]
-    set splits 0
-
-    # Leave a register that launches within the level's margin on its buffer, because a buffer of its
-    # own delays its clock by about 50 ps. On tile-grid-route that broke setup by 96.6 ps from the reset
-    # distribution register to the clock gates' enables.
-    proc launch_slack {inst} {
-      set worst 1e30
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $worst} {
-          set worst $slack
-        }
-      }
-      return $worst
+  # Drive a kept register's clock harder where its slew would break the limit. A larger buffer keeps
+  # the net and its extracted wire, so the repair below times it exactly, and it clocks the register
+  # earlier, not later as a buffer of its own would.
+  set strong_master [[$block getDb] findMaster $eco_clock_strong_cell]
+  foreach buffer [lsort -unique $strengthen] {
+    if {[$buffer getMaster] eq $strong_master} {
+      puts "eco: [$buffer getName] is already $eco_clock_strong_cell"
+      continue
     }
-    set kept 0
-    foreach buffer [$block getInsts] {
-      if {![string match BUF* [[$buffer getMaster] getName]]} continue
-      set output [$buffer findITerm Y]
-      set net [$output getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-      set far {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set sink [$iterm getInst]
-        if {[string match BUF* [[$sink getMaster] getName]] || [[$sink getMaster] getType] ne "CORE"} continue
-        if {[distance $buffer $sink] <= $eco_clock_reach} continue
-
-        # Split off only registers whose clock is slow to rise, since each split adds its buffer's delay
-        # to the tile's latest arrival
-        set clock_pin [sta::find_pin "[$sink getName]/[[$iterm getMTerm] getName]"]
-        set slew [get_property $clock_pin slew_max]
-        if {$slew < $eco_clock_split_slew} continue
-
-        # Keep a register that launches within the margin on its buffer unless its slew would break the
-        # limit, which the repair cannot mend, whereas it can mend the setup that the split costs
-        set slack [launch_slack $sink]
-        if {$slack < $eco_clock_launch_margin && $slew <= $eco_clock_slew_bound} {
-          puts [format "eco: %s stays on %s, launching at %.1f ps of setup slack" [$sink getName] \
-            [$buffer getName] $slack]
-          incr kept
-          continue
-        }
-        lappend far $iterm
-      }
-      if {![llength $far]} continue
-
-      # Group the far registers around the first one left, each group within half the reach
-      while {[llength $far]} {
-        set first [[lindex $far 0] getInst]
-        set group {}
-        set rest {}
-        foreach iterm $far {
-          if {[distance $first [$iterm getInst]] <= $eco_clock_reach / 2.0} {
-            lappend group $iterm
-          } else {
-            lappend rest $iterm
-          }
-        }
-        set far $rest
-        set x 0
-        set y 0
-        foreach iterm $group {
-          lassign [[$iterm getInst] getLocation] sink_x sink_y
-          set x [expr {$x + $sink_x}]
-          set y [expr {$y + $sink_y}]
-        }
-        set name clock_split_$splits
-        set split_net [odb::dbNet_create $block ${name}_net]
-        $split_net setSigType CLOCK
-        set split [odb::dbInst_create $block $split_master $name]
-        [$split findITerm A] connect $net
-        [$split findITerm Y] connect $split_net
-        foreach iterm $group {
-          $iterm disconnect
-          $iterm connect $split_net
-        }
-        $split setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
-        $split setPlacementStatus PLACED
-        incr splits
-        puts [format "eco: %d registers of %s split off onto %s at (%.1f, %.1f)" [llength $group] [$buffer getName] \
-          $name [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
-        lappend rehung $split_net
-        lappend rehung $net
-      }
-    }
-    set rehung [lsort -unique $rehung]
-    puts "eco: $splits clock buffers added beside far registers, $kept registers kept for setup"
+    puts "eco: [$buffer getName] resized from [[$buffer getMaster] getName] to $eco_clock_strong_cell"
+    $buffer swapMaster $strong_master
   }
 }
 
@@ -386,18 +380,10 @@ for {set attempt 1} {1} {incr attempt} {
 }
 puts "eco: $rerouted nets routed again"
 
-# Fill again. Start the next round on this database where the level asks for one; otherwise report on
-# a second extraction.
+# Fill again, and report on a second extraction
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
-if {$eco_round < $eco_rounds} {
-  write_db $build/eco_$eco_round.odb
-  set ::env(ECO_ROUND) [expr {$eco_round + 1}]
-  exec openroad -no_init -threads $::env(THREADS) -exit flow/eco.tcl >@ stdout 2>@ stderr
-  exit
-}
 write_db $build/eco.odb
 extract $build/eco_after.spef
 foreach view $corners {

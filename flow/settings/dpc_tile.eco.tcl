@@ -14,12 +14,9 @@ set eco_clock_launch_margin 80.0
 set eco_clock_split_slew 45.0
 
 # A register kept on its far buffer for setup broke the 60 ps clock slew limit at TT on tile-pins
-# (89.4 ps), so a register whose clock slew at SS exceeds 60 ps gets its own buffer all the same
+# (89.4 ps), so its buffer is made the largest clock buffer where its slew at SS exceeds 60 ps
 set eco_clock_slew_bound 60.0
-
-# Move far registers to the nearest leaf of their branch as well where the tree ends in its fourth
-# level, as the top's register trees do, rather than in buffers named as leaves
-set eco_leaf_patterns {{^clkbuf_leaf_\d+_(.+)$} {^clkbuf_4_\d+__f_(.+)$}}
+set eco_clock_strong_cell BUFx12f_ASAP7_75t_SL
 
 # scan_mode reaches both test muxes and the four clusters without a buffer, and its slew reached
 # 0.47 ns at SS on tile-scan-route
@@ -33,9 +30,3 @@ set eco_route_passes 10
 # pins fan out: every one of the 761 markers that eight passes of the detailed router left lay there,
 # 100 of them against VDD and VSS stacks
 set eco_stack_free {161.4 0.0 176.0 10.0}
-
-# Repair twice. The first round's repair times its new buffers and clock splits without wires, and
-# legalisation moved some of its 482 cells up to 32.6 um; on tile-rebuild the reroute then left setup
-# at -13.5 ps, hold at -3.6 ps and slew over the limit on two pins, against +10.9 ps, +10.1 ps and no
-# slew miss before it. The second round repairs on the extraction of the first round's wires.
-set eco_rounds 2
