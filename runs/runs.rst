@@ -506,3 +506,25 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - not routed
      - n/a
      - tile_rebuild
+   * - tile-rounds
+     - tile
+     - 50c645e
+     - the ECO of 9d1b731 on tile-rebuild's routed database: far registers moved to the top's level-4 buffers, a second repair round on the first round's extracted wires; figures after the first round's clean reroute; the second round's reroute stopped three times on pin access and was stopped at 709 markers, change reverted
+     - -26.2
+     - -83.7
+     - -7.5 (flow, derated)
+     - 0
+     - 0 after the first round, 709 in the second round's fourth pass
+     - n/a
+     - tile_rounds
+   * - cluster-activity
+     - cluster
+     - 32f2966 and beb6d82 (branch outside main)
+     - activity gates on the control registers of the link ends and switch buffers (172 sinks on the free-running root, 459 before) and low-Vt cells with 250 ps of setup slack swapped to regular Vt in the ECO; clock tree stage 326.5 ps and 96.9 ps of skew at SS
+     - 0.0 (clock tree stage)
+     - 0
+     - +4.4 (clock tree stage)
+     - 0
+     - not routed
+     - 14,762
+     - cluster_activity

@@ -1,0 +1,79 @@
+Activity gates and regular Vt for the idle ratio
+================================================
+
+The idle ratio is 19.1% at SS against the 15% limit (cluster-rebuild with
+tile-rebuild), and the clusters' free-running clock branch holds 4.13 mW of the
+11.38 mW of idle power. Each cluster's free-running root drove 459 sinks: 114
+clock gates that synthesis gives to buffer entries and send registers, 344
+registers with no gate (pointers, counts, ``head_valid``, ``full``, credit
+registers) and the root gate. Leakage is the other large share at SS, where
+low Vt leaks about seven times as much as regular Vt.
+
+Two changes were built as ``cluster-activity``, on a branch of the flow kept
+outside the repository. Neither is on main, because each needs both levels
+built again, and the tile's build takes about three hours.
+
+RTL
+---
+
+The control registers of every link end, and of the word switch's two local
+buffers and router, take their clock from one activity gate each
+(``dpc_clock_gate``, test enable tied low so that scan insertion joins it to
+``scan_en``). The enable is set in reset and in every cycle in which one of
+those registers can change (an arriving word, a take or the credit pulse after
+it at a receiver, a send, a returned credit or the end of a valid pulse at a
+sender). No port changes behaviour in any cycle.
+
+The first version also put the entries and send registers behind the activity
+gates. Their own synthesized gates then stood behind a second gate, and the
+cluster's tree at the clock tree stage reached 372.4 ps of insertion and
+126.9 ps of skew at SS, against 305.7 ps and 82.1 ps on cluster-rebuild at the
+same stage. The entries and send registers went back to the free-running
+clock, behind their own gates only.
+
+=========================================  ==============  ==========
+Sinks of the free-running root, a cluster  cluster-rebuild  activity
+=========================================  ==============  ==========
+Clock gates                                114             159
+Registers                                  344             12
+Root gate                                  1               1
+In all                                     459             172
+=========================================  ==============  ==========
+
+Counts are from the synthesized netlist (``make LEVEL=dpc_cluster synth``),
+tracing each clock pin back to ``clk``.
+
+Each changed module was proven equal to its earlier version in Yosys, with the
+clock gate as a latch model, by a miter over every output and register and
+``sat -tempinduct`` (link receiver and sender at 8 and 32 bits, switch buffer
+with and without its head register, router, 9 cases, all proven by induction
+of length 1). Removing one enable term from each module made its proof fail.
+These proofs were run outside the repository and are not a project check.
+``make bench`` passed 14 of 14 on the final RTL. The sign-off command's bench,
+coverage and mutant checks passed on the first version at both levels (cluster
+15 of 15, tile 17 of 17). In the tile's mutant draw a new mutant survived,
+``u_loader_relay2.u_tx`` losing its reset, which needs a better test before
+this RTL lands.
+
+Regular Vt
+----------
+
+The ECO swaps every low-Vt cell to regular Vt when its worst setup slack at SS
+exceeds 250 ps and its output slew is under 200 ps, leaving cells that drive the
+clock network alone. Regular Vt is about 25% slower at SS, so a path of 1,000 ps
+whose every cell is swapped keeps its slack. The flavours share their layout,
+so a swap alone is neither legalized nor rerouted.
+
+From cluster-rebuild's final database, cells above 250 ps of slack hold about
+47% of the cluster's leakage at SS. On a copy of cluster-rebuild's routed
+database the swap left one setup endpoint and 21 slew misses for the repair, and
+70 nets to route again.
+
+What was not reached
+--------------------
+
+The cluster of both changes was placed and its tree built (326.5 ps of
+insertion and 96.9 ps of skew at SS at the clock tree stage, against 305.7 ps
+and 82.1 ps on cluster-rebuild). Its detailed route was stopped in its third
+pass to leave the cores to the tile's ECO. The idle ratio was therefore not
+measured on it, and its sign-off was not run.

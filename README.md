@@ -136,12 +136,18 @@ Open:
   on 2 pins (89.4 ps against 60 ps) at loader registers that hang on register-tree
   buffers about 100 um away, and slew at SS on 2 pins (0.335 ns against 0.32 ns).
   The cause of the far registers is known (the ECO's move to a nearer leaf never
-  took the top's register tree, whose last level is not named as leaves), and a
-  probe of the changed ECO was stopped before its reroute ended.
+  took the top's register tree, whose last level is not named as leaves). The run
+  `tile-rounds` (`runs/tile_rounds.rst`) took that move and a second repair round
+  on the extraction of the first round's wires into the ECO: the first round
+  routed clean but left setup -26.2 ps and hold -7.5 ps, and the second round's
+  repair met setup and hold before routing, but its reroute stopped three times
+  on pin access and had 709 markers after four passes when it was stopped. The
+  change was reverted, so main's flow is still the one of `tile-rebuild`.
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
   macro, so the 592 west and east mesh ports, whose tile pins lie on the
   cluster's own buffered pins with no wire, show no port buffer and no
-  parasitics. `scripts/mesh_ports` stands in for both and passes
+  parasitics (tried again with signoff 1.6d on `tile-rebuild`: the same 592
+  ports and nets). `scripts/mesh_ports` stands in for both and passes
   (`doc/checks.rst`).
 - The tile's skew is 100.7 ps at FF against 100 ps (96.1 ps at SS), and the
   top's hold cells cover 13.78% of its logic area against 10% (`tile-rebuild`).
@@ -153,7 +159,12 @@ Open:
   clock-to-output arc per output serves hold as well (`doc/checks.rst`).
 - The idle ratio is 19.1% against 15% at SS on the final netlists (`tile-rebuild`). The
   clusters' free-running clock branch holds most of idle power, then the word
-  switch and the byte-switch link ends, whose gating is cluster RTL.
+  switch and the byte-switch link ends, whose gating is cluster RTL. Activity
+  gates on the link ends' and switch buffers' control registers (459 sinks of a
+  cluster's free-running root down to 172) and a swap of low-Vt cells with
+  250 ps of setup slack to regular Vt were built as `cluster-activity`
+  (`runs/cluster_activity.rst`) outside main, and its route was stopped before
+  the idle ratio could be measured. They need both levels built again.
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
   figure, and the project's own checks that miss.
 - Survivor of the tile's mutant draw: the cluster root gate's test enable,
