@@ -69,11 +69,48 @@ From cluster-rebuild's final database, cells above 250 ps of slack hold about
 database the swap left one setup endpoint and 21 slew misses for the repair, and
 70 nets to route again.
 
-What was not reached
---------------------
+Results
+-------
 
-The cluster of both changes was placed and its tree built (326.5 ps of
-insertion and 96.9 ps of skew at SS at the clock tree stage, against 305.7 ps
-and 82.1 ps on cluster-rebuild). Its detailed route was stopped in its third
-pass to leave the cores to the tile's ECO. The idle ratio was therefore not
-measured on it, and its sign-off was not run.
+The cluster of both changes was built from synthesis to its views with
+``make`` on the branch (six threads, detailed routing and the ECO on ten). Its
+detailed route ended clean after 12 passes. The ECO swapped 26,949 cells to
+regular Vt, then added or resized 6 cells and rerouted 25 nets to 0 markers,
+and its report after the reroute gives setup met and hold +11.2 ps.
+
+``scripts/clock_report`` on it, with the flow's parasitics in place of
+sign-off's:
+
+===================  ===============  ================
+Cluster tree         cluster-rebuild  cluster-activity
+===================  ===============  ================
+Insertion at SS      305.8 ps         296.9 ps
+Skew at SS           69.3 ps          59.6 ps
+Insertion at FF      187.7 ps         180.9 ps
+Skew at FF           50.1 ps          44.6 ps
+===================  ===============  ================
+
+``THREADS=6 scripts/idle_power_ratio --corners SS`` read this cluster's final
+netlist with the flow's parasitics and tile-rebuild's final netlist with
+sign-off's parasitics, so the top's own link ends had no activity gates. It
+gave 7.07 mW idle against 52.30 mW under the workload, 13.5% at SS against the
+15% limit (19.1% on cluster-rebuild with tile-rebuild).
+
+==========================  ===============  ================
+Idle power at SS (mW)       cluster-rebuild  cluster-activity
+==========================  ===============  ================
+Free-running clock branch   4.13             2.42
+Word switch                 2.15             1.68
+Byte-switch link ends       1.11             0.17
+Top's clock tree            1.42             1.42
+Standard cells, idle        11.38            7.07
+Standard cells, workload    59.50            52.30
+==========================  ===============  ================
+
+What is not done
+----------------
+
+The cluster's sign-off was not run, the ratio at TT was not measured, and the
+tile was not built on this cluster's views. The figures above therefore rest on
+the flow's parasitics for the cluster and on the top of tile-rebuild. The RTL
+needs a better test for the new mutant survivor before it lands.

@@ -520,11 +520,11 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
    * - cluster-activity
      - cluster
      - 32f2966 and beb6d82 (branch outside main)
-     - activity gates on the control registers of the link ends and switch buffers (172 sinks on the free-running root, 459 before) and low-Vt cells with 250 ps of setup slack swapped to regular Vt in the ECO; clock tree stage 326.5 ps and 96.9 ps of skew at SS
-     - 0.0 (clock tree stage)
+     - activity gates on the control registers of the link ends and switch buffers (172 sinks on the free-running root, 459 before) and low-Vt cells with 250 ps of setup slack swapped to regular Vt in the ECO (26,949 cells); built to its final netlist and views, no sign-off; idle ratio 13.5% at SS with the top of tile-rebuild
+     - 0.0
      - 0
-     - +4.4 (clock tree stage)
+     - +11.2 (flow)
      - 0
-     - not routed
-     - 14,762
+     - 0 after 12 routing passes and after the ECO
+     - n/a
      - cluster_activity

@@ -4,7 +4,7 @@ Two repair rounds in the tile's ECO
 On tile-rebuild the ECO's repair cleared setup (+10.9 ps), hold (+10.1 ps) and
 slew on the extracted wires, and its reroute then left setup at -13.5 ps, hold
 at -3.6 ps and two pins over the slew limit. The repair times the buffers and
-clock splits that it adds without wires, and legalisation moved some of its 482
+clock splits that it adds without wires, and legalization moved some of its 482
 cells up to 32.6 um. The register-tree move of far registers did not reach the
 top's level-4 buffers (``runs/tile_rebuild.rst``).
 
@@ -60,11 +60,11 @@ restarts of the second round came on scan pins (``SE`` or ``SI``) of entry
 registers in the relays and loader ports. Within a round, each pin stopped the
 router once and not again after its net's wires were destroyed (the pin of
 ``u_loader_relay0`` stopped both rounds), so the likely cause is a new cell
-beside a routed pin that took its access point. This was not checked cell by cell. The next attempt should route
-the pins of every cell that abuts a new one again from the start, rather than
-wait for the router to stop on them, and should give the second round's hold
-repair a smaller margin than the first, since 447 endpoints lay within the
-10 ps margin and only a few missed.
+beside a routed pin that took its access point. This was not checked cell by
+cell. The next attempt should route the pins of every cell that abuts a new one
+again from the start, rather than wait for the router to stop on them, and
+should give the second round's hold repair a smaller margin than the first,
+since 447 endpoints lay within the 10 ps margin and only a few missed.
 
-The passes ran beside a cluster build on ten threads for most of the run, so
-their times are not those of a run on its own.
+For about 70 min of the second round's reroute a cluster build ran beside it
+on ten threads, so the pass times are not those of a run on its own.

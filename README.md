@@ -163,8 +163,9 @@ Open:
   gates on the link ends' and switch buffers' control registers (459 sinks of a
   cluster's free-running root down to 172) and a swap of low-Vt cells with
   250 ps of setup slack to regular Vt were built as `cluster-activity`
-  (`runs/cluster_activity.rst`) outside main, and its route was stopped before
-  the idle ratio could be measured. They need both levels built again.
+  (`runs/cluster_activity.rst`) outside main. With that cluster, built to its final netlist, and the top
+  of `tile-rebuild`, `scripts/idle_power_ratio` gives 13.5% at SS (the flow's
+  parasitics for the cluster). They need both levels built again and signed off.
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
   figure, and the project's own checks that miss.
 - Survivor of the tile's mutant draw: the cluster root gate's test enable,
