@@ -31,14 +31,14 @@ cluster's tree at the clock tree stage reached 372.4 ps of insertion and
 same stage. The entries and send registers went back to the free-running
 clock, behind their own gates only.
 
-=========================================  ==============  ==========
+=========================================  ===============  ==========
 Sinks of the free-running root, a cluster  cluster-rebuild  activity
-=========================================  ==============  ==========
-Clock gates                                114             159
-Registers                                  344             12
-Root gate                                  1               1
-In all                                     459             172
-=========================================  ==============  ==========
+=========================================  ===============  ==========
+Clock gates                                114              159
+Registers                                  344              12
+Root gate                                  1                1
+In all                                     459              172
+=========================================  ===============  ==========
 
 Counts are from the synthesized netlist (``make LEVEL=dpc_cluster synth``),
 tracing each clock pin back to ``clk``.
@@ -65,9 +65,11 @@ whose every cell is swapped keeps its slack. The flavours share their layout,
 so a swap alone is neither legalized nor rerouted.
 
 From cluster-rebuild's final database, cells above 250 ps of slack hold about
-47% of the cluster's leakage at SS. On a copy of cluster-rebuild's routed
-database the swap left one setup endpoint and 21 slew misses for the repair, and
-70 nets to route again.
+47% of the cluster's leakage at SS, reckoned from the mean leakage of each cell
+in the SS Liberty. An earlier form of the swap, which also swapped fill and
+untimed cells, was tried on a copy of cluster-rebuild's routed database. It
+left one setup endpoint and 21 slew misses for the repair, and 70 nets to route
+again, and that copy was stopped during its reroute.
 
 Results
 -------
