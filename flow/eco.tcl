@@ -76,10 +76,52 @@ proc report {name} {
 }
 report eco_before$round_suffix
 
-# Remember each cell's master, to tell new and resized cells from the rest
+# Swap low-Vt cells to regular Vt where the level gives a slack bound, for leakage. Regular Vt is about
+# 25% slower at SS, so a bound of a quarter of the longest path keeps every path's slack positive even
+# when all its cells are swapped. Cells that drive the clock network and drivers whose slew would
+# come near the limit keep low Vt. The flavours share their layout, so no wire changes.
+if {$eco_round == 1 && [info exists eco_vt_swap_slack]} {
+  set swaps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || ![regexp {^(.+_ASAP7_75t_)L$} [[$inst getMaster] getName] -> base]} continue
+    set target [[$block getDb] findMaster ${base}R]
+    if {$target eq "NULL"} continue
+    set slack ""
+    set slew 0
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isOutputSignal]} {
+        if {[$net getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && $pin_slack ne "INF" && ($slack eq "" || $pin_slack < $slack)} {
+        set slack $pin_slack
+      }
+    }
+    if {$clock || $slack eq "" || $slack < $eco_vt_swap_slack || $slew > $eco_vt_swap_slew} continue
+    lappend swaps $inst $target
+  }
+  foreach {inst target} $swaps {
+    $inst swapMaster $target
+  }
+  puts "eco: [expr {[llength $swaps] / 2}] cells swapped from low to regular Vt"
+}
+
+# Remember each cell's footprint, to tell new and resized cells from the rest. A change of Vt flavour
+# alone keeps the cell's place and wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return $name
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [footprint $inst]
 }
 
 # Take the fill out so that new cells find room, and let the global router follow every change from
@@ -279,7 +321,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -6,3 +6,10 @@ set eco_repair 1
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_slew_margin 15
+
+# Regular Vt for cells with setup slack to spare at SS. Regular Vt leaks about a seventh of low Vt and
+# is about 25% slower, and no register-to-register path is longer than 1,000 ps, so 250 ps covers a
+# path whose every cell is swapped. A driver whose slew exceeds 200 ps would come within the slew
+# margin of the 320 ps limit, so it keeps low Vt.
+set eco_vt_swap_slack 250
+set eco_vt_swap_slew 200
