@@ -25,13 +25,27 @@ module dpc_link_rx
   logic [COUNT_BITS-1:0]            count_next;
   logic                             push;
   logic                             take;
+  logic                             active;
+  logic                             active_clk;
 
   // Drop arriving words while in reset
   assign push = in_valid & ~rst;
   assign take = pop & head_valid;
 
+  // Clock the buffer only in reset, on an arrival, on a take and for the credit pulse after it.
+  // Every other edge would rewrite head_valid from count, which it already matches after reset.
+  assign active = rst | in_valid | take | in_credit;
+
+  // Tie the test enable low, so that scan insertion joins it to scan_en
+  dpc_clock_gate u_activity_gate (
+    .clk_in      (clk),
+    .enable      (active),
+    .test_enable (1'b0),
+    .clk_out     (active_clk)
+  );
+
   // Store words straight from the port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     for (int i = 0; i < LINK_DEPTH; i++) begin
       if (push && write_ptr == PTR_BITS'(i)) begin
         entry[i] <= in_data;
@@ -40,7 +54,7 @@ module dpc_link_rx
   end
 
   // Advance pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       write_ptr <= '0;
     end else if (push) begin
@@ -52,7 +66,7 @@ module dpc_link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       read_ptr <= '0;
     end else if (take) begin
@@ -74,7 +88,7 @@ module dpc_link_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       count <= '0;
       head_valid <= 1'b0;

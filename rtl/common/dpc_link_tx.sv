@@ -21,9 +21,23 @@ module dpc_link_tx
   logic [COUNT_BITS-1:0] credits_next;
   logic                  spend;
   logic                  refund;
+  logic                  active;
+  logic                  active_clk;
 
   assign spend = send & ~rst;
   assign refund = out_credit & ~rst;
+
+  // Clock the sender only in reset, on a send, on a returned credit and to end a valid pulse.
+  // Every other edge would rewrite ready from the counter, which it already matches after reset.
+  assign active = rst | send | out_credit | out_valid;
+
+  // Tie the test enable low, so that scan insertion joins it to scan_en
+  dpc_clock_gate u_activity_gate (
+    .clk_in      (clk),
+    .enable      (active),
+    .test_enable (1'b0),
+    .clk_out     (active_clk)
+  );
 
   // Count credits
   always_comb begin
@@ -37,7 +51,7 @@ module dpc_link_tx
 
   // Hold the counter full and ready set in reset, so that a sender can send
   // in the first cycle after it without decoding the counter
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       credits <= COUNT_BITS'(LINK_DEPTH);
       ready <= 1'b1;
@@ -48,7 +62,7 @@ module dpc_link_tx
   end
 
   // Drive the port from registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
@@ -56,7 +70,7 @@ module dpc_link_tx
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge active_clk) begin
     if (spend) begin
       out_data <= data;
     end
