@@ -4,7 +4,8 @@ module dpc_switch_buffer
   import dpc_pkg::*;
 #(
   parameter int WIDTH = 8,
-  parameter bit HEAD_REGISTER = 1'b0
+  parameter bit HEAD_REGISTER = 1'b0,
+  parameter bit ACTIVITY_GATE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -31,13 +32,27 @@ module dpc_switch_buffer
   logic                             one_free;
   logic                             load;
   logic                             take;
+  logic                             buffer_clk;
 
   // Ignore a push when full and a pop when empty
   assign load = push & ~full;
   assign take = pop & head_valid;
 
+  // Clock the buffer only in reset, on a load and on a take, where it runs on the free-running
+  // clock. No register changes on any other edge.
+  if (ACTIVITY_GATE) begin : g_activity_gate
+    dpc_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (rst | load | take),
+      .test_enable (1'b0),
+      .clk_out     (buffer_clk)
+    );
+  end else begin : g_clock
+    assign buffer_clk = clk;
+  end
+
   // Store entries
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     for (int i = 0; i < LINK_DEPTH; i++) begin
       if (load && write_ptr == PTR_BITS'(i)) begin
         entry[i] <= push_data;
@@ -46,7 +61,7 @@ module dpc_switch_buffer
   end
 
   // Advance pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (rst) begin
       write_ptr <= '0;
     end else if (load) begin
@@ -60,7 +75,7 @@ module dpc_switch_buffer
 
   assign read_ptr_next = (read_ptr == PTR_BITS'(LINK_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (rst) begin
       read_ptr <= '0;
     end else if (take) begin
@@ -78,7 +93,7 @@ module dpc_switch_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (rst) begin
       count <= '0;
     end else begin
@@ -93,7 +108,7 @@ module dpc_switch_buffer
   assign head_valid_next = ~rst & (load | (head_valid & ~(take & last_entry)));
   assign full_next = ~rst & ~take & (full | (load & one_free));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       full <= 1'b0;
@@ -110,7 +125,7 @@ module dpc_switch_buffer
   if (HEAD_REGISTER) begin : g_head_register
     logic [WIDTH-1:0] head;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge buffer_clk) begin
       if (take) begin
         head <= last_entry ? push_data : entry[read_ptr_next];
       end else if (load && !head_valid) begin

@@ -1,7 +1,8 @@
 // Switch forwarding
 
 module dpc_switch_router #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit ACTIVITY_GATE = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -22,6 +23,7 @@ module dpc_switch_router #(
   logic [14:0]     route_last;
   logic [4:0]      rerouted;
   logic [4:0]      taken_now;
+  logic            router_clk;
 
   for (genvar o = 0; o < 5; o++) begin : g_output
     logic [4:0][WIDTH-1:0] term;
@@ -50,7 +52,20 @@ module dpc_switch_router #(
     assign in_pop[i] = in_valid[i] & (|selected_by[i]) & (&(done | ~selected_by[i]));
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the state only in reset, on a route change, on a take and while a head is marked taken,
+  // where it runs on the free-running clock
+  if (ACTIVITY_GATE) begin : g_activity_gate
+    dpc_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (rst | (|rerouted) | (|taken) | (|out_take)),
+      .test_enable (1'b0),
+      .clk_out     (router_clk)
+    );
+  end else begin : g_clock
+    assign router_clk = clk;
+  end
+
+  always_ff @(posedge router_clk) begin
     if (rst) begin
       taken <= '0;
       route_last <= '0;

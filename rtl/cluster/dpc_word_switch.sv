@@ -50,7 +50,8 @@ module dpc_word_switch (
 
   // Take words from the quads only on a gated edge
   dpc_switch_buffer #(
-    .WIDTH (32)
+    .WIDTH         (32),
+    .ACTIVITY_GATE (1'b1)
   ) u_local_in (
     .clk             (clk),
     .rst             (rst),
@@ -66,7 +67,8 @@ module dpc_word_switch (
 
   // Forward
   dpc_switch_router #(
-    .WIDTH (32)
+    .WIDTH         (32),
+    .ACTIVITY_GATE (1'b1)
   ) u_router (
     .clk      (clk),
     .rst      (rst),
@@ -99,7 +101,8 @@ module dpc_word_switch (
   // Hand words to the quads only on a gated edge, from a head register because every quad reads it
   dpc_switch_buffer #(
     .WIDTH         (32),
-    .HEAD_REGISTER (1'b1)
+    .HEAD_REGISTER (1'b1),
+    .ACTIVITY_GATE (1'b1)
   ) u_local_out (
     .clk             (clk),
     .rst             (rst),
