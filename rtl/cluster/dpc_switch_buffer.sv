@@ -51,8 +51,9 @@ module dpc_switch_buffer
     assign buffer_clk = clk;
   end
 
-  // Store entries
-  always_ff @(posedge buffer_clk) begin
+  // Store entries on the free-running clock, since synthesis gates each entry by its write enable and a
+  // gate behind the activity gate would lengthen the clock path
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LINK_DEPTH; i++) begin
       if (load && write_ptr == PTR_BITS'(i)) begin
         entry[i] <= push_data;
@@ -125,7 +126,7 @@ module dpc_switch_buffer
   if (HEAD_REGISTER) begin : g_head_register
     logic [WIDTH-1:0] head;
 
-    always_ff @(posedge buffer_clk) begin
+    always_ff @(posedge clk) begin
       if (take) begin
         head <= last_entry ? push_data : entry[read_ptr_next];
       end else if (load && !head_valid) begin

@@ -44,8 +44,9 @@ module dpc_link_rx
     .clk_out     (active_clk)
   );
 
-  // Store words straight from the port
-  always_ff @(posedge active_clk) begin
+  // Store words straight from the port, on the free-running clock, since synthesis gates each entry by
+  // its write enable and a gate behind the activity gate would lengthen the clock path
+  always_ff @(posedge clk) begin
     for (int i = 0; i < LINK_DEPTH; i++) begin
       if (push && write_ptr == PTR_BITS'(i)) begin
         entry[i] <= in_data;

@@ -70,7 +70,9 @@ module dpc_link_tx
     end
   end
 
-  always_ff @(posedge active_clk) begin
+  // Load the data on the free-running clock: synthesis gives it a gate of its own by its enable, and a
+  // gate behind the activity gate would lengthen the clock path
+  always_ff @(posedge clk) begin
     if (spend) begin
       out_data <= data;
     end
