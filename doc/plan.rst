@@ -394,22 +394,31 @@ builder then needs no delay chain to balance gated against plain registers.
 Every clock net that drives a buffer or a memory routes at double width and
 spacing on M4 to M6.
 
-On the free-running branch, every link end and the word switch's two local
-buffers and router take their clock from an activity gate of their own
-(``dpc_clock_gate``). Its enable is set in reset and in every cycle in which a
-register of the unit can change. For a receiver that is an arriving word, a
-take or the credit pulse after it. For a sender it is a send, a returned credit
-or the end of a valid pulse, for a buffer a load or a take, and for the router
-a route change, a take or a head marked taken. The ports see exactly the same
-cycles as without the gates. The test enable is tied low, so scan insertion
-joins it to ``scan_en``.
+On the free-running branch, the control registers of every link end and of the
+word switch's two local buffers and router take their clock from an activity
+gate of their own (``dpc_clock_gate``). Its enable is set in reset and in every
+cycle in which one of those registers can change. For a receiver that is an
+arriving word, a take or the credit pulse after it. For a sender it is a send, a
+returned credit or the end of a valid pulse, for a buffer a load or a take, and
+for the router a route change, a take or a head marked taken. The ports see
+exactly the same cycles as without the gates. The test enable is tied low, so
+scan insertion joins it to ``scan_en``.
+
+The entries, the head registers and the send registers stay on the branch
+itself, behind the gates that synthesis gives them by their write enables. A
+gate behind an activity gate would put two gates between the root and its
+registers: with the entries behind the activity gates, the tree at the clock
+tree stage grew from 305.7 to 372.4 ps of insertion and from 82.1 to 126.9 ps
+of skew at SS.
 
 ==================================  =====  ====================================
 Sink of the branch root             Count  Units
 ==================================  =====  ====================================
-Activity gates                      45     8 word-switch link ends, 3 local
-                                           buffers and router, 32 byte-switch
-                                           link ends, 2 loader-port ends
+Clock gates                         159    45 activity gates (8 word-switch
+                                           link ends, 3 local buffers and
+                                           router, 32 byte-switch link ends,
+                                           2 loader-port ends) and 114 gates
+                                           of entries and send registers
 Registers                           12     Reset stage, root gate's enable
                                            register, 3 ``pm_`` registers,
                                            7 stall copies
@@ -417,10 +426,8 @@ Root gate                           1
 ==================================  =====  ====================================
 
 Before the activity gates the branch root drove 114 clock gates and 344
-registers. Those 114 gates, which synthesis adds for the buffer entries and
-the send registers, now hang behind the activity gates, so their registers see
-two gates from the root, and the tree has to balance them against the rest.
-A cluster holds 378 clock gates in all, with 218 on the gated branch.
+registers, 459 sinks in all against 172 now. A cluster holds 378 clock gates,
+with 218 on the gated branch.
 
 The top has a gated branch of its own. The register file's ``clk`` side, the
 loader, the staging buffer with its two memories, the AXI4 manager and the
