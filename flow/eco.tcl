@@ -382,6 +382,34 @@ foreach inst $changed {
 foreach net $rehung {
   dict set nets [$net getName] $net
 }
+
+# Route the signal pins of each cell that abuts a new or resized one again too. A new neighbour can
+# block the access point of a routed pin, and the router then stops late in a pass with DRT-1231:
+# three times in the tile's second repair round on tile-rebuild.
+if {[info exists eco_free_neighbours] && $eco_free_neighbours} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set neighbours 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach other [dict get $rows [$box yMin]] {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] || [$other_box xMin] > [$box xMax]} continue
+      incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco: signal nets of $neighbours abutting cells routed again as well"
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

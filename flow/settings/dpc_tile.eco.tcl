@@ -39,3 +39,7 @@ set eco_stack_free {161.4 0.0 176.0 10.0}
 # at -13.5 ps, hold at -3.6 ps and slew over the limit on two pins, against +10.9 ps, +10.1 ps and no
 # slew miss before it. The second round repairs on the extraction of the first round's wires.
 set eco_rounds 2
+
+# Route the pins beside each new cell again, since the router stopped three times in the second round
+# on pins whose access points the round's new hold buffers had blocked
+set eco_free_neighbours 1
