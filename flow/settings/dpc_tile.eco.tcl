@@ -40,6 +40,12 @@ set eco_stack_free {161.4 0.0 176.0 10.0}
 # slew miss before it. The second round repairs on the extraction of the first round's wires.
 set eco_rounds 2
 
+# Repair hold to 4 ps in the second round. At 10 ps it added 386 hold buffers on tile-rounds, where 447
+# endpoints lay within the margin and only eight missed, and those buffers blocked the pin access that
+# stopped its reroute. The flow's hold on extracted wires equalled sign-off's on tile-rebuild (-3.6 ps
+# at FF).
+set eco_later_hold_margin 4
+
 # Route the pins beside each new cell again, since the router stopped three times in the second round
 # on pins whose access points the round's new hold buffers had blocked
 set eco_free_neighbours 1
