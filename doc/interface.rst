@@ -594,7 +594,11 @@ The top's sleep controller keeps one state machine per cluster and drives its
 ALUs, BMUs, the routing of its byte switches, its DMA engine and its eight
 memories. The word switch, the link ends of each byte switch (input buffers,
 credit counters and credit-return registers), the loader port ends and the
-``pm_`` logic are never gated.
+``pm_`` logic are never stopped by sleep. The control registers of the link
+ends, local buffers and router take their clock from activity gates of their
+own, which open in reset and in every cycle in which one of those registers can
+change. The ports see the same cycles as with a free clock, so these gates add
+no wake latency and no wait state.
 
 =================  ==============================================================
 Signal             Meaning (registered)
