@@ -205,6 +205,32 @@ if {$eco_round == 1} {
   }
   set rehung [lsort -unique $rehung]
 
+  # Give a clock buffer the level's strong clock cell where a register behind it sees more clock slew
+  # at SS than the level's bound. On cluster-activity a BUFx4 pad that the tree stage put in front of
+  # nine early registers across 55 um of the root branch gave 67.2 ps at TT against the limit of 60.
+  if {[info exists eco_clock_resize_slew]} {
+    set strong_master [[$block getDb] findMaster $eco_clock_strong_cell]
+    set resized 0
+    foreach buffer [$block getInsts] {
+      set master [$buffer getMaster]
+      if {![string match BUF* [$master getName]] || $master eq $strong_master} continue
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $eco_clock_resize_slew} continue
+      puts [format "eco: %s resized from %s to %s, clock slew %.1f ps at SS behind it" [$buffer getName] \
+        [$master getName] $eco_clock_strong_cell $worst]
+      $buffer swapMaster $strong_master
+      incr resized
+    }
+    puts "eco: $resized clock buffers resized"
+  }
+
   # Give the far registers of a clock buffer a buffer of their own beside them, where the level asks for
   # it. The top's core registers stand in four corners of the tile, by the clusters' loader pins, and
   # the tree builder left some of them behind leaf buffers 100 um away (231 ps of clock slew at TT).

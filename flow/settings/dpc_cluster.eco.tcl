@@ -13,3 +13,9 @@ set eco_slew_margin 15
 # margin of the 320 ps limit, so it keeps low Vt.
 set eco_vt_swap_slack 250
 set eco_vt_swap_slew 200
+
+# Clock buffers behind which a register's clock slew exceeds 80 ps at SS take the strongest clock cell.
+# The slew at SS was 1.43 times that at TT on cluster-activity, so 80 ps keeps TT near 56 ps, under the
+# limit of 60.
+set eco_clock_resize_slew 80.0
+set eco_clock_strong_cell BUFx12f_ASAP7_75t_L

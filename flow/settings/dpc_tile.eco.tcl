@@ -17,6 +17,11 @@ set eco_clock_split_slew 45.0
 # (89.4 ps), so a register whose clock slew at SS exceeds 60 ps gets its own buffer all the same
 set eco_clock_slew_bound 60.0
 
+# Clock buffers behind which a register's clock slew exceeds 80 ps at SS take the strongest clock cell,
+# as at the cluster
+set eco_clock_resize_slew 80.0
+set eco_clock_strong_cell BUFx12f_ASAP7_75t_SL
+
 # Move far registers to the nearest leaf of their branch as well where the tree ends in its fourth
 # level, as the top's register trees do, rather than in buffers named as leaves
 set eco_leaf_patterns {{^clkbuf_leaf_\d+_(.+)$} {^clkbuf_4_\d+__f_(.+)$}}
