@@ -422,9 +422,10 @@ def set_workload_routes(scenario, byte_streams=True):
             scenario.configure(0xC, BROUTE0 + switch, route(n=LOCAL))
 
 
-def loader_rate(scenario, clusters, figure, generator):
+def loader_rate(scenario, clusters, figure, generator, report=True):
     """Time two broadcasts of 256 and 128 data rows, each from its last AXI read beat to the write
-    request of a one-row store queued behind it. The difference holds the sending alone."""
+    request of a one-row store queued behind it. The difference holds the sending alone. Without
+    report the rate is checked but printed as no figure."""
     slots = (2 * figure, 2 * figure + 1)
     lengths = (256, 128)
     lowest = clusters & -clusters
@@ -443,7 +444,8 @@ def loader_rate(scenario, clusters, figure, generator):
         scenario.mem_check(target, 16)
         scenario.apb_write(STATUS, DONE, comment="clear DONE")
     words = [1 + 4 * rows for rows in lengths]
-    scenario.emit(OP_LOADER_FIGURE, figure, list(slots) + words + [1000], comment="loader words per link cycle")
+    scenario.emit(OP_LOADER_FIGURE, figure | (0 if report else 0x100), list(slots) + words + [1000],
+                  comment="loader words per link cycle")
 
 
 def gen_workload():
@@ -1374,6 +1376,10 @@ def check_reset_values(scenario):
     scenario.check_irq(0)
 
 
+# Cycles from the start of a broadcast of 256 data rows to the reset that cuts it short
+CUT_BROADCAST_WAITS = (300, 520, 790)
+
+
 def gen_core_reset():
     scenario = Scenario("core_reset", watchdog=60000)
     generator = random.Random(61)
@@ -1410,6 +1416,25 @@ def gen_core_reset():
     check_reset_values(scenario)
     scenario.rstat(1)
     scenario.apb_read(ID, TILE_ID)
+
+    # Cut three broadcasts short while their words stream to every cluster. A loader link sender
+    # that kept its count through a reset has lost the credits of the words in flight by now.
+    for number, wait in enumerate(CUT_BROADCAST_WAITS):
+        scenario.note(f"core_reset: reset {number + 3} while a broadcast streams to every cluster")
+        data = data_bytes(random_rows(generator, 256))
+        where = scenario.allocate(len(data))
+        scenario.mem_write(where, data)
+        scenario.descriptor(LOAD_DMEM, 0xF, quads=0, row=0, count=255, address=where, check=False)
+        scenario.wait(wait)
+        scenario.core_reset(2)
+
+    # Check that every loader link restarts with its full credit count
+    scenario.note("core_reset: the loader links carry one word a cycle to every cluster after the resets")
+    scenario.apb_poll(SLEEP, 0xFF, 0xF0, comment="every cluster asleep with its quads halted")
+    loader_rate(scenario, 0xF, 0, generator, report=False)
+    rows = random_rows(generator, 8)
+    scenario.load_data(0x4, 2, rows)
+    scenario.store_data(2, 2, 0, len(rows))
     scenario.end()
     return scenario
 

@@ -1156,7 +1156,10 @@ module dpc_tile_tb;
             rate = real'(long_words - short_words) / real'(loader_span[long_slot] - loader_span[short_slot]);
           $display("[%0t ns] %0d more words per link in %0d more cycles", $realtime, long_words - short_words,
                    loader_span[long_slot] - loader_span[short_slot]);
-          $display("FIGURE %s %0.3f", names[arg], rate);
+          if (arg[8])
+            $display("[%0t ns] loader rate %0.3f words per link cycle", $realtime, rate);
+          else
+            $display("FIGURE %s %0.3f", names[arg[0]], rate);
           if (rate < minimum)
             fail($sformatf("the loader carried %0.3f words a cycle on each link, expected at least %0.3f", rate, minimum));
         end
