@@ -162,7 +162,8 @@ Code  Operation            Data
 1E    loader span          Slot. With bit 8 it marks the AXI write count, else it
                            waits for the next write request and keeps the cycles
                            from the last read beat to it
-1F    loader figure        Two slots, their words per link and a minimum rate
+1F    loader figure        Two slots, their words per link and a minimum rate. With
+                           bit 8 it checks the rate and prints no figure
 ====  ===================  ========================================================
 
 Byte links pack four items into each data word, item 0 in bits 7:0. A pattern item ``i`` is
@@ -366,6 +367,10 @@ word sent in the first cycle after reset must be accepted. After reset every reg
 reset value, every quad is halted, the accepted word leaves at ``mesh_s0`` once a route is set, and
 every credit returns. The tile then runs the traffic again. A second reset uses the variant 1 probe
 before the flag edge.
+
+Three more resets each cut short a 256-row ``LOAD_DMEM`` broadcast while its words stream to every
+cluster, 300, 520 and 790 cycles after it starts. A timed broadcast after them must carry at least
+one word a cycle on every loader link, and 8 rows loaded into cluster 2 must read back intact.
 
 apb_reset
 ~~~~~~~~~
@@ -598,6 +603,14 @@ while each transfer still waits for the gate's enable register, so the DMAs of t
 sleep between commands return wrong rows to ``STORE_DMEM`` and cluster 2 never sleeps again. That is not an error of the design, because the specification gives shift mode
 no outcome but the chain contents, and a run that expected it would test the RTL rather than the
 specification.
+
+A draw after the link ends gained their activity gates left one more survivor at the tile. It
+holds the reset of the link sender in cluster 2's loader relay at 0. From the all-ones start that
+sign-off gives every mutant run, the sender's counter starts at 7 with ready set, so it sends, and
+a sender with extra credits never overflows the cluster's loader buffer, whose engine stalls for at
+most about four cycles. Only credits lost across a reset show the fault. The ``core_reset`` run
+now cuts three broadcasts short, and the mutant then fails its rate check at 0.25 words a cycle
+(from all ones) or stops on an APB poll (from all zeros and from random starts).
 
 A later draw at the cluster level left eight more survivors. Six now fail the ``isa`` run, in
 its directed part.
