@@ -136,6 +136,7 @@ global_route -start_incremental
 set leaf_reach 30.0
 set dbu [$block getDbUnitsPerMicron]
 set rehung {}
+set moved [dict create]
 if {$eco_round == 1} {
   if {![info exists eco_leaf_patterns]} {
     set eco_leaf_patterns {{^clkbuf_leaf_\d+_(.+)$}}
@@ -229,6 +230,42 @@ if {$eco_round == 1} {
       incr resized
     }
     puts "eco: $resized clock buffers resized"
+  }
+
+  # Move clock buffers away from the end of a row segment that a macro's halo cuts, where the rails are
+  # fed from one side only. On cluster-activity three clock pads in a chain stood 0.1 um from such an
+  # end beside a memory of quad 2, and the cluster's worst static drop (1.12% on VDD) lay at them.
+  if {[info exists eco_clock_row_end]} {
+    set core [$block getCoreArea]
+    set clearance [expr {round($eco_clock_row_end * $dbu)}]
+    set segments [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    foreach buffer [$block getInsts] {
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set box [$buffer getBBox]
+      if {![dict exists $segments [$box yMin]]} continue
+      foreach segment [dict get $segments [$box yMin]] {
+        lassign $segment start end
+        if {[$box xMin] < $start || [$box xMax] > $end} continue
+        set shift 0
+        if {$start > [$core xMin] && [$box xMin] - $start < $clearance} {
+          set shift [expr {$start + $clearance - [$box xMin]}]
+        } elseif {$end < [$core xMax] && $end - [$box xMax] < $clearance} {
+          set shift [expr {$end - $clearance - [$box xMax]}]
+        }
+        if {$shift == 0} continue
+        lassign [$buffer getLocation] x y
+        $buffer setLocation [expr {$x + $shift}] $y
+        dict set moved [$buffer getName] 1
+        puts [format "eco: %s moved %.2f um from a row end beside a macro" [$buffer getName] \
+          [expr {$shift / double($dbu)}]]
+      }
+    }
   }
 
   # Give the far registers of a clock buffer a buffer of their own beside them, where the level asks for
@@ -347,12 +384,12 @@ if {$eco_round > 1 && [info exists eco_later_hold_margin]} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Legalize only the new and resized cells: the others stay where the router left them
+# Legalize only the new, resized and moved cells: the others stay where the router left them
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint $inst]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint $inst] && ![dict exists $moved $name]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -361,7 +398,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: [llength $changed] new, resized or moved cells"
 detailed_placement -max_displacement {20 20}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -400,7 +437,7 @@ if {[info exists eco_stack_free]} {
   puts "eco: $removed vias and patches of the rails' stacks taken out"
 }
 
-# Destroy the wires of every net on a new or resized cell, and route those nets again
+# Destroy the wires of every net on a new, resized or moved cell, and route those nets again
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
