@@ -232,9 +232,11 @@ if {$eco_round == 1} {
     puts "eco: $resized clock buffers resized"
   }
 
-  # Move clock buffers away from the end of a row segment that a macro's halo cuts, where the rails are
-  # fed from one side only. On cluster-activity three clock pads in a chain stood 0.1 um from such an
-  # end beside a memory of quad 2, and the cluster's worst static drop (1.12% on VDD) lay at them.
+  # Move the clock buffers that the level names away from the end of a row segment that a macro's halo
+  # cuts, where the rails are fed from one side only. On cluster-activity three clock pads in a chain
+  # stood 0.1 um from such an end beside a memory of quad 2, and the cluster's worst static drop (1.12%
+  # on VDD) lay at them. Moving every clock buffer there (103) rerouted tree nets with up to twice
+  # their wire capacitance and broke hold at FF by 29.5 ps, so only the named ones move.
   if {[info exists eco_clock_row_end]} {
     set core [$block getCoreArea]
     set clearance [expr {round($eco_clock_row_end * $dbu)}]
@@ -244,9 +246,7 @@ if {$eco_round == 1} {
       dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
     }
     foreach buffer [$block getInsts] {
-      if {![string match BUF* [[$buffer getMaster] getName]]} continue
-      set net [[$buffer findITerm Y] getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      if {![regexp $eco_clock_row_end_names [$buffer getName]]} continue
       set box [$buffer getBBox]
       if {![dict exists $segments [$box yMin]]} continue
       foreach segment [dict get $segments [$box yMin]] {

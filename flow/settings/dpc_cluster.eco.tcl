@@ -20,5 +20,7 @@ set eco_vt_swap_slew 200
 set eco_clock_resize_slew 80.0
 set eco_clock_strong_cell BUFx12f_ASAP7_75t_L
 
-# Clock buffers stand at least 3 um from a row end beside a macro's halo
+# Clock pads, which the tree stage stacks at their driver, stand at least 3 um from a row end beside a
+# macro's halo
 set eco_clock_row_end 3.0
+set eco_clock_row_end_names {^clkpad_}
