@@ -9,9 +9,9 @@ registers with no gate (pointers, counts, ``head_valid``, ``full``, credit
 registers) and the root gate. Leakage is the other large share at SS, where
 low Vt leaks about seven times as much as regular Vt.
 
-Two changes were built as ``cluster-activity``, on a branch of the flow kept
-outside the repository. Neither is on main, because each needs both levels
-built again, and the tile's build takes about three hours.
+Two changes were built as ``cluster-activity``, first on a branch of the flow
+and then taken onto main, where the ECO stage ran again with two clock fixes
+that its first sign-off asked for (see `Sign-off`_).
 
 RTL
 ---
@@ -108,6 +108,58 @@ Top's clock tree            1.42             1.42
 Standard cells, idle        11.38            7.07
 Standard cells, workload    59.50            52.30
 ==========================  ===============  ================
+
+Sign-off
+--------
+
+The flow of the branch merged onto main equals the one that built the cluster
+up to its ECO stage, so the routed database was kept. ``signoff run
+signoff/dpc_cluster.toml -j 4 --record`` on that first result failed two
+items:
+
+::
+
+    FAIL  clocks   slew/func/TT: 67.19 ps (at most 60), scan_lockup_2_590/CLK; 9 of 6429 pins over
+    FAIL  ir       drop/VDD: 1.123 % (at most 1), 7.86 mV at clkpad_3_01770 (105.759, 28.35)
+
+Both lay at the pads that the clock tree stage puts in front of the
+free-running root's early registers (the three lockup latches, the stall copies
+and the ``pm_`` registers). One BUFx4 pad drove nine of them across 55 um, at
+95.5 ps of slew at SS. A chain of three pads stood stacked at its driver, 0.1 um
+from the end of a row segment beside quad 2's instruction memory, where the
+rails are fed from the right only, and the drop was a single spot (7.86 mV,
+against 4.66 mV in the next 10 by 5 um square).
+
+The ECO was given two rules, and ran again from the routed database (5109eb8,
+four threads beside the tile's detailed route, 44 min):
+
+* A clock buffer behind which a register's clock slew exceeds 80 ps at SS takes
+  BUFx12f. The flow's extraction read the same 95.5 ps as sign-off, and one pad
+  was resized.
+* A clock pad stands at least 3 um from a row end beside a macro's halo. Five
+  pads moved.
+
+A first form of the second rule moved every clock buffer within 3 um of such a
+row end (103 buffers). The drop then read 0.72% (``signoff --only ir``), but the
+rerouted tree nets came out longer (the net from ``clkbuf_3_6__f`` of the byte
+switches' register tree went from 14.5 to 23.1 fF), and hold at FF missed by
+29.5 ps in the flow's report. Only the pads move now.
+
+=========================  ==================  ==================
+Cluster sign-off           first ECO           ECO of 5109eb8
+=========================  ==================  ==================
+Clock slew at TT           67.19 ps (9 pins)   met
+Drop, VDD and VSS          1.123%, passed      0.997%, 0.905%
+Setup at SS                passed              +29.6 ps
+Hold                       passed              +9.4 ps
+Result                     2 checks failed     SIGNOFF PASS, 28
+=========================  ==================  ==================
+
+The ECO rerouted 38 nets to 0 markers in four passes (238, 11, 6, 0), and its
+report gives setup met and hold +11.2 ps. The drop passes by 0.02 mV, now at a
+tree buffer beside the same memory (``clkbuf_3_4__f``, 6.98 mV at (106.056,
+28.35)), so this spot stays the cluster's weakest. Mutants: 96.7% of the general
+draw and 95.0% of the control draw by the tile testbench alone.
 
 What is not done
 ----------------
