@@ -609,8 +609,11 @@ holds the reset of the link sender in cluster 2's loader relay at 0. From the al
 sign-off gives every mutant run, the sender's counter starts at 7 with ready set, so it sends, and
 a sender with extra credits never overflows the cluster's loader buffer, whose engine stalls for at
 most about four cycles. Only credits lost across a reset show the fault. The ``core_reset`` run
-now cuts three broadcasts short, and the mutant then fails its rate check at 0.25 words a cycle
-(from all ones) or stops on an APB poll (from all zeros and from random starts).
+now cuts three broadcasts short and then checks the loader's rate. A copy of the RTL whose relay
+sender has its reset tied off fails that check at 0.25 words a cycle from all ones, and stops on an
+APB poll from all zeros and from random starts. The sign-off command's own mutant still passes the
+run, at 1.000 words a cycle (its log at the CI run of abcf5a9), so it stays a survivor of the tile
+draw. Why the two differ was not found.
 
 A later draw at the cluster level left eight more survivors. Six now fail the ``isa`` run, in
 its directed part.
