@@ -3,10 +3,11 @@
 set eco_repair 1
 
 # Repair margins on the extracted wires. The repair times its new cells without wires, and on
-# tile-rebuild the reroute took setup from +10.9 to -13.5 ps and hold from +10.1 to -3.6 ps, so the
-# margins cover those losses in one round.
-set eco_setup_margin 35
-set eco_hold_margin 18
+# tile-rebuild the reroute took setup from +10.9 to -13.5 ps and hold from +10.1 to -3.6 ps. A hold
+# margin of 18 ps inserted 2,327 hold buffers on tile-activity, which legalisation could not place
+# (DPL-0036), so hold keeps a smaller margin and setup, whose repair adds few cells, a larger one.
+set eco_setup_margin 25
+set eco_hold_margin 12
 set eco_slew_margin 15
 
 # Clock buffers for registers more than 25 um from their leaf buffer
