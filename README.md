@@ -59,20 +59,20 @@ fakeram macros (typical-only views) is an estimate.
 | Byte adds per cluster cycle | 8 | 8 | d9e29a5, workload |
 | INT16 MACs per cluster cycle | 2 | 2 | d9e29a5, workload |
 | Words per link cycle | 1 | 1.0 | d9e29a5, workload |
-| Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | aa5fc6d, `make bench` |
+| Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | abbfb3d, `make bench` |
 | Loader words per link cycle | 1 | 1.000 to four clusters and to one | cedfb65, `make bench`, loader |
-| Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | d9e29a5, `signoff` mutants |
-| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (29 and 19 by the tile testbench alone) | cedfb65, `signoff` mutants on `dpc_cluster` |
-| Line and branch coverage | 90% each | 98.9% of lines, 98.0% of branches | d9e29a5, `signoff` coverage |
+| Mutants caught, tile draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors: the cluster root gate's test enable, and the reset of cluster 2's loader relay sender) | abcf5a9, `signoff` mutants in the CI run |
+| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (96.7% and 95.0% by the tile testbench alone) | 5109eb8, `signoff` mutants on `cluster-activity` |
+| Line and branch coverage | 90% each | 98.9% of lines, 97.9% of branches | abcf5a9, `signoff` coverage in the CI run |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 46,192 routed with clock and hold buffers | 24fb24a synthesis, `cluster-strap` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 12,496 at synthesis with the loader relays and clock gate (9,805 before), 21,820 routed with clock, repair and hold buffers | 50c645e synthesis, `tile-rebuild` (`scripts/layout_targets`) |
 | Tile cells | about 123,000 | 147,465 at synthesis, 206,588 routed | 24fb24a, `cluster-rebuild`, `tile-rebuild` (`scripts/layout_targets`) |
 | Cluster utilization | 54% | 54.0% at floorplan, 58.9% routed | `cluster-strap`, `scripts/layout_targets` |
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
-| Setup at SS, cluster | met | +17.8 ps at SS, met in both modes at every corner | `cluster-keep` at 9e3a985 and `cluster-rebuild` at 9a13ce6, `signoff` slack |
-| Hold, cluster | met at SS and FF | +6.3 ps at FF, +18.6 ps at TT, +23.9 ps at SS, in both modes (was -26.5 ps at FF on `cluster-strap`) | `cluster-keep` at 9e3a985 and `cluster-rebuild` at 9a13ce6, `signoff` slack |
+| Setup at SS, cluster | met | +29.6 ps at SS, met in both modes at every corner | `cluster-activity` at 5109eb8, `signoff` slack |
+| Hold, cluster | met at SS and FF | +9.4 ps at FF, +17.8 ps at TT, +28.4 ps at SS, in both modes | `cluster-activity` at 5109eb8, `signoff` slack |
 | Setup and hold, tile | met at SS and FF | setup -13.5 ps at SS on 2 endpoints (the loader's send pointer into the staging buffer's write data, and `core_rst_n` into a clock gate's enable at -2.7 ps), hold -3.6 ps at FF on 8 in both modes (a loader receive entry into a scan input) (misses); -96.6 ps and -12.0 ps on `tile-grid-route` | `tile-rebuild`, `signoff` slack at 9a13ce6 |
-| Routing, DRC, LVS, cluster | clean | 0 router markers after 20 passes in 39 min, and 0 after the ECO rerouted 116 nets; `signoff` routing, drc and lvs pass | `cluster-strap`, `cluster-keep` at 9e3a985 |
+| Routing, DRC, LVS, cluster | clean | 0 router markers after 12 passes, and 0 after the ECO rerouted 38 nets in four passes; `signoff` routing, drc and lvs pass | `cluster-activity` at 5109eb8 |
 | Routing, DRC, LVS, tile | clean | 0 router markers after eight passes in 1 h 26 min, and 0 after the ECO's seven passes over 875 nets; `signoff` routing, LVS (no short, no open) and DRC (0 markers on the 260 windows that it draws of 1,296) pass (761 markers, 56 shorts and V6 spacing at the rail vias on `tile-grid-route`) | `tile-rebuild`, `signoff` at 9a13ce6 with the GDS stage of b912fd3 |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
 | Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-rebuild`, `scripts/clock_report` at 9a13ce6 |
@@ -80,7 +80,7 @@ fakeram macros (typical-only views) is an estimate.
 | Tile insertion, skew | 595 ps, 100 ps | 544.8 ps and 96.1 ps of skew at SS, 376.5 ps and 100.7 ps at FF (skew misses at FF by 0.7 ps; 121.6 ps and 112.0 ps on `tile-grid-route`) | `tile-rebuild` with `cluster-rebuild`, `scripts/clock_report` at 9a13ce6 |
 | Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.78% (miss) | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
 | SLVT share | at most 28% | cluster 0.4%, top 10.3%, tile 1.5% | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.73% on VDD and 0.77% on VSS over the workload; tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-keep` at 9e3a985 and `cluster-rebuild` at 9a13ce6; `tile-rebuild` at 9a13ce6, `signoff` ir |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.997% on VDD and 0.905% on VSS over the workload (0.73% and 0.77% on `cluster-rebuild`); tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-activity` at 5109eb8; `tile-rebuild` at 9a13ce6, `signoff` ir |
 | Idle power ratio | at most 15% | 19.1% at SS (11.38 of 59.50 mW of standard cells, miss), 14.6% at TT; the clusters' free-running clock branch is the largest part of idle power (4.13 mW), then the word switch (2.15 mW), the top's clock tree (1.42 mW) and the byte-switch link ends (1.11 mW) | `cluster-rebuild`, `tile-rebuild`, `scripts/idle_power_ratio` at 9a13ce6 |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-rebuild`, `tile-rebuild`, `scripts/scan_shift_sim` at 9a13ce6 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
