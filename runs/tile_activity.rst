@@ -10,7 +10,7 @@ floorplan, power grid and clock tree scripts are those of ``tile-rebuild``.
 Build
 -----
 
-Floorplan to global routing took 11 min on eight threads. Global routing
+Synthesis to global routing took 12 min on eight threads. Global routing
 ended with setup met and hold at -17.5 ps in the flow's report (-14.0 ps on
 tile-rebuild). The detailed route ran on eleven threads beside the cluster's
 second ECO, its sign-off and a CI run, and took 3 h 29 min (1 h 26 min alone on
@@ -60,11 +60,11 @@ tile-activity  9,762  1,073  (stopped)
 tile-rebuild   4,214  378    249
 =============  =====  =====  =====
 
-Each of the first two passes took about half an hour on fourteen threads with
-other jobs beside it, and the stage was still in its third pass when the work
+The first two passes took 28 and 38 min on fourteen threads with other jobs
+beside them, and the stage was still in its third pass when the work
 was landed, so the tile has no ECO result, final database or sign-off run. The
-rule that routes the pins of every cell abutting a new one again tripled the
-rerouted nets (from 843 named by the changes to 2,957), which is the likely cause
+rule that routes the pins of every cell abutting a new one again added the nets
+of 1,114 cells, and 2,957 nets against 875 on tile-rebuild are the likely cause
 of the slow start. No DRT-1231 stop occurred.
 
 Idle ratio
@@ -102,8 +102,8 @@ Cluster clock
 ``scripts/clock_report dpc_cluster`` on ``cluster-activity`` with sign-off's
 parasitics gives 297.0 ps of insertion and 74.8 ps of skew at SS (limit 70 ps of
 the plan's split), and 180.9 ps and 50.8 ps at FF. The earliest registers are
-the nine behind the pad that the ECO resized to BUFx12f for clock slew (222.1 ps
-at SS, against 235 to 297 ps for the rest), so the resize that mended clock slew
+the nine behind the pad that the ECO resized to BUFx12f for clock slew (from
+222.1 ps at SS, where every other group starts at 237 ps or later), so the resize that mended clock slew
 at TT cost the cluster's skew at SS. A pad of the same strength as the one it
 replaced, split by distance, would keep both.
 
