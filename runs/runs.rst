@@ -528,3 +528,25 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0 after 12 routing passes and after the ECO
      - n/a
      - cluster_activity
+   * - cluster-activity, ECO again
+     - cluster
+     - 32f2966 and beb6d82, on main
+     - routed database of cluster-activity through the ECO of 5109eb8: one clock pad resized for clock slew and five moved from row ends beside a macro halo; SIGNOFF PASS with 28 checks (clock slew at TT and the drop had failed after the first ECO)
+     - +29.6
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 after the ECO's four passes over 38 nets
+     - n/a
+     - cluster_activity
+   * - tile-activity
+     - tile
+     - 32f2966 and beb6d82
+     - the tile from synthesis on cluster-activity's views; routed clean in eight passes (3 h 29 min beside other jobs); the ECO of 91c620f failed legalisation of 2,327 hold buffers, the one of 734e1b7 left 1,073 markers after two reroute passes and was stopped; idle ratio 13.3% at SS on the routed database
+     - -41.3 (extracted, before the ECO)
+     - -654.9
+     - -11.7
+     - 0
+     - 0 after routing, 1,073 in the ECO's second pass
+     - n/a
+     - tile_activity
