@@ -26,14 +26,17 @@ test that covers each finding are in [doc/design_review.rst](doc/design_review.r
 
 ## RTL freeze
 
-The RTL was frozen at commit 2f2b0d5. Three changes since have a report as their
-reason and leave the cluster's synthesized netlist byte-identical: a relay beside
-each cluster's loader pins and a registered staging read, for the loader path
-that missed setup by 276 ps (the top only); one clock gate for the top's loader,
-staging buffer, AXI manager and stations, for the idle ratio; and one
+The RTL was frozen at commit 2f2b0d5. Four changes since have a report as their
+reason. Three leave the cluster's synthesized netlist byte-identical: a relay
+beside each cluster's loader pins and a registered staging read, for the loader
+path that missed setup by 276 ps (the top only); one clock gate for the top's
+loader, staging buffer, AXI manager and stations, for the idle ratio; and one
 simulation-only module that arms the checks after eight cycles of reset, for the
-tile's gate-level runs. The interface specification gives the latency and wake
-cycles that they add. The partition side P is 161.46 um, held fixed in the
+tile's gate-level runs. The fourth, for the idle ratio, gives the control
+registers of every link end and of the word switch's local buffers and router an
+activity clock gate of their own (`runs/cluster_activity.rst`), and changes no
+port in any cycle. The interface specification gives the latency and wake cycles
+that they add. The partition side P is 161.46 um, held fixed in the
 flow, and the tile outline is 2P + 36 = 358.92 um square, both locked goals.
 
 ## Targets and results
@@ -46,7 +49,11 @@ SIGNOFF PASS with all 28 checks (`runs/cluster_eco.rst`). Both levels were
 built again from synthesis with `make` on the flow of 9a13ce6 as `cluster-rebuild`
 and `tile-rebuild` (`runs/tile_rebuild.rst`): the cluster came out with the same
 sign-off figures as `cluster-keep` and passes all 28 checks again, and the tile
-routed as `tile-pins` had. The run `tile-route` is
+routed as `tile-pins` had. On the current RTL, with activity gates in the link
+ends, the cluster was built as `cluster-activity` and signed off at 5109eb8, and
+the tile built on it as `tile-activity` did not finish its ECO
+(`runs/tile_activity.rst`), so the tile's figures below are those of
+`tile-rebuild`. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
 routed as `tile-scan-route`, and its power grid was redrawn and probed on that
@@ -75,13 +82,13 @@ fakeram macros (typical-only views) is an estimate.
 | Routing, DRC, LVS, cluster | clean | 0 router markers after 12 passes, and 0 after the ECO rerouted 38 nets in four passes; `signoff` routing, drc and lvs pass | `cluster-activity` at 5109eb8 |
 | Routing, DRC, LVS, tile | clean | 0 router markers after eight passes in 1 h 26 min, and 0 after the ECO's seven passes over 875 nets; `signoff` routing, LVS (no short, no open) and DRC (0 markers on the 260 windows that it draws of 1,296) pass (761 markers, 56 shorts and V6 spacing at the rail vias on `tile-grid-route`) | `tile-rebuild`, `signoff` at 9a13ce6 with the GDS stage of b912fd3 |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
-| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 305.8 ps and 69.3 ps at SS, 187.7 ps and 50.1 ps at FF | `cluster-rebuild`, `scripts/clock_report` at 9a13ce6 |
+| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 297.0 ps and 74.8 ps at SS (skew misses by 4.8 ps, at nine registers behind a pad that the ECO resized for clock slew), 180.9 ps and 50.8 ps at FF; 305.8 ps and 69.3 ps at SS on `cluster-rebuild` | `cluster-activity`, `scripts/clock_report dpc_cluster` at 734e1b7 |
 | Top insertion, matching | 255 ps, 30 ps | 222.2 ps to the latest cluster pin at SS (150.5 ps at FF), pins matched within 10.0 ps (12.2 ps at FF) | `tile-rebuild`, `scripts/clock_report` at 9a13ce6 (`runs/clock_report.txt`) |
 | Tile insertion, skew | 595 ps, 100 ps | 544.8 ps and 96.1 ps of skew at SS, 376.5 ps and 100.7 ps at FF (skew misses at FF by 0.7 ps; 121.6 ps and 112.0 ps on `tile-grid-route`) | `tile-rebuild` with `cluster-rebuild`, `scripts/clock_report` at 9a13ce6 |
 | Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.78% (miss) | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
 | SLVT share | at most 28% | cluster 0.4%, top 10.3%, tile 1.5% | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.997% on VDD and 0.905% on VSS over the workload (0.73% and 0.77% on `cluster-rebuild`); tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-activity` at 5109eb8; `tile-rebuild` at 9a13ce6, `signoff` ir |
-| Idle power ratio | at most 15% | 19.1% at SS (11.38 of 59.50 mW of standard cells, miss), 14.6% at TT; the clusters' free-running clock branch is the largest part of idle power (4.13 mW), then the word switch (2.15 mW), the top's clock tree (1.42 mW) and the byte-switch link ends (1.11 mW) | `cluster-rebuild`, `tile-rebuild`, `scripts/idle_power_ratio` at 9a13ce6 |
+| Idle power ratio | at most 15% | 13.3% at SS (6.99 of 52.40 mW of standard cells) with the final cluster and the tile's routed database before its ECO (estimated parasitics for the top, so not the final figure); the clusters' free-running clock branch 2.44 mW, the word switch 1.69 mW, the top's clock tree 1.43 mW, the byte-switch link ends 0.17 mW; 19.1% at SS on `cluster-rebuild` with `tile-rebuild` | `cluster-activity`, `tile-activity` routed, `scripts/idle_power_ratio` at 734e1b7 |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-rebuild`, `tile-rebuild`, `scripts/scan_shift_sim` at 9a13ce6 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -15.0 ps at SS (`core_rst_n` into cluster 0's reset register), +225.4 ps at FF; hold +6.0 ps at SS and -3.6 ps at FF in function and in `shift` (misses; -103.0 ps of setup and -23.7 ps of hold on `tile-grid-route`); every tile-edge hop meets both (worst setup +350.6 ps, S to N at SS; worst hold +56.8 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-rebuild`, `tile-rebuild`, `scripts/flat_timing` at 9a13ce6 |
@@ -99,13 +106,16 @@ Closed:
   testbenches of the tile (twelve runs) and the cluster (two runs), which
   pass, with line and branch coverage and the mutant bars met. The cluster
   draw now leaves no survivor.
-- The cluster signed off: `cluster-keep`, and `cluster-rebuild` built from synthesis with `make` on a new machine, pass every one of the 28 checks of
-  `signoff run signoff/dpc_cluster.toml`, among them setup and hold in both
-  modes at every corner, the static drop (0.73% and 0.77% against its 1%
-  share), clock slew, electrical, LVS, DRC, routing, equivalence, gate-level
-  runs and crossings. Its tree meets the 340 ps and 70 ps of the split at SS and
-  FF, with 9.52% of hold cells. The ECO stage reroutes only what it changes and
-  leaves the clock tree's feeds as they were routed (`runs/cluster_eco.rst`).
+- The cluster signed off on the current RTL: `cluster-activity`, with activity
+  gates on its link ends and switch buffers and its low-Vt cells with setup slack
+  to spare swapped to regular Vt, passes every one of the 28 checks of `signoff
+  run signoff/dpc_cluster.toml` (`runs/cluster_activity.rst`), among them setup
+  and hold in both modes at every corner, the static drop (0.997% and 0.905%
+  against its 1% share, with 0.02 mV to spare on VDD), clock slew, electrical,
+  LVS, DRC, routing, equivalence, gate-level runs and crossings. Before it,
+  `cluster-keep` and `cluster-rebuild` passed all 28 on the earlier RTL. The ECO
+  stage reroutes only what it changes and leaves the clock tree's feeds as they
+  were routed (`runs/cluster_eco.rst`).
 - The tile replanned within its outline (`runs/tile_floorplan.rst`): the
   clusters against the west and east edges, a 36 um spine whose logic lanes face
   the staging memories' pins, a power grid drawn for its strips and lanes, and
@@ -125,6 +135,14 @@ Closed:
 
 Open:
 
+- The tile on the current RTL, `tile-activity` (`runs/tile_activity.rst`), was
+  laid out from synthesis on the views of `cluster-activity` and routed clean in
+  eight passes, but its ECO did not finish: with margins of 35 ps and 18 ps it
+  inserted 2,327 hold buffers that legalisation could not place, and with 25 ps
+  and 12 ps its reroute of 2,957 nets left 1,073 markers after two passes and was
+  stopped. It has no final database and no sign-off run, so every tile figure in
+  the table above is still that of `tile-rebuild`, built on the RTL before the
+  activity gates.
 - The tile, laid out again from synthesis as `tile-rebuild` (`runs/tile_rebuild.rst`,
   flow 9a13ce6, GDS stage b912fd3) on the views of `cluster-rebuild`, is not signed
   off. `signoff run signoff/dpc_tile.toml --record` passes 23 checks, among them
@@ -157,20 +175,21 @@ Open:
   of setup and 26.0 ps of hold at SS against flat timing (`tile-rebuild`), because its check arcs
   hold the capturing tile's clock insertion without derate and its one
   clock-to-output arc per output serves hold as well (`doc/checks.rst`).
-- The idle ratio is 19.1% against 15% at SS on the final netlists (`tile-rebuild`). The
-  clusters' free-running clock branch holds most of idle power, then the word
-  switch and the byte-switch link ends, whose gating is cluster RTL. Activity
-  gates on the link ends' and switch buffers' control registers (459 sinks of a
-  cluster's free-running root down to 172) and a swap of low-Vt cells with
-  250 ps of setup slack to regular Vt were built as `cluster-activity`
-  (`runs/cluster_activity.rst`) outside main. With that cluster, built to its final netlist, and the top
-  of `tile-rebuild`, `scripts/idle_power_ratio` gives 13.5% at SS (the flow's
-  parasitics for the cluster). They need both levels built again and signed off.
+- The idle ratio is 13.3% at SS with the activity gates and the regular-Vt swap,
+  within the 15% limit, but it was measured on the tile's routed database before
+  its ECO with estimated parasitics for the top, since the tile has no final
+  netlist (19.1% on the final netlists of `tile-rebuild`). TT was not measured.
+- The cluster's skew at SS is 74.8 ps against the 70 ps of the plan's split:
+  the ECO resized the pad in front of nine early registers to BUFx12f to mend
+  their clock slew, which brought their clock 13 ps earlier.
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
   figure, and the project's own checks that miss.
-- Survivor of the tile's mutant draw: the cluster root gate's test enable,
-  which only scan shift can show; the scan shift simulation covers it on the
-  netlist (`doc/verification.rst`).
+- Survivors of the tile's mutant draw: the cluster root gate's test enable,
+  which only scan shift can show and which the scan shift simulation covers on
+  the netlist; and the reset of cluster 2's loader relay sender, which the
+  `core_reset` run's new check after three cut broadcasts catches in a copy of
+  the RTL but not in the sign-off command's own mutant, for a reason not found
+  (`doc/verification.rst`).
 - Known weaknesses: the switch buffer repeats most of the link receive buffer,
   the tile's cluster instances and loader relays are written out four times,
   the cluster testbench repeats about 46 lines of the tile testbench's link
@@ -186,8 +205,13 @@ Open:
   largest, the tile's rail stacks are taken out of the south strip
   under the spine in the ECO stage rather than by the grid, OpenROAD reads a
   stage's script as it runs, so that a script edited under a running stage can
-  end it early without an error (`runs/cluster_eco.rst`), and `flow/handoff.mk`
-  repeats the view rules of `flow/backend.mk`.
+  end it early without an error (`runs/cluster_eco.rst`), `flow/handoff.mk`
+  repeats the view rules of `flow/backend.mk`, the ECO keeps its two-round mode
+  and the later rounds' hold margin (`eco_later_hold_margin`), which no level
+  uses now, the cluster's drop passes by 0.02 mV at a clock buffer beside quad
+  2's instruction memory, and the ECO's rule that reroutes the pins of cells
+  abutting new ones added the nets of 1,114 cells to the tile's reroute on
+  `tile-activity` (2,957 nets, against 875 on `tile-rebuild`).
 
 ## Using the repository
 
