@@ -164,7 +164,8 @@ draw and 95.0% of the control draw by the tile testbench alone.
 What is not done
 ----------------
 
-The cluster's sign-off was not run, the ratio at TT was not measured, and the
-tile was not built on this cluster's views. The figures above therefore rest on
-the flow's parasitics for the cluster and on the top of tile-rebuild. The RTL
-needs a better test for the new mutant survivor before it lands.
+The figures under Results came from the first ECO with the flow's parasitics
+and the top of tile-rebuild. The tile built on this cluster is recorded in
+``runs/tile_activity.rst``. Its ECO did not finish, so the idle ratio has no
+final-netlist figure. The ratio at TT was not measured. The reset mutant of the
+loader relay's sender still survives the tile's draw (see ``doc/verification.rst``).
