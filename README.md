@@ -200,9 +200,7 @@ Open:
   synthesized check in its frozen form beside the one that simulation reads,
   the scan-flop padding did not cut the first routing pass's markers on M2,
   the ECO stage moves clock gates between leaf buffers without timing the new
-  clock arrival first, its resizing of the buffer of a register kept for setup
-  changed nothing on `tile-rebuild` because both such buffers were already the
-  largest, the tile's rail stacks are taken out of the south strip
+  clock arrival first, the tile's rail stacks are taken out of the south strip
   under the spine in the ECO stage rather than by the grid, OpenROAD reads a
   stage's script as it runs, so that a script edited under a running stage can
   end it early without an error (`runs/cluster_eco.rst`), `flow/handoff.mk`
