@@ -181,7 +181,8 @@ Open:
   netlist (19.1% on the final netlists of `tile-rebuild`). TT was not measured.
 - The cluster's skew at SS is 74.8 ps against the 70 ps of the plan's split:
   the ECO resized the pad in front of nine early registers to BUFx12f to mend
-  their clock slew, which brought their clock 13 ps earlier.
+  their clock slew, which brought their clock ahead of every other group
+  (222.1 ps, where the others start at 237 ps or later).
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
   figure, and the project's own checks that miss.
 - Survivors of the tile's mutant draw: the cluster root gate's test enable,
