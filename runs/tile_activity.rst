@@ -14,7 +14,8 @@ Synthesis to global routing took 12 min on eight threads. Global routing
 ended with setup met and hold at -17.5 ps in the flow's report (-14.0 ps on
 tile-rebuild). The detailed route ran on eleven threads beside the cluster's
 second ECO, its sign-off and a CI run, and took 3 h 29 min (1 h 26 min alone on
-tile-rebuild), with the same markers pass by pass within a few percent:
+tile-rebuild), with markers close to tile-rebuild's pass by pass (13,402,
+3,028, 2,426, 137, 19, 2, 2 and 0 there):
 
 ======  ======  =====  =====  ===  ==  =  =  =
 Pass    1       2      3      4    5   6  7  8
@@ -23,8 +24,9 @@ Run     13,894  3,180  2,562  168  15  9  9  0
 ======  ======  =====  =====  ===  ==  =  =  =
 
 The tile's placement and route used the cluster views of the first ECO of
-``cluster-activity``. The cluster's ECO ran again while the tile routed
-(resized and moved clock pads, 38 nets), and the ECO stage onward used the
+``cluster-activity``. The cluster's ECO ran twice more while the tile
+routed, the second time as signed off (a resized and five moved clock pads, 38
+nets), and the ECO stage onward used the
 final views. A later ``make`` then found the floorplan's inputs changed and
 wrote the floorplan again before it was stopped, so the tile's stage stamps from
 global placement to routing were rewritten by hand to the final views. A clean
