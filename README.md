@@ -16,8 +16,8 @@ drawn by `scripts/cell_density.py` from the database of the run `tile-relay`, fl
 floorplan, was run `tile-route`. The routed replanned tile is `runs/dpc_tile.png`
 (run `tile-rebuild`, drawn by `flow/picture.py` from its GDS with the cluster of
 `cluster-rebuild`; the wide M8 and M9 straps cover most of it), and the routed cluster
-is `runs/dpc_cluster.png` (run `cluster-strap`, whose layout `cluster-keep` changed
-only in 116 nets).
+is `runs/dpc_cluster.png` (run `cluster-activity`, drawn by `flow/picture.py` from
+its GDS at 5109eb8).
 
 The design is specified in [doc/plan.rst](doc/plan.rst) (the plan, with its
 floorplan, clocking, sizes and budgets) and [doc/interface.rst](doc/interface.rst)
