@@ -377,11 +377,6 @@ if {[info exists eco_held_ports]} {
   set_case_analysis 0 [get_ports $eco_held_ports]
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-# A later round repairs hold to its own margin where the level gives one, since its wires are extracted
-# and the first round's margin would buffer every endpoint near its limit again
-if {$eco_round > 1 && [info exists eco_later_hold_margin]} {
-  set eco_hold_margin $eco_later_hold_margin
-}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize only the new, resized and moved cells: the others stay where the router left them

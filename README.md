@@ -205,9 +205,8 @@ Open:
   under the spine in the ECO stage rather than by the grid, OpenROAD reads a
   stage's script as it runs, so that a script edited under a running stage can
   end it early without an error (`runs/cluster_eco.rst`), `flow/handoff.mk`
-  repeats the view rules of `flow/backend.mk`, the ECO keeps its two-round mode
-  and the later rounds' hold margin (`eco_later_hold_margin`), which no level
-  uses now, the cluster's drop passes by 0.02 mV at a clock buffer beside quad
+  repeats the view rules of `flow/backend.mk`, the ECO keeps its two-round mode,
+  which no level uses now, the cluster's drop passes by 0.02 mV at a clock buffer beside quad
   2's instruction memory, and the ECO's rule that reroutes the pins of cells
   abutting new ones added the nets of 1,114 cells to the tile's reroute on
   `tile-activity` (2,957 nets, against 875 on `tile-rebuild`).
