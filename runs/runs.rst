@@ -528,6 +528,17 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0 after 12 routing passes and after the ECO
      - n/a
      - cluster_activity
+   * - cluster-activity, every clock buffer moved
+     - cluster
+     - 32f2966 and beb6d82, on main
+     - routed database of cluster-activity through the ECO of 865da93, which moved all 103 clock buffers within 3 um of a row end beside a macro halo; drop 0.72% (signoff --only ir), but rerouted tree nets up to twice their capacitance and hold missed at FF; replaced by the pad-only move of 5109eb8
+     - 0.0
+     - 0
+     - -29.5 (flow, FF)
+     - 0
+     - 0 after the ECO
+     - n/a
+     - cluster_activity
    * - cluster-activity, ECO again
      - cluster
      - 32f2966 and beb6d82, on main
