@@ -42,6 +42,8 @@ set eco_stack_free {161.4 0.0 176.0 10.0}
 # more than one, and its reroute stopped on pins that its new hold buffers had blocked.
 set eco_rounds 1
 
-# Route the pins beside each new cell again, since the router stopped three times in the second round
-# on pins whose access points the round's new hold buffers had blocked
-set eco_free_neighbours 1
+# Route again only the nets of new, resized and moved cells. Rerouting the pins of every cell that abuts
+# a new one as well (tried on tile-activity against the three DRT-1231 restarts of tile-rounds) added
+# 1,114 neighbours, took the reroute to 2,957 nets and left 1,073 markers after two
+# passes. A pin that loses its access point is handled by the reroute's restart on DRT-1231 instead.
+set eco_free_neighbours 0
