@@ -164,6 +164,8 @@ Code  Operation            Data
                            from the last read beat to it
 1F    loader figure        Two slots, their words per link and a minimum rate. With
                            bit 8 it checks the rate and prints no figure
+20    read beat            With bit 8 it marks the last AXI read beat, else it waits
+                           for the next read beat and then the given cycles
 ====  ===================  ========================================================
 
 Byte links pack four items into each data word, item 0 in bits 7:0. A pattern item ``i`` is
@@ -193,9 +195,9 @@ Runs
 ----
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints ``FIGURE cycles``. Together the runs
-take about 7 s on RTL and about 10 s on the netlist that the mutant check builds, well inside the
-40 s that sign-off allows. The two runs of the cluster testbench (see `Cluster testbench`_) take
-well under a second.
+take about 18 s on RTL and about 27 s on the netlist that the mutant check builds, measured on a
+fully loaded machine, inside the 40 s that sign-off allows. The two runs of the cluster testbench
+(see `Cluster testbench`_) take well under a second.
 
 ==============  ============================================================  ===========================
 Run             Covers                                                        Review finding
@@ -208,7 +210,8 @@ backpressure    Every link filled against held credits, slow and immediate    DR
 sleep           Traffic into and through sleeping clusters, data at the       DR-1, DR-2, DR-3, R2-1,
                 clock stop in every cluster, a DMA read across evaluations    R2-3, R2-5
 idle            Through traffic at a quarter of the link rate, all asleep     Idle power target
-core_reset      Core reset alone in mid-traffic                               DR-11
+core_reset      Core reset alone in mid-traffic and at every cycle of a load  DR-11
+                into a sleeping cluster
 apb_reset       APB reset alone in mid-traffic
 axi_error       ``SLVERR`` and ``DECERR`` on reads and writes
 routes          Rerouted C port, C port between pairs, blocked multicast      DR-5, DR-7
@@ -371,6 +374,16 @@ before the flag edge.
 Three more resets each cut short a 256-row ``LOAD_DMEM`` broadcast while its words stream to every
 cluster, 300, 520 and 790 cycles after it starts. A timed broadcast after them must carry at least
 one word a cycle on every loader link, and 8 rows loaded into cluster 2 must read back intact.
+
+Last, 16 resets each cut short a one-row ``LOAD_DMEM`` into cluster 2 while the cluster sleeps, 0
+to 15 cycles after the command's AXI read beat. The memory model holds the read until the command
+is queued, so each reset falls on a known cycle, and together they cover the command from before
+its header leaves the loader until its last credit has returned. While the cluster wakes for the
+first words, those words hold credits of its loader link and nothing moves on the link, so only a
+credit counter that restarts full in reset gets them back. After each reset a 20-row broadcast
+into cluster 2 is timed against a 4-row one that was timed after a reset with nothing in flight,
+and the two must give at least one word a cycle. Before each command ``SLEEP`` must show cluster 2
+asleep.
 
 apb_reset
 ~~~~~~~~~
@@ -604,16 +617,41 @@ sleep between commands return wrong rows to ``STORE_DMEM`` and cluster 2 never s
 no outcome but the chain contents, and a run that expected it would test the RTL rather than the
 specification.
 
-A draw after the link ends gained their activity gates left one more survivor at the tile. It
-holds the reset of the link sender in cluster 2's loader relay at 0. From the all-ones start that
-sign-off gives every mutant run, the sender's counter starts at 7 with ready set, so it sends, and
-a sender with extra credits never overflows the cluster's loader buffer, whose engine stalls for at
-most about four cycles. Only credits lost across a reset show the fault. The ``core_reset`` run
-now cuts three broadcasts short and then checks the loader's rate. A copy of the RTL whose relay
-sender has its reset tied off fails that check at 0.25 words a cycle from all ones, and stops on an
-APB poll from all zeros and from random starts. The sign-off command's own mutant still passes the
-run, at 1.000 words a cycle (its log at the CI run of abcf5a9), so it stays a survivor of the tile
-draw. Why the two differ was not found.
+A draw after the link ends gained their activity gates left one more survivor at the tile, in
+the reset of the link sender of cluster 2's loader relay. The mutant holds the relay's ``!rst_n``
+at 0, but Yosys folds the double inversion wherever the sender's reset selects a value, so the
+mutant reaches only the enable of the sender's activity gate and the reset value of its ready
+register. The credit counter and ``valid`` still restart whenever the gate passes an edge during
+reset. A copy of the RTL with the relay sender's reset tied off never restarts them, which is why
+that copy failed the earlier check at 0.25 words a cycle while the sign-off command's mutant passed
+at 1.000. The earlier check cut three broadcasts while their words streamed, so in the first cycle
+of each reset the sender had ``valid`` high, a credit coming back and one credit left. Its gate
+opened, and the counter restarted full, as in the design.
+
+The mutant keeps a stale count only when a reset finds the sender idle with credits out, and that
+happens while a sleeping cluster wakes for the first words of a command. The loads into sleeping
+cluster 2 that the ``core_reset`` run now cuts at every cycle reach that state. A probe copy of the
+mutant bench, kept outside the project, shows the sender across the resets around the header, from
+the all-ones start that sign-off uses:
+
+=================  =====================  ======================  =====================
+Reset, cycles      Cycles from the        Credits after reset,    Loader rate after,
+after read beat    header's valid         mutant and design       mutant and design
+=================  =====================  ======================  =====================
+3                  0                      4 and 4                 1.000 and 1.000
+4                  1                      3 and 4                 0.711 and 1.000
+5                  2                      2 and 4                 0.444 and 1.000
+6                  3                      4 and 4                 1.000 and 1.000
+=================  =====================  ======================  =====================
+
+At 3 cycles the header's ``valid`` opens the gate in the reset's first cycle. At 4 and 5 cycles the
+header waits in the sleeping cluster, the gate stays shut through the reset and the count stands,
+and the timed broadcast after the reset fails. The count at 5 cycles starts from the 3 credits
+that the reset before left. At 6 cycles the first data word stands at the head of the relay's
+buffer in the reset's first cycle, which opens the gate and repairs the count, so each reset needs
+a timed broadcast of its own. The mutant fails the run from all ones and from random starts. From
+all zeros the gate never opens in the first reset, so the sender keeps a count of 0 and the run
+stops on an APB poll of its first load.
 
 A later draw at the cluster level left eight more survivors. Six now fail the ``isa`` run, in
 its directed part.

@@ -24,7 +24,7 @@ OP_WINDOW_START, OP_WINDOW_END, OP_FIGURE_RATE, OP_RATE_CHECK = 0x11, 0x12, 0x13
 OP_CORE_RESET, OP_APB_RESET, OP_CLEAR_LINKS, OP_CHECK_IRQ, OP_CHECK_COUNT, OP_CHECK_CREDITS = (
     0x15, 0x16, 0x17, 0x18, 0x19, 0x1A)
 OP_CLOCK_PINS = 0x1C
-OP_CLOCK_ENABLE, OP_LOADER_SPAN, OP_LOADER_FIGURE = 0x1D, 0x1E, 0x1F
+OP_CLOCK_ENABLE, OP_LOADER_SPAN, OP_LOADER_FIGURE, OP_READ_BEAT = 0x1D, 0x1E, 0x1F, 0x20
 HOLD = 0xFFFF
 
 # clk and pclk pins in the scan_clock run
@@ -422,30 +422,45 @@ def set_workload_routes(scenario, byte_streams=True):
             scenario.configure(0xC, BROUTE0 + switch, route(n=LOCAL))
 
 
-def loader_rate(scenario, clusters, figure, generator, report=True):
-    """Time two broadcasts of 256 and 128 data rows, each from its last AXI read beat to the write
-    request of a one-row store queued behind it. The difference holds the sending alone. Without
-    report the rate is checked but printed as no figure."""
-    slots = (2 * figure, 2 * figure + 1)
-    lengths = (256, 128)
+def loader_span(scenario, clusters, slot, rows, generator, hold_reads=False):
+    """Time a broadcast of data rows from its last AXI read beat to the write request of a one-row
+    store queued behind it. A broadcast too short to outlast the store's APB writes needs
+    hold_reads, which keeps the memory model from taking the read until the store is queued."""
     lowest = clusters & -clusters
-    for slot, rows in zip(slots, lengths):
-        data = data_bytes(random_rows(generator, rows))
-        source = scenario.allocate(len(data))
-        target = scenario.allocate(16)
-        scenario.mem_write(source, data)
-        scenario.emit(OP_LOADER_SPAN, 0x100 | slot, comment=f"mark loader span {slot}")
-        scenario.descriptor(LOAD_DMEM, clusters, quads=0, row=0, count=rows - 1, address=source, check=False)
-        scenario.descriptor(STORE_DMEM, lowest, quads=0, row=0, count=0, address=target, check=False)
-        scenario.apb_read(STATUS, QUEUE_FULL, mask=QUEUE_FULL, comment="the store waits behind the broadcast")
-        scenario.emit(OP_LOADER_SPAN, slot, [20000], comment=f"loader span {slot}")
-        scenario.apb_poll(STATUS, BUSY, 0, comment="wait for both descriptors")
-        scenario.apb_read(STATUS, scenario.loader.status_word(), comment="descriptor status")
-        scenario.mem_check(target, 16)
-        scenario.apb_write(STATUS, DONE, comment="clear DONE")
+    data = data_bytes(random_rows(generator, rows))
+    source = scenario.allocate(len(data))
+    target = scenario.allocate(16)
+    scenario.mem_write(source, data)
+    scenario.emit(OP_LOADER_SPAN, 0x100 | slot, comment=f"mark loader span {slot}")
+    if hold_reads:
+        scenario.axi_config(ready_percent=0)
+    scenario.descriptor(LOAD_DMEM, clusters, quads=0, row=0, count=rows - 1, address=source, check=False)
+    scenario.descriptor(STORE_DMEM, lowest, quads=0, row=0, count=0, address=target, check=False)
+    scenario.apb_read(STATUS, QUEUE_FULL, mask=QUEUE_FULL, comment="the store waits behind the broadcast")
+    if hold_reads:
+        scenario.axi_config()
+    scenario.emit(OP_LOADER_SPAN, slot, [20000], comment=f"loader span {slot}")
+    scenario.apb_poll(STATUS, BUSY, 0, comment="wait for both descriptors")
+    scenario.apb_read(STATUS, scenario.loader.status_word(), comment="descriptor status")
+    scenario.mem_check(target, 16)
+    scenario.apb_write(STATUS, DONE, comment="clear DONE")
+
+
+def loader_figure(scenario, figure, slots, lengths, report=True):
+    """Words per link cycle from two spans: the difference holds the sending alone. Without report
+    the rate is checked but printed as no figure."""
     words = [1 + 4 * rows for rows in lengths]
     scenario.emit(OP_LOADER_FIGURE, figure | (0 if report else 0x100), list(slots) + words + [1000],
                   comment="loader words per link cycle")
+
+
+def loader_rate(scenario, clusters, figure, generator, report=True):
+    """Time two broadcasts of 256 and 128 data rows and check or print their rate."""
+    slots = (2 * figure, 2 * figure + 1)
+    lengths = (256, 128)
+    for slot, rows in zip(slots, lengths):
+        loader_span(scenario, clusters, slot, rows, generator)
+    loader_figure(scenario, figure, slots, lengths, report)
 
 
 def gen_workload():
@@ -1379,6 +1394,12 @@ def check_reset_values(scenario):
 # Cycles from the start of a broadcast of 256 data rows to the reset that cuts it short
 CUT_BROADCAST_WAITS = (300, 520, 790)
 
+# Cycles from the read beat of a one-row load into sleeping cluster 2 to the reset that cuts it,
+# from before its header leaves the loader until its last credit has returned
+SLEEPING_LOAD_WAITS = range(16)
+SLEEPING_REFERENCE_ROWS = 4
+SLEEPING_CHECK_ROWS = 20
+
 
 def gen_core_reset():
     scenario = Scenario("core_reset", watchdog=60000)
@@ -1435,6 +1456,33 @@ def gen_core_reset():
     rows = random_rows(generator, 8)
     scenario.load_data(0x4, 2, rows)
     scenario.store_data(2, 2, 0, len(rows))
+
+    # Cut loads into sleeping cluster 2 at every cycle. Words that the cluster has not yet taken
+    # hold the loader link's credits, and no word moves on the link, so only a counter that
+    # restarts full in reset gets them back. Each reset is followed by a timed broadcast into
+    # cluster 2, against a reference timed after a reset with nothing in flight.
+    scenario.note("core_reset: loads into sleeping cluster 2 cut short at every cycle")
+    reference_slot, check_slot = 2, 3
+    lengths = (SLEEPING_CHECK_ROWS, SLEEPING_REFERENCE_ROWS)
+    scenario.core_reset(2)
+    loader_span(scenario, 0x4, reference_slot, SLEEPING_REFERENCE_ROWS, generator, hold_reads=True)
+    for wait in SLEEPING_LOAD_WAITS:
+        scenario.note(f"core_reset: reset {wait} cycles after the read beat of a load into sleeping cluster 2")
+        data = data_bytes(random_rows(generator, 1))
+        where = scenario.allocate(len(data))
+        scenario.mem_write(where, data)
+        scenario.apb_read(SLEEP, 0, mask=0x4, comment="cluster 2 asleep")
+
+        # Hold the read until the load is queued, so that the reset is timed from its beat
+        scenario.emit(OP_READ_BEAT, 0x100, comment="mark the last read beat")
+        scenario.axi_config(ready_percent=0)
+        scenario.descriptor(LOAD_DMEM, 0x4, quads=0, row=0, count=0, address=where, check=False)
+        scenario.axi_config()
+        scenario.emit(OP_READ_BEAT, 0, [wait, 2000], comment=f"{wait} cycles after the read beat")
+        scenario.core_reset(2)
+
+        loader_span(scenario, 0x4, check_slot, SLEEPING_CHECK_ROWS, generator, hold_reads=True)
+        loader_figure(scenario, 0, (check_slot, reference_slot), lengths, report=False)
     scenario.end()
     return scenario
 

@@ -56,6 +56,7 @@ module dpc_tile_tb;
   localparam logic [7:0] OP_CLOCK_PINS     = 8'h1C;
   localparam logic [7:0] OP_LOADER_SPAN    = 8'h1E;
   localparam logic [7:0] OP_LOADER_FIGURE  = 8'h1F;
+  localparam logic [7:0] OP_READ_BEAT      = 8'h20;
 
   // Clocks and resets
   real  period_ns = 1.111;
@@ -738,6 +739,9 @@ module dpc_tile_tb;
   longint unsigned loader_span [4];
   int unsigned     loader_mark_bursts [4];
 
+  // Last AXI read beat before a descriptor, the anchor of a timed reset
+  longint unsigned read_beat_mark = 0;
+
   // Core reset in mid-traffic. The APB probe is placed against the pclk edge at which the
   // synchronized reset flag clears. Variant 1 ends its first access cycle on that edge and expects
   // an error response, and variant 2 starts its access phase there and expects a normal one.
@@ -1162,6 +1166,24 @@ module dpc_tile_tb;
             $display("FIGURE %s %0.3f", names[arg[0]], rate);
           if (rate < minimum)
             fail($sformatf("the loader carried %0.3f words a cycle on each link, expected at least %0.3f", rate, minimum));
+        end
+        OP_READ_BEAT: begin
+          if (arg[8]) begin
+            read_beat_mark = u_memory.last_read_tick;
+          end else begin
+            longint unsigned delay, limit, beat;
+            delay = next_word();
+            limit = cycle + next_word();
+
+            // Poll between ticks, after the memory model has taken the beat
+            while (u_memory.last_read_tick == read_beat_mark && cycle < limit)
+              @(negedge tick);
+            beat = u_memory.last_read_tick;
+            if (beat == read_beat_mark)
+              fail("no AXI read beat arrived after the mark");
+            while (u_memory.ticks < beat + delay)
+              @(negedge tick);
+          end
         end
         default: begin
           fail($sformatf("unknown script operation %h at word %0d", op, pc - 1));
