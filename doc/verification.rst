@@ -195,9 +195,9 @@ Runs
 ----
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints ``FIGURE cycles``. Together the runs
-take about 18 s on RTL and about 27 s on the netlist that the mutant check builds, measured on a
-fully loaded machine, inside the 40 s that sign-off allows. The two runs of the cluster testbench
-(see `Cluster testbench`_) take well under a second.
+take about 14 s on RTL and about 22 s on the netlist that the mutant check builds, measured by the
+sign-off command on a loaded machine, inside the 40 s that sign-off allows. The two runs of the
+cluster testbench (see `Cluster testbench`_) take well under a second.
 
 ==============  ============================================================  ===========================
 Run             Covers                                                        Review finding
@@ -651,7 +651,9 @@ that the reset before left. At 6 cycles the first data word stands at the head o
 buffer in the reset's first cycle, which opens the gate and repairs the count, so each reset needs
 a timed broadcast of its own. The mutant fails the run from all ones and from random starts. From
 all zeros the gate never opens in the first reset, so the sender keeps a count of 0 and the run
-stops on an APB poll of its first load.
+stops on an APB poll of its first load. In the sign-off command's tile draw the mutant is now
+caught by ``core_reset``, which leaves 29 of 30 caught and 20 of 20 in control logic, with the
+test enable of cluster 0's root clock gate as the only survivor.
 
 A later draw at the cluster level left eight more survivors. Six now fail the ``isa`` run, in
 its directed part.

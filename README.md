@@ -66,9 +66,9 @@ fakeram macros (typical-only views) is an estimate.
 | Byte adds per cluster cycle | 8 | 8 | d9e29a5, workload |
 | INT16 MACs per cluster cycle | 2 | 2 | d9e29a5, workload |
 | Words per link cycle | 1 | 1.0 | d9e29a5, workload |
-| Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | abbfb3d, `make bench` |
+| Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | fd5a74b, `make bench` |
 | Loader words per link cycle | 1 | 1.000 to four clusters and to one | cedfb65, `make bench`, loader |
-| Mutants caught, tile draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (survivors: the cluster root gate's test enable, and the reset of cluster 2's loader relay sender) | abcf5a9, `signoff` mutants in the CI run |
+| Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the cluster root gate's test enable) | fd5a74b, `signoff` bench and mutants |
 | Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (96.7% and 95.0% by the tile testbench alone) | 5109eb8, `signoff` mutants on `cluster-activity` |
 | Line and branch coverage | 90% each | 98.9% of lines, 97.9% of branches | abcf5a9, `signoff` coverage in the CI run |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 46,192 routed with clock and hold buffers | 24fb24a synthesis, `cluster-strap` |
