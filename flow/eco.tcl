@@ -206,27 +206,41 @@ if {$eco_round == 1} {
   }
   set rehung [lsort -unique $rehung]
 
-  # Give a clock buffer the level's strong clock cell where a register behind it sees more clock slew
-  # at SS than the level's bound. On cluster-activity a BUFx4 pad that the tree stage put in front of
-  # nine early registers across 55 um of the root branch gave 67.2 ps at TT against the limit of 60.
+  # Give a clock buffer a stronger clock cell where a register behind it sees more clock slew at SS
+  # than the level's bound. On cluster-activity a BUFx4 pad that the tree stage put in front of nine
+  # early registers across 55 um of the root branch gave 67.2 ps at TT against the limit of 60. The
+  # level lists its clock cells from weak to strong, and the buffer takes the first whose worst slew
+  # behind it, timed on the extracted wires with the cell in place, is under the level's target: the
+  # strongest cell took those nine registers 75 ps ahead of the cluster's latest (skew limit 70 ps).
   if {[info exists eco_clock_resize_slew]} {
-    set strong_master [[$block getDb] findMaster $eco_clock_strong_cell]
-    set resized 0
-    foreach buffer [$block getInsts] {
-      set master [$buffer getMaster]
-      if {![string match BUF* [$master getName]] || $master eq $strong_master} continue
-      set net [[$buffer findITerm Y] getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set ladder {}
+    foreach name $eco_clock_resize_cells {
+      lappend ladder [[$block getDb] findMaster $name]
+    }
+    proc worst_clock_slew {net} {
       set worst 0.0
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
-      if {$worst <= $eco_clock_resize_slew} continue
-      puts [format "eco: %s resized from %s to %s, clock slew %.1f ps at SS behind it" [$buffer getName] \
-        [$master getName] $eco_clock_strong_cell $worst]
-      $buffer swapMaster $strong_master
+      return $worst
+    }
+    set resized 0
+    foreach buffer [$block getInsts] {
+      set master [$buffer getMaster]
+      if {![string match BUF* [$master getName]] || $master eq [lindex $ladder end]} continue
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set before [worst_clock_slew $net]
+      if {$before <= $eco_clock_resize_slew} continue
+      foreach cell $ladder {
+        $buffer swapMaster $cell
+        set after [worst_clock_slew $net]
+        if {$after <= $eco_clock_resize_target} break
+      }
+      puts [format "eco: %s resized from %s to %s, clock slew behind it %.1f ps at SS, %.1f ps after" \
+        [$buffer getName] [$master getName] [[$buffer getMaster] getName] $before $after]
       incr resized
     }
     puts "eco: $resized clock buffers resized"

@@ -14,11 +14,14 @@ set eco_slew_margin 15
 set eco_vt_swap_slack 250
 set eco_vt_swap_slew 200
 
-# Clock buffers behind which a register's clock slew exceeds 80 ps at SS take the strongest clock cell.
-# The slew at SS was 1.43 times that at TT on cluster-activity, so 80 ps keeps TT near 56 ps, under the
-# limit of 60.
+# Clock buffers behind which a register's clock slew exceeds 80 ps at SS take the weakest clock cell that
+# brings it under 70 ps. The slew at SS was 1.43 times that at TT on cluster-activity, so 70 ps keeps TT
+# near 49 ps, under the limit of 60 with room for the rerouted wires; a weaker cell keeps the registers
+# behind it closer to the cluster's latest clock arrival.
 set eco_clock_resize_slew 80.0
-set eco_clock_strong_cell BUFx12f_ASAP7_75t_L
+set eco_clock_resize_target 70.0
+set eco_clock_resize_cells {BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L}
 
 # Clock pads, which the tree stage stacks at their driver, stand at least 3 um from a row end beside a
 # macro's halo

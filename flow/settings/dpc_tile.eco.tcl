@@ -20,10 +20,10 @@ set eco_clock_split_slew 45.0
 # (89.4 ps), so a register whose clock slew at SS exceeds 60 ps gets its own buffer all the same
 set eco_clock_slew_bound 60.0
 
-# Clock buffers behind which a register's clock slew exceeds 80 ps at SS take the strongest clock cell,
-# as at the cluster
+# Clock buffers behind which a register's clock slew exceeds 80 ps at SS take the strongest clock cell
 set eco_clock_resize_slew 80.0
-set eco_clock_strong_cell BUFx12f_ASAP7_75t_SL
+set eco_clock_resize_target 80.0
+set eco_clock_resize_cells {BUFx12f_ASAP7_75t_SL}
 
 # scan_mode reaches both test muxes and the four clusters without a buffer, and its slew reached
 # 0.47 ns at SS on tile-scan-route
