@@ -161,11 +161,53 @@ tree buffer beside the same memory (``clkbuf_3_4__f``, 6.98 mV at (106.056,
 28.35)), so this spot stays the cluster's weakest. Mutants: 96.7% of the general
 draw and 95.0% of the control draw by the tile testbench alone.
 
+Weakest sufficient clock cell
+-----------------------------
+
+The resize to BUFx12f took the nine registers behind the pad to 222.1 ps at SS,
+against 237 ps or later for every other group, and the cluster's skew to 74.8 ps
+with sign-off's parasitics (limit 70 ps of the plan's split). The ECO now tries
+the level's clock cells from weak to strong (BUFx5, BUFx6f, BUFx8, BUFx10,
+BUFx12f) and keeps the first under which the worst clock slew behind the buffer,
+timed on the extracted wires with the cell swapped in, is at most 70 ps at SS.
+The pad took BUFx6f:
+
+::
+
+    eco: clkpad_2_01768 resized from BUFx4_ASAP7_75t_L to BUFx6f_ASAP7_75t_L, clock slew behind it 95.5 ps at SS, 67.7 ps after
+    eco: 12 new, resized or moved cells
+    eco: 34 nets to route again
+
+The stage ran again from the routed database at 0cff895 on three threads beside
+the tile's ECO (55 min). The reroute of 34 nets reached 0 markers in four passes
+(200, 12, 6, 0), and the flow's report gives setup met and hold +11.2 ps. The
+run is ``cluster-activity`` still, at 0cff895. ``signoff run
+signoff/dpc_cluster.toml -j 3 --record`` gives SIGNOFF PASS with 28 checks.
+
+=========================  ==================  ==================
+Cluster                    ECO of 5109eb8      ECO of 0cff895
+=========================  ==================  ==================
+Resized pad                BUFx12f             BUFx6f
+Clock slew at TT           met                 53.8 ps (limit 60)
+Skew at SS                 74.8 ps             67.6 ps
+Insertion at SS            297.0 ps            297.0 ps
+Skew at FF                 50.8 ps             49.5 ps
+Setup at SS                +29.6 ps            +31.4 ps
+Hold at FF                 +9.4 ps             +9.4 ps
+Drop, VDD and VSS          0.997%, 0.905%      0.997%, 0.905%
+Result                     SIGNOFF PASS        SIGNOFF PASS
+=========================  ==================  ==================
+
+Skew and insertion come from ``scripts/clock_report dpc_cluster`` with sign-off's
+parasitics. The earliest registers are now the cluster's ungrouped ones at 229.3
+ps at SS. The timing view's minimum clock tree path at SS rose from 171.7 to 178.7
+ps, its maximum stayed at 249.5 ps, and the clock-to-output arcs moved by less
+than 0.1 ps. The LEF is unchanged. The drop still passes by 0.02 mV at
+``clkbuf_3_4__f`` beside quad 2's instruction memory.
+
 What is not done
 ----------------
 
 The figures under Results came from the first ECO with the flow's parasitics
 and the top of tile-rebuild. The tile built on this cluster is recorded in
-``runs/tile_activity.rst``. Its ECO did not finish, so the idle ratio has no
-final-netlist figure. The ratio at TT was not measured. The reset mutant of the
-loader relay's sender still survives the tile's draw (see ``doc/verification.rst``).
+``runs/tile_activity.rst``. The ratio at TT was not measured.

@@ -550,6 +550,17 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0 after the ECO's four passes over 38 nets
      - n/a
      - cluster_activity
+   * - cluster-activity, weakest sufficient clock cell
+     - cluster
+     - 32f2966 and beb6d82, on main
+     - routed database of cluster-activity through the ECO of 0cff895, which resizes a clock buffer to the weakest clock cell that brings the slew behind it under 70 ps at SS (the pad took BUFx6f, not BUFx12f); skew 67.6 ps at SS, 49.5 ps at FF (74.8 and 50.8 before); SIGNOFF PASS with 28 checks
+     - +31.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 after the ECO's four passes over 34 nets
+     - n/a
+     - cluster_activity
    * - tile-activity
      - tile
      - 32f2966 and beb6d82
