@@ -391,6 +391,12 @@ if {[info exists eco_held_ports]} {
   set_case_analysis 0 [get_ports $eco_held_ports]
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+
+# Repair hold in a later round to the level's own margin for it, since the first round's margin covers
+# the reroute of every cell that round added, and in a later round it buffers hundreds of paths that meet
+if {$eco_round > 1 && [info exists eco_later_hold_margin]} {
+  set eco_hold_margin $eco_later_hold_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize only the new, resized and moved cells: the others stay where the router left them

@@ -38,9 +38,12 @@ set eco_route_passes 10
 # 100 of them against VDD and VSS stacks
 set eco_stack_free {161.4 0.0 176.0 10.0}
 
-# Repair once. A second round on the first round's extracted wires (tile-rounds) needs about an hour
-# more than one, and its reroute stopped on pins that its new hold buffers had blocked.
-set eco_rounds 1
+# Repair a second time on the extraction of the first round's wires. The first round times its new
+# repair buffers without wires, and on tile-activity the reroute gave two of them on the core reset's
+# net 68 and 70 ps of wire delay, so setup fell from +25.0 to -33.9 ps at five clock gates' enables.
+# The second round repairs hold only where it misses.
+set eco_rounds 2
+set eco_later_hold_margin 0
 
 # Route again only the nets of new, resized and moved cells. Rerouting the pins of every cell that abuts
 # a new one as well (tried on tile-activity against the three DRT-1231 restarts of tile-rounds) added
