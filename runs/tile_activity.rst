@@ -63,11 +63,113 @@ tile-rebuild   4,214  378    249
 =============  =====  =====  =====
 
 The first two passes took 28 and 38 min on fourteen threads with other jobs
-beside them, and the stage was still in its third pass when the work
-was landed, so the tile has no ECO result, final database or sign-off run. The
-rule that routes the pins of every cell abutting a new one again added the nets
-of 1,114 cells, and 2,957 nets against 875 on tile-rebuild are the likely cause
-of the slow start. No DRT-1231 stop occurred.
+beside them, and the stage was stopped in its third pass. The rule that routes
+the pins of every cell abutting a new one again added the nets of 1,114 cells,
+and 2,957 nets against 875 on tile-rebuild are the likely cause of the slow
+start. No DRT-1231 stop occurred.
+
+The stage ran a third time without that rule (1605f30, twelve threads, beside
+the cluster's third ECO on three). The repair was the same as before, cell for
+cell, and 1,938 nets were routed again, to 0 markers in seven passes in 2 h 26
+min. The first pass still covers the whole tile and took about 45 min:
+
+=============  =====  ===  ===  ==  =  =  =
+Pass           1      2    3    4   5  6  7
+=============  =====  ===  ===  ==  =  =  =
+Markers        6,007  546  371  19  7  7  0
+=============  =====  ===  ===  ==  =  =  =
+
+Its report on the extraction of the new wires gives setup -33.9 ps at SS and
+hold -7.3 ps (both corners in one session), against +25.0 ps of setup before the
+reroute. The five setup misses run from the core reset register ``core_rst_n``
+to the enables of five of the top's clock gates, whose clock arrives at 347.5 ps
+while the register's arrives at 573.6 ps. On that net two of the ECO's slew
+buffers, timed without wires when they were inserted, got 68.2 and 70.1 ps of
+wire delay::
+
+                   207.5   68.2 1111.4 ^ load_slew2159/A (BUFx24_ASAP7_75t_SL)
+                   213.6   70.1 1327.3 ^ _19002_/B (AND2x4_ASAP7_75t_SL)
+                                 -33.9   slack (VIOLATED)
+
+Sign-off
+--------
+
+The tile's stage stamps from the floorplan to the ECO were rewritten by hand
+to the cluster's views of 0cff895 (``runs/cluster_activity.rst``), whose only
+change is the pad resized to BUFx6f. Its LEF is unchanged, and its timing views
+differ by 7 ps in the minimum clock tree path and by less than 0.1 ps in every
+arc. ``signoff run signoff/dpc_tile.toml -j 6 --record`` then read the tile's
+final database with the cluster's final netlist and parasitics:
+
+::
+
+    FAIL  electrical   12 of 14 items passed
+    OPEN  slack        39 of 42 items passed
+    OPEN  clocks       11 of 13 items passed
+    OPEN  parasitics   0 of 3 items passed
+    SIGNOFF FAIL dpc_tile (not signed off): 26 passed; failed: electrical; open: parasitics, slack, clocks
+
+Routing, DRC (258 rules, 0 markers), LVS, IR, gate-level simulation, coverage
+and both mutant draws pass. The electrical check failed only on the pending row
+for slew, since no pin misses its slew limit any more. The row was removed.
+
+==============================  ======================  ======================
+Tile sign-off                   tile-rebuild            tile-activity
+==============================  ======================  ======================
+Setup at SS                     -13.5 ps, 2 endpoints   -33.9 ps, 5 endpoints
+Hold at FF                      -3.6 ps, 8 endpoints    -3.4 ps, 4 endpoints
+Clock slew at TT                89.4 ps, 2 pins         64.7 ps, 2 pins
+Slew                            2 pins over 320 ps      met
+Drop, VDD and VSS               1.87%, 1.82%            1.81%, 1.76%
+Router and DRC markers          0                       0
+==============================  ======================  ======================
+
+The hold misses lie on scan inputs in the loader (``u_loader.reply_row[0]`` to
+``u_loader.fill_reading``, -3.4 ps). The two clock slew misses lie behind
+``clkpad_3_223044``, which the ECO had resized to BUFx12f for 98.6 ps at SS. It
+drives 29 registers in a column 19 um tall beside the west staging lane, and
+its slew is set by the wire, so the slew at TT (64.7 ps) is close to that at SS
+(69.5 ps in the ECO's report) rather than the 1.43 times smaller that the
+resize bound of 80 ps at SS assumes.
+
+Second ECO round
+----------------
+
+The ECO then ran a second round (eco_rounds 2) on the extraction of the first
+round's wires, from the first round's database, on eight threads, with the
+cluster's views of 0cff895 and a hold margin of 0 ps for that round. It
+repaired 7 slew pins (9 buffers), setup from -33.9 to +25.5 ps and added 4
+hold buffers, and routed 28 nets again to 0 markers in six passes (609, 83,
+50, 6, 6, 0) in about 1 h 45 min. Its session with both corners loaded still
+read -15.4 ps of hold at the port ``mesh_e0_word_o_data[3]``, which no buffer
+can mend and which sign-off, one corner at a time, does not find (output hold
++11.8 ps at FF). The round ran by hand from the first round's database, which the
+flow's stage with eco_rounds 2 produces as its first round, and its stamp was
+rewritten to the settings of this commit.
+
+``signoff run signoff/dpc_tile.toml -j 14 --record`` on the final database
+after the views were rebuilt from it:
+
+::
+
+    OPEN  slack        40 of 42 items passed
+    OPEN  clocks       11 of 13 items passed
+    SIGNOFF OPEN dpc_tile (not signed off): 26 passed; open: parasitics, slack, clocks, electrical
+
+==============================  ======================  ======================
+Tile sign-off                   one ECO round           two ECO rounds
+==============================  ======================  ======================
+Setup at SS                     -33.9 ps, 5 endpoints   +9.1 ps
+Hold at FF                      -3.4 ps, 4 endpoints    -0.9 ps, 1 endpoint
+Clock slew at TT                64.7 ps, 2 pins         64.6 ps, 2 pins
+Drop, VDD and VSS               1.81%, 1.76%            1.81%, 1.76%
+Result                          FAIL (stale row)        OPEN
+==============================  ======================  ======================
+
+Every check that the pending list does not name passes, DRC and LVS among them.
+The open items are the hold miss (``u_apb_regs.access_data[19]`` into the scan
+input of ``access_data[15]``, -0.9 ps at FF in both modes), the clock slew
+behind ``clkpad_3_223044`` and the two tool rows on the abutted mesh ports.
 
 Idle ratio
 ----------
@@ -112,7 +214,8 @@ replaced, split by distance, would keep both.
 What was not run
 ----------------
 
-The tile's ECO, final stage, GDS, sign-off, clock report, flat timing, edge hop,
-layout targets and scan shift simulation were not run on ``tile-activity``. The
-figures of the tile in the README remain those of ``tile-rebuild``, built on the
-RTL before the activity gates.
+The project's own checks (clock report, layout targets, flat timing, edge hop,
+idle ratio, scan shift simulation and mesh ports) ran on the final database of
+the first ECO round, with that round's sign-off parasitics, and not after the
+second round, which changed 15 cells and 28 nets. The idle ratio there is 13.3%
+at SS (6.96 of 52.20 mW) and 9.8% at TT, on final netlists of both levels.
