@@ -50,10 +50,11 @@ built again from synthesis with `make` on the flow of 9a13ce6 as `cluster-rebuil
 and `tile-rebuild` (`runs/tile_rebuild.rst`): the cluster came out with the same
 sign-off figures as `cluster-keep` and passes all 28 checks again, and the tile
 routed as `tile-pins` had. On the current RTL, with activity gates in the link
-ends, the cluster was built as `cluster-activity` and signed off at 5109eb8, and
-the tile built on it as `tile-activity` did not finish its ECO
-(`runs/tile_activity.rst`), so the tile's figures below are those of
-`tile-rebuild`. The run `tile-route` is
+ends, the cluster was built as `cluster-activity` and signed off at 0cff895, and
+the tile built on it as `tile-activity` was taken through two ECO rounds and
+`signoff run` at ba03ba7 (`runs/tile_activity.rst`), which leaves one hold miss of
+0.9 ps, clock slew on two pins and the two tool rows open. Figures that name
+`tile-rebuild` are from the tile on the earlier RTL. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
 routed as `tile-scan-route`, and its power grid was redrawn and probed on that
@@ -69,30 +70,30 @@ fakeram macros (typical-only views) is an estimate.
 | Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | fd5a74b, `make bench` |
 | Loader words per link cycle | 1 | 1.000 to four clusters and to one | cedfb65, `make bench`, loader |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the cluster root gate's test enable) | fd5a74b, `signoff` bench and mutants |
-| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (96.7% and 95.0% by the tile testbench alone) | 5109eb8, `signoff` mutants on `cluster-activity` |
+| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (96.7% and 95.0% by the tile testbench alone) | 0cff895, `signoff` mutants on `cluster-activity` |
 | Line and branch coverage | 90% each | 98.9% of lines, 97.9% of branches | abcf5a9, `signoff` coverage in the CI run |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 46,192 routed with clock and hold buffers | 24fb24a synthesis, `cluster-strap` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 12,496 at synthesis with the loader relays and clock gate (9,805 before), 21,820 routed with clock, repair and hold buffers | 50c645e synthesis, `tile-rebuild` (`scripts/layout_targets`) |
 | Tile cells | about 123,000 | 147,465 at synthesis, 206,588 routed | 24fb24a, `cluster-rebuild`, `tile-rebuild` (`scripts/layout_targets`) |
 | Cluster utilization | 54% | 54.0% at floorplan, 58.9% routed | `cluster-strap`, `scripts/layout_targets` |
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
-| Setup at SS, cluster | met | +29.6 ps at SS, met in both modes at every corner | `cluster-activity` at 5109eb8, `signoff` slack |
-| Hold, cluster | met at SS and FF | +9.4 ps at FF, +17.8 ps at TT, +28.4 ps at SS, in both modes | `cluster-activity` at 5109eb8, `signoff` slack |
-| Setup and hold, tile | met at SS and FF | setup -13.5 ps at SS on 2 endpoints (the loader's send pointer into the staging buffer's write data, and `core_rst_n` into a clock gate's enable at -2.7 ps), hold -3.6 ps at FF on 8 in both modes (a loader receive entry into a scan input) (misses); -96.6 ps and -12.0 ps on `tile-grid-route` | `tile-rebuild`, `signoff` slack at 9a13ce6 |
-| Routing, DRC, LVS, cluster | clean | 0 router markers after 12 passes, and 0 after the ECO rerouted 38 nets in four passes; `signoff` routing, drc and lvs pass | `cluster-activity` at 5109eb8 |
-| Routing, DRC, LVS, tile | clean | 0 router markers after eight passes in 1 h 26 min, and 0 after the ECO's seven passes over 875 nets; `signoff` routing, LVS (no short, no open) and DRC (0 markers on the 260 windows that it draws of 1,296) pass (761 markers, 56 shorts and V6 spacing at the rail vias on `tile-grid-route`) | `tile-rebuild`, `signoff` at 9a13ce6 with the GDS stage of b912fd3 |
+| Setup at SS, cluster | met | +31.4 ps at SS, met in both modes at every corner | `cluster-activity` at 0cff895, `signoff` slack |
+| Hold, cluster | met at SS and FF | +9.4 ps at FF, in both modes | `cluster-activity` at 0cff895, `signoff` slack |
+| Setup and hold, tile | met at SS and FF | setup +9.1 ps at SS, met at every corner; hold -0.9 ps at FF on 1 endpoint in `func` and `shift` (`u_apb_regs.access_data[19]` into a scan input), open | `tile-activity` (two ECO rounds) at ba03ba7, `signoff` slack |
+| Routing, DRC, LVS, cluster | clean | 0 router markers after 12 passes, and 0 after the ECO rerouted 34 nets in four passes; `signoff` routing, drc and lvs pass | `cluster-activity` at 0cff895 |
+| Routing, DRC, LVS, tile | clean | 0 router markers after eight passes, 0 after the first ECO round's seven passes over 1,938 nets and the second round's six over 28 nets; `signoff` routing, LVS and DRC (0 markers) pass | `tile-activity` (two ECO rounds) at ba03ba7 |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
-| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 297.0 ps and 74.8 ps at SS (skew misses by 4.8 ps, at nine registers behind a pad that the ECO resized for clock slew), 180.9 ps and 50.8 ps at FF; 305.8 ps and 69.3 ps at SS on `cluster-rebuild` | `cluster-activity`, `scripts/clock_report dpc_cluster` at 734e1b7 |
-| Top insertion, matching | 255 ps, 30 ps | 222.2 ps to the latest cluster pin at SS (150.5 ps at FF), pins matched within 10.0 ps (12.2 ps at FF) | `tile-rebuild`, `scripts/clock_report` at 9a13ce6 (`runs/clock_report.txt`) |
-| Tile insertion, skew | 595 ps, 100 ps | 544.8 ps and 96.1 ps of skew at SS, 376.5 ps and 100.7 ps at FF (skew misses at FF by 0.7 ps; 121.6 ps and 112.0 ps on `tile-grid-route`) | `tile-rebuild` with `cluster-rebuild`, `scripts/clock_report` at 9a13ce6 |
-| Hold buffers | under 10% of cell area | cluster 9.52%; top's own 13.78% (miss) | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
+| Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 297.0 ps and 67.6 ps at SS, 180.9 ps and 49.5 ps at FF | `cluster-activity` at 0cff895, `scripts/clock_report` with sign-off's parasitics |
+| Top insertion, matching | 255 ps, 30 ps | 221.8 ps to the latest cluster pin at SS (144.9 ps at FF), pins matched within 16.6 ps (7.0 ps at FF) | `tile-activity` after one ECO round, c3ac797, `scripts/clock_report` |
+| Tile insertion, skew | 595 ps, 100 ps | 595.8 ps and 161.4 ps of skew at SS, 401.5 ps and 132.1 ps at FF (miss; 544.8 ps, 96.1 ps and 100.7 ps on `tile-rebuild`) | `tile-activity` after one ECO round, c3ac797, `scripts/clock_report` |
+| Hold buffers | under 10% of cell area | top's own 15.17% (miss; 13.78% on `tile-rebuild`); cluster 9.52% on `cluster-rebuild` | `tile-activity` after one ECO round, c3ac797, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.4%, top 10.3%, tile 1.5% | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.997% on VDD and 0.905% on VSS over the workload (0.73% and 0.77% on `cluster-rebuild`); tile 1.87% and 1.82% (3.65% and 3.82% on `tile-scan-route` with the first grid) | `cluster-activity` at 5109eb8; `tile-rebuild` at 9a13ce6, `signoff` ir |
-| Idle power ratio | at most 15% | 13.3% at SS (6.99 of 52.40 mW of standard cells) with the final cluster and the tile's routed database before its ECO (estimated parasitics for the top, so not the final figure); the clusters' free-running clock branch 2.44 mW, the word switch 1.69 mW, the top's clock tree 1.43 mW, the byte-switch link ends 0.17 mW; 19.1% at SS on `cluster-rebuild` with `tile-rebuild` | `cluster-activity`, `tile-activity` routed, `scripts/idle_power_ratio` at 734e1b7 |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.997% on VDD and 0.905% on VSS over the workload; tile 1.81% and 1.76% | `cluster-activity` at 0cff895, `tile-activity` at ba03ba7, `signoff` ir |
+| Idle power ratio | at most 15% | 13.3% at SS (6.96 of 52.20 mW of standard cells), 9.8% at TT, on the final netlists of both levels with sign-off's parasitics | `tile-activity` after one ECO round, c3ac797 with `cluster-activity`, `scripts/idle_power_ratio` |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-rebuild`, `tile-rebuild`, `scripts/scan_shift_sim` at 9a13ce6 |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
-| Flat timing across both levels | met at SS and FF | setup -15.0 ps at SS (`core_rst_n` into cluster 0's reset register), +225.4 ps at FF; hold +6.0 ps at SS and -3.6 ps at FF in function and in `shift` (misses; -103.0 ps of setup and -23.7 ps of hold on `tile-grid-route`); every tile-edge hop meets both (worst setup +350.6 ps, S to N at SS; worst hold +56.8 ps, E to W at FF); both routed netlists with sign-off's parasitics | `cluster-rebuild`, `tile-rebuild`, `scripts/flat_timing` at 9a13ce6 |
-| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 10.0 ps of setup and 26.0 ps of hold at SS and 6.8 ps and 15.8 ps at FF (miss); the hops meet setup and hold flat, worst +387.8 ps of setup at SS and +91.3 ps of hold at FF | `tile-rebuild` with `cluster-rebuild`, `scripts/edge_hop` at 9a13ce6 |
+| Flat timing across both levels | met at SS and FF | setup -42.0 ps at SS (the core reset net, before the second ECO round); hold -18.5 ps at SS and -17.8 ps at FF from AXI read data into `u_r_station`, -28.3 ps in `shift` (miss); the tile-edge hops meet | `tile-activity` after one ECO round, c3ac797, `scripts/flat_timing` |
+| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 9.9 ps of setup and 18.7 ps of hold at SS and 14.5 ps at FF (miss); the hops meet setup and hold flat | `tile-activity` after one ECO round, c3ac797, `scripts/edge_hop` |
 
 ## What is closed and what is open
 
@@ -135,62 +136,43 @@ Closed:
 
 Open:
 
-- The tile on the current RTL, `tile-activity` (`runs/tile_activity.rst`), was
-  laid out from synthesis on the views of `cluster-activity` and routed clean in
-  eight passes, but its ECO did not finish: with margins of 35 ps and 18 ps it
-  inserted 2,327 hold buffers that legalisation could not place, and with 25 ps
-  and 12 ps its reroute of 2,957 nets left 1,073 markers after two passes and was
-  stopped. It has no final database and no sign-off run, so every tile figure in
-  the table above is still that of `tile-rebuild`, built on the RTL before the
-  activity gates.
-- The tile, laid out again from synthesis as `tile-rebuild` (`runs/tile_rebuild.rst`,
-  flow 9a13ce6, GDS stage b912fd3) on the views of `cluster-rebuild`, is not signed
-  off. `signoff run signoff/dpc_tile.toml --record` passes 23 checks, among them
-  routing, DRC, LVS, the drop (1.87% and 1.82% against 2%), gate-level runs,
-  equivalence, levels and the hand-off views' comparison. It failed routing, DRC
-  and LVS only on pending rows that it made stale, which are now removed, and
-  `--only routing,drc,lvs` with the committed pending list passed all three. Open:
-  setup -13.5 ps at SS on 2 endpoints, hold -3.6 ps at FF on 8, clock slew at TT
-  on 2 pins (89.4 ps against 60 ps) at loader registers that hang on register-tree
-  buffers about 100 um away, and slew at SS on 2 pins (0.335 ns against 0.32 ns).
-  The cause of the far registers is known (the ECO's move to a nearer leaf never
-  took the top's register tree, whose last level is not named as leaves). The run
-  `tile-rounds` (`runs/tile_rounds.rst`) took that move and a second repair round
-  on the extraction of the first round's wires into the ECO: the first round
-  routed clean but left setup -26.2 ps and hold -7.5 ps, and the second round's
-  repair met setup and hold before routing, but its reroute stopped three times
-  on pin access and had 709 markers after four passes when it was stopped. The
-  change was reverted, so main's flow is still the one of `tile-rebuild`.
+- The tile on the current RTL, `tile-activity` (`runs/tile_activity.rst`), is
+  not signed off. After two ECO rounds, `signoff run signoff/dpc_tile.toml
+  --record` at ba03ba7 passes 26 checks, among them routing, DRC, LVS, the drop
+  (1.81% and 1.76% against 2%), gate-level runs, equivalence, both mutant draws
+  and the hand-off views' comparison, and every item that the pending list does
+  not name. Open: hold -0.9 ps at FF on 1 endpoint (a scan input in the APB
+  registers), and clock slew at TT on 2 pins (64.6 ps against 60 ps) behind a
+  pad that the ECO resized to BUFx12f, where the slew is set by the wire and the
+  resize bound at SS does not hold. The first ECO round alone left setup -33.9
+  ps on the core reset net, whose slew buffers it had timed without wires.
+  Earlier attempts: `tile-rebuild` (setup -13.5 ps, hold -3.6 ps, clock slew
+  89.4 ps) and `tile-rounds` (stopped in its second reroute).
+- The project's own checks ran on the tile after one ECO round, not after the
+  second: the tile's skew is 161.4 ps at SS and 132.1 ps at FF against 100 ps
+  and its insertion 595.8 ps at SS against 595 ps, the top's hold cells cover
+  15.17% of its logic area against 10%, flat timing misses hold at the AXI read
+  data inputs by 17.8 ps at FF, and `scan_en` drives a hold buffer and a clock
+  gate's test pin at once, so `scripts/mesh_ports` misses on it. The idle ratio
+  passes on final netlists (13.3% at SS).
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
   macro, so the 592 west and east mesh ports, whose tile pins lie on the
   cluster's own buffered pins with no wire, show no port buffer and no
   parasitics (tried again with signoff 1.6d on `tile-rebuild`: the same 592
   ports and nets). `scripts/mesh_ports` stands in for both and passes
   (`doc/checks.rst`).
-- The tile's skew is 100.7 ps at FF against 100 ps (96.1 ps at SS), and the
-  top's hold cells cover 13.78% of its logic area against 10% (`tile-rebuild`).
 - The spine above staging memory 1 is a plain region 36 um wide, which the
   outline cannot avoid with the memories on the data flow (`doc/plan.rst`).
-- The tile's timing abstract is optimistic at the tile-edge hop by up to 10.0 ps
-  of setup and 26.0 ps of hold at SS against flat timing (`tile-rebuild`), because its check arcs
-  hold the capturing tile's clock insertion without derate and its one
-  clock-to-output arc per output serves hold as well (`doc/checks.rst`).
-- The idle ratio is 13.3% at SS with the activity gates and the regular-Vt swap,
-  within the 15% limit, but it was measured on the tile's routed database before
-  its ECO with estimated parasitics for the top, since the tile has no final
-  netlist (19.1% on the final netlists of `tile-rebuild`). TT was not measured.
-- The cluster's skew at SS is 74.8 ps against the 70 ps of the plan's split:
-  the ECO resized the pad in front of nine early registers to BUFx12f to mend
-  their clock slew, which brought their clock ahead of every other group
-  (222.1 ps, where the others start at 237 ps or later).
+- The tile's timing abstract is optimistic at the tile-edge hop by up to 9.9 ps
+  of setup and 18.7 ps of hold at SS against flat timing (`tile-activity` after
+  one ECO round), because its check arcs hold the capturing tile's clock
+  insertion without derate and its one clock-to-output arc per output serves
+  hold as well (`doc/checks.rst`).
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
   figure, and the project's own checks that miss.
-- Survivors of the tile's mutant draw: the cluster root gate's test enable,
+- Survivor of the tile's mutant draw: the cluster root gate's test enable,
   which only scan shift can show and which the scan shift simulation covers on
-  the netlist; and the reset of cluster 2's loader relay sender, which the
-  `core_reset` run's new check after three cut broadcasts catches in a copy of
-  the RTL but not in the sign-off command's own mutant, for a reason not found
-  (`doc/verification.rst`).
+  the netlist (`doc/verification.rst`).
 - Known weaknesses: the switch buffer repeats most of the link receive buffer,
   the tile's cluster instances and loader relays are written out four times,
   the cluster testbench repeats about 46 lines of the tile testbench's link
@@ -205,11 +187,15 @@ Open:
   under the spine in the ECO stage rather than by the grid, OpenROAD reads a
   stage's script as it runs, so that a script edited under a running stage can
   end it early without an error (`runs/cluster_eco.rst`), `flow/handoff.mk`
-  repeats the view rules of `flow/backend.mk`, the ECO keeps its two-round mode,
-  which no level uses now, the cluster's drop passes by 0.02 mV at a clock buffer beside quad
+  repeats the view rules of `flow/backend.mk`, the ECO times its new repair
+  buffers without wires until a second round extracts them, the second ECO round
+  of `tile-activity` ran by hand from the first round's database and the tile's
+  stage stamps were rewritten to the cluster views of 0cff895, the ECO's
+  detailed route covers the whole tile in its first pass for a few nets (about
+  45 min), the cluster's drop passes by 0.02 mV at a clock buffer beside quad
   2's instruction memory, and the ECO's rule that reroutes the pins of cells
-  abutting new ones added the nets of 1,114 cells to the tile's reroute on
-  `tile-activity` (2,957 nets, against 875 on `tile-rebuild`).
+  abutting new ones, which no level uses now, added the nets of 1,114 cells to
+  the tile's reroute when it was tried.
 
 ## Using the repository
 
