@@ -121,5 +121,5 @@ of ``tile-scan-route`` and the final views of ``cluster-strap``:
   limit at SS, 11 over the capacitance limit, 212 routing markers, and LVS not traced because
   the cluster in the GDS is not the one that the layout was made with.
 
-The picture ``runs/dpc_tile.png`` is the GDS of ``tile-scan-route`` with the cluster of
-``cluster-strap``, drawn by ``flow/picture.py``.
+The picture of ``tile-scan-route`` that this run drew from its GDS was later
+replaced in ``runs/dpc_tile.png`` by that of a later run, named in the README.

@@ -14,10 +14,10 @@ The picture is the replanned tile at global routing (`runs/dpc_tile_relay_densit
 drawn by `scripts/cell_density.py` from the database of the run `tile-relay`, flow
 9103b4a, with the loader relays and the final cluster views). The last routed tile, on the earlier
 floorplan, was run `tile-route`. The routed replanned tile is `runs/dpc_tile.png`
-(run `tile-rebuild`, drawn by `flow/picture.py` from its GDS with the cluster of
-`cluster-rebuild`; the wide M8 and M9 straps cover most of it), and the routed cluster
-is `runs/dpc_cluster.png` (run `cluster-activity`, drawn by `flow/picture.py` from
-its GDS at 5109eb8).
+(run `tile-activity`, drawn by `flow/picture.py` from its GDS at ba03ba7 with the
+cluster of `cluster-activity`; the wide M8 and M9 straps cover most of it), and the
+routed cluster is `runs/dpc_cluster.png` (run `cluster-activity`, drawn by
+`flow/picture.py` from its GDS at 5109eb8, one clock pad before the ECO of 0cff895).
 
 The design is specified in [doc/plan.rst](doc/plan.rst) (the plan, with its
 floorplan, clocking, sizes and budgets) and [doc/interface.rst](doc/interface.rst)
