@@ -572,3 +572,25 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0 after routing, 1,073 in the ECO's second pass
      - n/a
      - tile_activity
+   * - tile-activity, one ECO round
+     - tile
+     - 32f2966 and beb6d82
+     - routed database of tile-activity through the ECO of 1605f30 without the neighbour reroute: 1,938 nets rerouted to 0 markers in seven passes (2 h 26 min); sign-off: setup missed on the core reset net, whose slew buffers the ECO had timed without wires, hold -3.4 ps at FF, clock slew 64.7 ps at TT on 2 pins
+     - -33.9 (sign-off)
+     - -109.1
+     - -3.4 (FF)
+     - 0
+     - 0 after the ECO's seven passes; signoff drc 0
+     - n/a
+     - tile_activity
+   * - tile-activity, two ECO rounds
+     - tile
+     - 32f2966 and beb6d82
+     - the first round's database through a second round on the extraction of its wires (1d9c56d): 9 slew buffers, 4 hold buffers, 28 nets rerouted to 0 markers in six passes; SIGNOFF OPEN with 26 checks passed, hold -0.9 ps at FF on 1 endpoint and clock slew 64.6 ps at TT on 2 pins open
+     - +9.1 (sign-off)
+     - 0
+     - -0.9 (FF)
+     - 0
+     - 0 after both rounds; signoff drc 0
+     - n/a
+     - tile_activity
