@@ -42,6 +42,27 @@ if {[info exists ::env(ECO_EXTRACT)]} {
   exit
 }
 
+# Give the worst clock slew at a register, clock gate or memory behind each clock buffer at the typical
+# corner, where sign-off holds clock slew to its limit, when called from the repair session below
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  read_spef $::env(ECO_CLOCK_SPEF)
+  set out [open $::env(ECO_CLOCK_SLEW) w]
+  foreach buffer [$block getInsts] {
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    puts $out "[$buffer getName] $worst"
+  }
+  close $out
+  exit
+}
+
 # Repair only where the level's ECO settings ask for it (eco_repair 1). Otherwise the database passes
 # on with the names mended and the router's markers as they were.
 if {![info exists eco_repair] || !$eco_repair} {
@@ -135,6 +156,12 @@ global_route -start_incremental
 # changed in the first round only.
 set leaf_reach 30.0
 set dbu [$block getDbUnitsPerMicron]
+proc distance {a b} {
+  global dbu
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}
+}
 set rehung {}
 set moved [dict create]
 if {$eco_round == 1} {
@@ -150,12 +177,6 @@ if {$eco_round == 1} {
       }
     }
     return ""
-  }
-  proc distance {a b} {
-    global dbu
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    expr {(abs($ax - $bx) + abs($ay - $by)) / double($dbu)}
   }
   set leaves [dict create]
   foreach inst [$block getInsts] {
@@ -380,6 +401,99 @@ if {$eco_round == 1} {
   }
 }
 
+# Give the far loads of a clock buffer a copy of it, fed from the same net, where a register behind it
+# sees more clock slew at the typical corner than the level's bound. A later round judges the first
+# round's clock edits on their own wires: on tile-activity a resized pad drove a column of 29 registers
+# and, 62 um away, the input of a split buffer, whose wire set the column's slew (64.6 ps at TT against
+# the limit of 60), which a stronger cell cannot mend.
+if {$eco_round > 1 && [info exists eco_clock_clone_slew]} {
+  set slew_file $build/eco_clock_slew$round_suffix.txt
+  exec env CORNER=typical CORNERS=typical ECO_CLOCK_SLEW=$slew_file ECO_CLOCK_SPEF=$build/eco_before$round_suffix.spef \
+    openroad -no_init -threads $::env(THREADS) -exit flow/eco.tcl >@ stdout 2>@ stderr
+  set handle [open $slew_file]
+  set measured [read $handle]
+  close $handle
+  set clones 0
+  foreach {name slew} $measured {
+    if {$slew <= $eco_clock_clone_slew} continue
+    set buffer [$block findInst $name]
+    set net [[$buffer findITerm Y] getNet]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [distance $buffer [$iterm getInst]] > $eco_clock_reach} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      puts [format "eco: %s has %.1f ps of clock slew at TT and no load beyond %.0f um, left" $name $slew $eco_clock_reach]
+      continue
+    }
+    set clone_name clock_clone_$clones
+    set clone_net [odb::dbNet_create $block ${clone_name}_net]
+    $clone_net setSigType CLOCK
+    set clone [odb::dbInst_create $block [$buffer getMaster] $clone_name]
+    set feed [[$buffer findITerm A] getNet]
+    [$clone findITerm A] connect $feed
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [$buffer getLocation] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    lappend rehung $feed $net $clone_net
+    incr clones
+    puts [format "eco: %s, %.1f ps of clock slew at TT, gives its %d loads beyond %.0f um to %s" $name $slew \
+      [llength $far] $eco_clock_reach $clone_name]
+  }
+  set rehung [lsort -unique $rehung]
+  puts "eco: $clones clock buffers copied for their far loads"
+}
+
+# Put every load of each port that the level names behind one buffer. The placement stage's
+# buffer_ports leaves out inputs under case analysis, such as scan_en in function mode, and the
+# hold repair then buffered all of scan_en's loads but one clock gate's test enable. A port that
+# drives one buffer and other loads hands those loads to the buffer; any other gets a new buffer.
+if {[info exists eco_port_buffers]} {
+  foreach name $eco_port_buffers {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set buffers {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {[llength $buffers] == 1 && ![llength $others]} continue
+    if {[llength $buffers] == 1} {
+      set target [[[[lindex $buffers 0] getInst] findITerm Y] getNet]
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $target
+      }
+      puts "eco: [llength $others] loads of port $name moved behind [[[lindex $buffers 0] getInst] getName]"
+      lappend rehung $net $target
+    } else {
+      set box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+      set loads [concat $buffers $others]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -load_pins [get_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] \
+        -location [list $x $y] -buffer_name ${name}_port_buffer -net_name ${name}_port_buffer_net
+      puts "eco: port $name given a buffer for its [llength $loads] loads"
+      lappend rehung $net [[lindex $loads 0] getNet]
+    }
+  }
+  set rehung [lsort -unique $rehung]
+}
+
 # Repair on the extracted parasitics. Ports that case analysis holds in function, which the repair
 # would leave alone, are released for the electrical repair where the level names them: sign-off
 # holds their slew to the limit all the same.
@@ -392,11 +506,6 @@ if {[info exists eco_held_ports]} {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 
-# Repair hold in a later round to the level's own margin for it, since the first round's margin covers
-# the reroute of every cell that round added, and in a later round it buffers hundreds of paths that meet
-if {$eco_round > 1 && [info exists eco_later_hold_margin]} {
-  set eco_hold_margin $eco_later_hold_margin
-}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize only the new, resized and moved cells: the others stay where the router left them

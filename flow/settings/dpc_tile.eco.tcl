@@ -2,12 +2,17 @@
 
 set eco_repair 1
 
-# Repair margins on the extracted wires. The repair times its new cells without wires, and on
-# tile-rebuild the reroute took setup from +10.9 to -13.5 ps and hold from +10.1 to -3.6 ps. A hold
-# margin of 18 ps inserted 2,327 hold buffers on tile-activity, which legalisation could not place
-# (DPL-0036), so hold keeps a smaller margin and setup, whose repair adds few cells, a larger one.
-set eco_setup_margin 25
-set eco_hold_margin 12
+# Repair margins on the extracted wires, setup and hold for each round. The repair times its new cells
+# without wires, and on tile-rebuild the reroute took setup from +10.9 to -13.5 ps and hold from +10.1
+# to -3.6 ps. A first-round hold margin of 18 ps inserted 2,327 hold buffers on tile-activity, which
+# legalisation could not place (DPL-0036), so hold keeps a smaller margin and setup, whose repair adds
+# few cells, a larger one. The second round repairs hold only where it misses, since the first round's
+# margin covers the reroute of every cell that round added, and in a later round it buffers hundreds
+# of paths that meet. Its reroute left one endpoint at -0.9 ps of hold at FF and setup at +9.1 ps at SS
+# in sign-off, so the third round repairs both with small margins, which leave the paths that meet
+# with room alone.
+set eco_round_margins {1 {25 12} 2 {25 0} 3 {10 4}}
+lassign [dict get $eco_round_margins $eco_round] eco_setup_margin eco_hold_margin
 set eco_slew_margin 15
 
 # Clock buffers for registers more than 25 um from their leaf buffer
@@ -25,9 +30,17 @@ set eco_clock_resize_slew 80.0
 set eco_clock_resize_target 80.0
 set eco_clock_resize_cells {BUFx12f_ASAP7_75t_SL}
 
+# In a later round, a clock buffer behind which a register sees more than 57 ps of clock slew at TT
+# (limit 60 ps, 3 ps left for the reroute) hands its loads beyond the reach above to a copy of itself
+set eco_clock_clone_slew 57.0
+
 # scan_mode reaches both test muxes and the four clusters without a buffer, and its slew reached
 # 0.47 ns at SS on tile-scan-route
 set eco_held_ports {scan_mode}
+
+# scan_en, which function mode holds by case analysis, has no buffer from the placement stage, and
+# sign-off's port_buffers check counts it among the ports without one
+set eco_port_buffers {scan_en}
 
 # Bound the reroute, which also takes up the markers that the detailed route left. Six passes left one
 # marker on tile-pins, where the fifth and sixth passes left the same one.
@@ -41,9 +54,8 @@ set eco_stack_free {161.4 0.0 176.0 10.0}
 # Repair a second time on the extraction of the first round's wires. The first round times its new
 # repair buffers without wires, and on tile-activity the reroute gave two of them on the core reset's
 # net 68 and 70 ps of wire delay, so setup fell from +25.0 to -33.9 ps at five clock gates' enables.
-# The second round repairs hold only where it misses.
-set eco_rounds 2
-set eco_later_hold_margin 0
+# A third round repairs what the second round's reroute left (margins above).
+set eco_rounds 3
 
 # Route again only the nets of new, resized and moved cells. Rerouting the pins of every cell that abuts
 # a new one as well (tried on tile-activity against the three DRT-1231 restarts of tile-rounds) added
