@@ -480,32 +480,77 @@ Input                 Expected misses
 Last results
 ------------
 
-The last runs read the routed cluster of ``cluster-rebuild`` and the routed tile of ``tile-rebuild``
-(``final.odb``, their netlists and sign-off's parasitics of each level), each check run on its own
-with the script itself at commit 9a13ce6. The tile's routing, DRC and LVS pass in sign-off. The
-four-state reset simulation ran in the CI dry run at 6384b46 and passed.
+The last runs read the routed cluster of ``cluster-activity`` (after its ECO of 0cff895) and the
+routed tile of ``tile-activity`` after its third ECO round (36d24fb): ``final.odb``, their netlists
+and sign-off's parasitics of each level, each check run on its own with the scripts as at 36d24fb.
+Both levels' routing, DRC and LVS pass in sign-off. The four-state reset simulation runs in CI and
+passed in the CI dry run named in the README.
 
 ======================  ===================================================================  ======
 Check                   Figure                                                               Result
 ======================  ===================================================================  ======
-Cluster utilization     54.0% at floorplan, 58.9% routed, 161.46 um square                   Pass
+Cluster utilization     53.9% at floorplan, 58.8% routed, 161.46 um square                   Pass
 Plain strips            35.96 um square with no logic cell at (161.46, 322.33) um, in the    Miss
                         spine above staging memory 1
-Hold buffers            Cluster 9.52% of its logic area, the top's own 13.78%                Miss
-SLVT share              0.4% of the cluster's cells, 10.3% of the top's, 1.5% of the tile's  Pass
+Hold buffers            Cluster 9.72% of its logic area, the top's own 15.18%                Miss
+SLVT share              0.5% of the cluster's cells, 13.2% of the top's, 1.9% of the tile's  Pass
 Cluster scan chains     1607, 1606, 1606 and 1606 flops, each shifting in exactly its        Pass
                         length, in agreement with the flow's description
 Tile scan chains        7400, 7396, 7396 and 7396 flops, the clusters' chains and then the   Pass
                         top's, each shifting in exactly its length through both routed
                         netlists
-Clock tree              Cluster 305.8 ps, skew 69.3 ps at SS. Cluster pins at 222.2 ps,      Miss
-                        matched within 10.0 ps. Tile 544.8 ps, skew 96.1 ps at SS and
-                        100.7 ps at FF
-Flat timing             Setup -15.0 ps at SS and +225.4 ps at FF, hold +6.0 ps at SS and     Miss
-                        -3.6 ps at FF in ``func`` and ``shift``
-Edge hop (flat)         Setup at least +350.6 ps (S to N, SS), hold at least +56.8 ps (E to  Pass
+Clock tree              Cluster 297.0 ps, skew 67.6 ps at SS. Cluster pins at 221.8 ps,      Miss
+                        matched within 16.6 ps. Tile 595.9 ps, skew 161.5 ps at SS and
+                        132.6 ps at FF
+Flat timing             Setup -10.3 ps at SS and met at FF; hold -19.2 ps at SS and -17.9    Miss
+                        ps at FF in ``func``, -28.1 ps at SS in ``shift``
+Edge hop (flat)         Setup at least +360.8 ps (S to N, SS), hold at least +79.7 ps (E to  Pass
                         W, FF)
-Abstract at the hop     Up to 10.0 ps of setup and 26.0 ps of hold at SS off flat            Miss
-Mesh ports              592 of 592 on one buffered cluster pin, no wire                      Pass
-Idle ratio              19.1% at SS (11.38 of 59.50 mW), with the clock trees                Miss
+Abstract at the hop     Up to 9.9 ps of setup and 26.7 ps of hold at SS off flat             Miss
+Mesh ports              592 of 592 on one buffered cluster pin, no wire; every other port    Pass
+                        buffered, tied, unused, a clock source or held
+Idle ratio              13.3% at SS (6.96 of 52.20 mW), 9.8% at TT                           Pass
 ======================  ===================================================================  ======
+
+The tile's nine latest registers are all behind split buffers that the first ECO round added a
+buffer stage below their leaf buffers (568 to 596 ps at SS); the top's other registers reach 558
+ps, and the clusters' earliest 434 ps. The flat setup miss runs from ``core_rst_n``, one of those
+nine, into cluster 0's reset register. The flat hold misses lie at the AXI read data inputs:
+flat, the mean clock arrival that the port budgets count from takes in the clusters' registers and
+lies about 60 ps ahead of the mean that sign-off reads with the cluster's timing view (254.4 ps
+against 313.7 ps at FF).
+
+Idle power by unit, on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``THREADS=3 scripts/idle_power_ratio`` on the same two final netlists with sign-off's parasitics
+(22 min, most of it the testbench's build) gave 6.955 mW idle against 52.200 mW under the workload
+at SS, or 13.3%, and 9.8% at TT. Figures are in mW at SS, with the same rows as above:
+
+=========================  =====  =========  =====  =======  =====  =====  =======  ========
+Row                        Clock  Registers  Logic  Leakage  Total  Pins   Ungated  Workload
+=========================  =====  =========  =====  =======  =====  =====  =======  ========
+Top clock tree             0.823  0.000      0.000  0.584    1.407  82     0        1.407
+AXI stations               0.000  0.000      0.000  0.117    0.117  577    0        0.121
+AXI manager                0.000  0.000      0.000  0.016    0.016  174    0        0.016
+Loader                     0.000  0.000      0.000  0.092    0.092  1718   0        0.095
+Staging buffer logic       0.000  0.000      0.000  0.036    0.036  409    0        0.034
+Sleep controller           0.004  0.000      0.000  0.000    0.004  4      4        0.004
+APB registers              0.006  0.000      0.000  0.024    0.030  313    44       0.032
+Clock root                 0.002  0.000      0.000  0.000    0.002  0      0        0.002
+Top others                 0.005  0.001      0.024  0.048    0.077  707    8        0.366
+Free-running clock branch  2.379  0.000      0.000  0.043    2.422  792    0        2.785
+Gated clock branch         0.000  0.000      0.000  0.116    0.116  1364   0        9.329
+Word switch                0.209  0.232      1.147  0.090    1.678  4088   0        5.514
+Byte-switch link ends      0.000  0.000      0.001  0.165    0.166  3456   0        0.904
+Loader port                0.000  0.000      0.000  0.028    0.028  696    0        0.070
+Gated logic                0.000  0.000      0.000  0.691    0.691  17412  0        31.431
+Other ungated logic        0.049  0.009      0.000  0.008    0.066  64     64       0.098
+Standard cells             3.476  0.243      1.172  2.058    6.950  31856  120      52.207
+=========================  =====  =========  =====  =======  =====  =====  =======  ========
+
+Against the breakdown before routing, the top's stations, manager, loader and staging logic now sit
+behind the loader's clock gate and cost only leakage, the link ends and the word switch's buffers
+have activity gates, and the free-running branch fell from 4.09 to 2.38 mW of clock. The top's
+routed clock tree (1.41 mW with its leakage) and the free-running branch (2.42 mW) are 55% of the
+idle power left.

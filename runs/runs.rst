@@ -594,3 +594,14 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0 after both rounds; signoff drc 0
      - n/a
      - tile_activity
+   * - tile-activity, three ECO rounds
+     - tile
+     - 32f2966 and beb6d82
+     - the second round's database through a third round (36d24fb): a copy of the resized clock pad for its far load, scan_en's last load moved behind its port buffer, 7 hold buffers at 4 ps of hold margin, 19 nets rerouted to 0 markers in six passes (68 min); SIGNOFF OPEN with 28 checks passed, only the two tool rows on the abutted mesh ports open
+     - +10.0 (sign-off)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0 after all three rounds; signoff drc 0
+     - n/a
+     - tile_activity

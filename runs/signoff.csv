@@ -33,16 +33,16 @@ dpc_tile,bench_loader_words_per_link_cycle_one_cluster,1
 dpc_tile,bench_words_per_link_cycle,1
 dpc_tile,bench_workload_end_ns,13547.7
 dpc_tile,bench_workload_start_ns,13103.7
-dpc_tile,cell_area_um2,3341.2
+dpc_tile,cell_area_um2,3341.97
 dpc_tile,core_area_um2,128391
 dpc_tile,die_area_um2,128824
 dpc_tile,excepted_endpoints,224
 dpc_tile,exceptions,16
-dpc_tile,hold_slack_ns,-0.000862
+dpc_tile,hold_slack_ns,0.004353
 dpc_tile,max_delays_ns,11.111
 dpc_tile,period_ns,1.111
-dpc_tile,power_mw,219.34
-dpc_tile,setup_slack_ns,0.009136
+dpc_tile,power_mw,219.341
+dpc_tile,setup_slack_ns,0.010022
 dpc_tile,synth_cells,12483
 dpc_tile,timed_endpoints,24648
-dpc_tile,wire_length_um,215824
+dpc_tile,wire_length_um,215869

@@ -171,6 +171,75 @@ The open items are the hold miss (``u_apb_regs.access_data[19]`` into the scan
 input of ``access_data[15]``, -0.9 ps at FF in both modes), the clock slew
 behind ``clkpad_3_223044`` and the two tool rows on the abutted mesh ports.
 
+Third ECO round
+---------------
+
+The third round (36d24fb) ran by hand from the second round's database, as the
+flow's stage with eco_rounds 3 runs its last round, on ten threads
+(``ECO_ROUND=3``, 68 min). It mends the three items that the second round's
+sign-off left open, each at its cause:
+
+* Clock slew. The round measures each clock buffer's worst clock slew at a
+  register, clock gate or memory at TT, on the second round's extraction, in a
+  session of its own with only the typical views loaded. Behind
+  ``clkpad_3_223044`` it found the 64.6 ps that sign-off had found. Besides its
+  column of 29 registers, the pad's net ran 62 um to the input of
+  ``clock_split_11``, a buffer that the first round had placed among far
+  registers, and that wire set the column's slew. The round gave that load to
+  a copy of the pad beside it, fed from the pad's own input net::
+
+      eco: clkpad_3_223044, 64.6 ps of clock slew at TT, gives its 1 loads beyond 25 um to clock_clone_0
+
+* Scan enable. The placement stage's ``buffer_ports`` leaves out inputs under
+  case analysis, so ``scan_en`` had no port buffer, and the clock tree stage's
+  hold repair put every load but one clock gate's test enable behind a hold
+  buffer beside the pin. The round moves that load behind the buffer::
+
+      eco: 1 loads of port scan_en moved behind hold10514
+
+  Sign-off's ``port_buffers`` item had counted 593 ports without a buffer:
+  the 592 abutted mesh ports and ``scan_en``.
+
+* Hold and setup. The round repairs with 10 ps of setup and 4 ps of hold
+  margin. Setup found 10 endpoints within the margin and swapped the pins of 2
+  cells. Hold found 124 endpoints within 4 ps, the worst of them the port
+  ``mesh_e0_word_o_data[3]`` at -15.4 ps, which the session with both corners
+  loaded reads short and no buffer can mend (see above), and inserted 7 hold
+  buffers.
+
+Eight cells were new and 19 nets were routed again, to 0 markers in six passes
+(196, 16, 11, 1, 1, 0). The stage stamp was rewritten to the ECO settings of
+36d24fb. ``make final``, ``make views gds`` and
+``signoff run signoff/dpc_tile.toml -j 14 --record`` followed:
+
+::
+
+    OPEN  parasitics   0 of 3 items passed
+    OPEN  electrical   12 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       13 of 13 items passed
+    SIGNOFF OPEN dpc_tile (not signed off): 28 passed; open: parasitics, electrical
+
+==============================  ======================  ======================
+Tile sign-off                   two ECO rounds          three ECO rounds
+==============================  ======================  ======================
+Setup at SS                     +9.1 ps                 +10.0 ps
+Hold at FF                      -0.9 ps, 1 endpoint     +4.4 ps
+Clock slew at TT                64.6 ps, 2 pins         52.7 ps
+Ports without a buffer          593                     592 (the mesh ports)
+Drop, VDD and VSS               1.81%, 1.76%            1.81%, 1.76%
+Result                          OPEN                    OPEN (tool rows only)
+==============================  ======================  ======================
+
+Every check passes but the two tool rows on the 592 abutted west and east mesh
+ports (``doc/checks.rst``), among them setup and hold in both modes at every
+corner, clock slew and port skew, DRC (258 rules, 0 markers), LVS, routing,
+the drop, gate-level runs (24 of 24), equivalence, both mutant draws and the
+hand-off views rebuilt from this database. The worst setup path runs from the
+core reset register to a clock gate's enable (+10.0 ps at SS), the worst hold
+path from ``u_loader.entry_fill[0]`` to ``u_loader_clock.gate_en`` (+4.4 ps at
+FF).
+
 Idle ratio
 ----------
 
@@ -211,11 +280,69 @@ the nine behind the pad that the ECO resized to BUFx12f for clock slew (from
 at TT cost the cluster's skew at SS. A pad of the same strength as the one it
 replaced, split by distance, would keep both.
 
-What was not run
-----------------
+Own checks after the third round
+--------------------------------
 
-The project's own checks (clock report, layout targets, flat timing, edge hop,
-idle ratio, scan shift simulation and mesh ports) ran on the final database of
-the first ECO round, with that round's sign-off parasitics, and not after the
-second round, which changed 15 cells and 28 nets. The idle ratio there is 13.3%
-at SS (6.96 of 52.20 mW) and 9.8% at TT, on final netlists of both levels.
+Each of the project's own checks ran on its own on the final databases of this
+tile and of ``cluster-activity``, with sign-off's parasitics of each level
+(scripts as at 36d24fb). ``scripts/clock_report``, tile part:
+
+::
+
+    clock_report: top insertion SS: ok, 221.8 ps to the latest of 4 cluster pins, limit 255
+    clock_report: top matching SS: ok, cluster pins within 16.6 ps, limit 30
+    clock_report: tile insertion SS: MISS, 595.9 ps to the latest register or macro, limit 595
+    clock_report: tile skew SS: MISS, 161.5 ps across the partitions, the top and the macros, limit 100
+    clock_report: tile insertion FF: ok, 401.9 ps to the latest register or macro, limit 595
+    clock_report: tile skew FF: MISS, 132.6 ps across the partitions, the top and the macros, limit 100
+
+The clock arrivals of the top's registers at SS (``report`` of each clock pin's
+arrival on the same parasitics) show where the skew comes from. About 3,800 of them
+arrive between 480 and 558 ps, and the nine latest are all behind split
+buffers that the first ECO round added beside far registers, one buffer stage
+below their leaf:
+
+==========================================  ===============  ==========
+Register                                    Split buffer     SS (ps)
+==========================================  ===============  ==========
+``u_apb_regs.u_request_sync.stage2``        clock_split_7    595.9
+``u_sleep_ctrl.pm_clk_en[0]``               clock_split_6    594.3
+``u_sleep_ctrl.pm_clk_en[2]``               clock_split_13   593.1
+``u_sleep_ctrl.pm_clk_en[3]``               clock_split_12   592.1
+``u_sleep_ctrl.pm_clk_en[1]``               clock_split_0    581.0
+``core_rst_n``                              clock_split_1    573.7
+``u_staging_buffer.macro_enable[1]``        clock_split_16   572.3
+``u_loader_clock.gate_en``                  clock_split_14   572.2
+``u_w_station.out_data[8]``                 clock_split_15   568.4
+==========================================  ===============  ==========
+
+Without them the top's registers end at 558 ps, and the clusters' registers
+start at 434 ps (cluster 2's pin at 205.2 ps and its earliest register 229.3
+ps behind it), so the tile's skew would still be 124 ps. A split fed from the
+leaf's own input, as the third round's clock copy is, keeps its registers'
+arrival; meeting 100 ps also needs the top's registers brought within the
+clusters' window at the clock tree stage.
+
+=====================  ==================================  ======
+Check                  Figure                              Result
+=====================  ==================================  ======
+Layout targets         plain strips 35.96 um, top's hold   FAIL
+                       cells 15.18%; SLVT, utilization
+                       and scan pass
+Flat timing            setup -10.3 ps at SS, hold -19.2    FAIL
+                       ps at SS and -17.9 ps at FF,
+                       shift hold -28.1 ps at SS; hops
+                       meet
+Edge hop               abstract optimistic by up to 9.9    FAIL
+                       ps of setup and 26.7 ps of hold
+Mesh ports             592 abutted ports pass, every       PASS
+                       other port buffered or accounted
+Scan shift simulation  20 items                            PASS
+Idle ratio             13.3% at SS, 9.8% at TT             PASS
+=====================  ==================================  ======
+
+The flat setup miss runs from ``core_rst_n`` into cluster 0's reset register,
+and the flat hold misses from the AXI read data inputs into ``u_r_station``,
+where flat the port budgets count from a mean clock arrival that the clusters'
+registers pull about 60 ps ahead (``doc/checks.rst``, Last results). The edge
+hop figures equal those after the second round: no hop net changed.

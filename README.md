@@ -14,10 +14,10 @@ The picture is the replanned tile at global routing (`runs/dpc_tile_relay_densit
 drawn by `scripts/cell_density.py` from the database of the run `tile-relay`, flow
 9103b4a, with the loader relays and the final cluster views). The last routed tile, on the earlier
 floorplan, was run `tile-route`. The routed replanned tile is `runs/dpc_tile.png`
-(run `tile-activity`, drawn by `flow/picture.py` from its GDS at ba03ba7 with the
-cluster of `cluster-activity`; the wide M8 and M9 straps cover most of it), and the
-routed cluster is `runs/dpc_cluster.png` (run `cluster-activity`, drawn by
-`flow/picture.py` from its GDS at 5109eb8, one clock pad before the ECO of 0cff895).
+(run `tile-activity` after its third ECO round, drawn by `flow/picture.py` from its
+GDS with the cluster of `cluster-activity`; the wide M8 and M9 straps cover most of
+it), and the routed cluster is `runs/dpc_cluster.png` (run `cluster-activity`, drawn
+by `flow/picture.py` from its GDS after the ECO of 0cff895).
 
 The design is specified in [doc/plan.rst](doc/plan.rst) (the plan, with its
 floorplan, clocking, sizes and budgets) and [doc/interface.rst](doc/interface.rst)
@@ -51,9 +51,9 @@ and `tile-rebuild` (`runs/tile_rebuild.rst`): the cluster came out with the same
 sign-off figures as `cluster-keep` and passes all 28 checks again, and the tile
 routed as `tile-pins` had. On the current RTL, with activity gates in the link
 ends, the cluster was built as `cluster-activity` and signed off at 0cff895, and
-the tile built on it as `tile-activity` was taken through two ECO rounds and
-`signoff run` at ba03ba7 (`runs/tile_activity.rst`), which leaves one hold miss of
-0.9 ps, clock slew on two pins and the two tool rows open. Figures that name
+the tile built on it as `tile-activity` was taken through three ECO rounds
+(the third at 36d24fb) and `signoff run` (`runs/tile_activity.rst`), which leaves
+only the two tool rows open. Figures that name
 `tile-rebuild` are from the tile on the earlier RTL. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
@@ -79,21 +79,21 @@ fakeram macros (typical-only views) is an estimate.
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
 | Setup at SS, cluster | met | +31.4 ps at SS, met in both modes at every corner | `cluster-activity` at 0cff895, `signoff` slack |
 | Hold, cluster | met at SS and FF | +9.4 ps at FF, in both modes | `cluster-activity` at 0cff895, `signoff` slack |
-| Setup and hold, tile | met at SS and FF | setup +9.1 ps at SS, met at every corner; hold -0.9 ps at FF on 1 endpoint in `func` and `shift` (`u_apb_regs.access_data[19]` into a scan input), open | `tile-activity` (two ECO rounds) at ba03ba7, `signoff` slack |
+| Setup and hold, tile | met at SS and FF | setup +10.0 ps at SS, hold +4.4 ps at FF, met in both modes at every corner | `tile-activity` (three ECO rounds, 36d24fb), `signoff` slack |
 | Routing, DRC, LVS, cluster | clean | 0 router markers after 12 passes, and 0 after the ECO rerouted 34 nets in four passes; `signoff` routing, drc and lvs pass | `cluster-activity` at 0cff895 |
-| Routing, DRC, LVS, tile | clean | 0 router markers after eight passes, 0 after the first ECO round's seven passes over 1,938 nets and the second round's six over 28 nets; `signoff` routing, LVS and DRC (0 markers) pass | `tile-activity` (two ECO rounds) at ba03ba7 |
+| Routing, DRC, LVS, tile | clean | 0 router markers after eight passes, 0 after the first ECO round's seven passes over 1,938 nets, the second round's six over 28 nets and the third round's six over 19 nets; `signoff` routing, LVS and DRC (0 markers) pass | `tile-activity` (three ECO rounds, 36d24fb) |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
 | Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 297.0 ps and 67.6 ps at SS, 180.9 ps and 49.5 ps at FF | `cluster-activity` at 0cff895, `scripts/clock_report` with sign-off's parasitics |
-| Top insertion, matching | 255 ps, 30 ps | 221.8 ps to the latest cluster pin at SS (144.9 ps at FF), pins matched within 16.6 ps (7.0 ps at FF) | `tile-activity` after one ECO round, c3ac797, `scripts/clock_report` |
-| Tile insertion, skew | 595 ps, 100 ps | 595.8 ps and 161.4 ps of skew at SS, 401.5 ps and 132.1 ps at FF (miss; 544.8 ps, 96.1 ps and 100.7 ps on `tile-rebuild`) | `tile-activity` after one ECO round, c3ac797, `scripts/clock_report` |
-| Hold buffers | under 10% of cell area | top's own 15.17% (miss; 13.78% on `tile-rebuild`); cluster 9.52% on `cluster-rebuild` | `tile-activity` after one ECO round, c3ac797, `scripts/layout_targets` |
-| SLVT share | at most 28% | cluster 0.4%, top 10.3%, tile 1.5% | `cluster-rebuild`, `tile-rebuild`, `scripts/layout_targets` at 9a13ce6 |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.997% on VDD and 0.905% on VSS over the workload; tile 1.81% and 1.76% | `cluster-activity` at 0cff895, `tile-activity` at ba03ba7, `signoff` ir |
-| Idle power ratio | at most 15% | 13.3% at SS (6.96 of 52.20 mW of standard cells), 9.8% at TT, on the final netlists of both levels with sign-off's parasitics | `tile-activity` after one ECO round, c3ac797 with `cluster-activity`, `scripts/idle_power_ratio` |
-| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-rebuild`, `tile-rebuild`, `scripts/scan_shift_sim` at 9a13ce6 |
+| Top insertion, matching | 255 ps, 30 ps | 221.8 ps to the latest cluster pin at SS (144.9 ps at FF), pins matched within 16.6 ps (7.0 ps at FF) | `tile-activity` (three ECO rounds, 36d24fb), `scripts/clock_report` |
+| Tile insertion, skew | 595 ps, 100 ps | 595.9 ps and 161.5 ps of skew at SS, 401.9 ps and 132.6 ps at FF (miss: the nine latest registers are behind the first ECO round's split buffers; 544.8 ps, 96.1 ps and 100.7 ps on `tile-rebuild`) | `tile-activity` (three ECO rounds, 36d24fb), `scripts/clock_report` |
+| Hold buffers | under 10% of cell area | top's own 15.18% (miss; 13.78% on `tile-rebuild`); cluster 9.52% on `cluster-rebuild` | `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
+| SLVT share | at most 28% | cluster 0.5%, top 13.2%, tile 1.9% | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.997% on VDD and 0.905% on VSS over the workload; tile 1.81% and 1.76% | `cluster-activity` at 0cff895, `tile-activity` (three ECO rounds, 36d24fb), `signoff` ir |
+| Idle power ratio | at most 15% | 13.3% at SS (6.96 of 52.20 mW of standard cells), 9.8% at TT, on the final netlists of both levels with sign-off's parasitics | `tile-activity` (three ECO rounds, 36d24fb) with `cluster-activity`, `scripts/idle_power_ratio` |
+| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/scan_shift_sim` |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
-| Flat timing across both levels | met at SS and FF | setup -42.0 ps at SS (the core reset net, before the second ECO round); hold -18.5 ps at SS and -17.8 ps at FF from AXI read data into `u_r_station`, -28.3 ps in `shift` (miss); the tile-edge hops meet | `tile-activity` after one ECO round, c3ac797, `scripts/flat_timing` |
-| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 9.9 ps of setup and 18.7 ps of hold at SS and 14.5 ps at FF (miss); the hops meet setup and hold flat | `tile-activity` after one ECO round, c3ac797, `scripts/edge_hop` |
+| Flat timing across both levels | met at SS and FF | setup -10.3 ps at SS from `core_rst_n` into cluster 0's reset register; hold -19.2 ps at SS and -17.9 ps at FF from AXI read data into `u_r_station`, -28.1 ps in `shift` (miss); the tile-edge hops meet | `tile-activity` (three ECO rounds, 36d24fb), `scripts/flat_timing` |
+| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 9.9 ps of setup and 26.7 ps of hold at SS and 16.0 ps of hold at FF (miss); the hops meet setup and hold flat | `tile-activity` (three ECO rounds, 36d24fb), `scripts/edge_hop` |
 
 ## What is closed and what is open
 
@@ -137,35 +137,37 @@ Closed:
 Open:
 
 - The tile on the current RTL, `tile-activity` (`runs/tile_activity.rst`), is
-  not signed off. After two ECO rounds, `signoff run signoff/dpc_tile.toml
-  --record` at ba03ba7 passes 26 checks, among them routing, DRC, LVS, the drop
+  signed off but for the two tool rows below: after three ECO rounds, `signoff
+  run signoff/dpc_tile.toml -j 14 --record` gives SIGNOFF OPEN with 28 checks
+  passed, among them setup (+10.0 ps at SS) and hold (+4.4 ps at FF) in both
+  modes at every corner, clock slew (52.7 ps at TT), routing, DRC, LVS, the drop
   (1.81% and 1.76% against 2%), gate-level runs, equivalence, both mutant draws
-  and the hand-off views' comparison, and every item that the pending list does
-  not name. Open: hold -0.9 ps at FF on 1 endpoint (a scan input in the APB
-  registers), and clock slew at TT on 2 pins (64.6 ps against 60 ps) behind a
-  pad that the ECO resized to BUFx12f, where the slew is set by the wire and the
-  resize bound at SS does not hold. The first ECO round alone left setup -33.9
-  ps on the core reset net, whose slew buffers it had timed without wires.
-  Earlier attempts: `tile-rebuild` (setup -13.5 ps, hold -3.6 ps, clock slew
-  89.4 ps) and `tile-rounds` (stopped in its second reroute).
-- The project's own checks ran on the tile after one ECO round, not after the
-  second: the tile's skew is 161.4 ps at SS and 132.1 ps at FF against 100 ps
-  and its insertion 595.8 ps at SS against 595 ps, the top's hold cells cover
-  15.17% of its logic area against 10%, flat timing misses hold at the AXI read
-  data inputs by 17.8 ps at FF, and `scan_en` drives a hold buffer and a clock
-  gate's test pin at once, so `scripts/mesh_ports` misses on it. The idle ratio
-  passes on final netlists (13.3% at SS).
+  and the hand-off views' comparison. The third round gave a far load of a
+  resized clock pad a copy of the pad (clock slew 64.6 ps before), put
+  `scan_en`'s last unbuffered load behind its port buffer, and repaired hold
+  with 4 ps of margin (-0.9 ps before).
+- The project's own checks on that tile: the tile's skew is 161.5 ps at SS and
+  132.6 ps at FF against 100 ps and its insertion 595.9 ps at SS against 595
+  ps. The nine latest registers (568 to 596 ps) are those that the first ECO
+  round hung on split buffers a stage below their leaves, and the top's other
+  registers reach 558 ps against the clusters' earliest at 434 ps. The top's
+  hold cells cover 15.18% of its logic area against 10%. Flat timing misses
+  setup by 10.3 ps from the core reset register, which is one of those nine,
+  into cluster 0, and hold by 17.9 ps at FF at the AXI read data inputs, where
+  the flat mean clock arrival, which the port budgets count from, lies about
+  60 ps ahead of sign-off's. The abutted mesh ports (`scripts/mesh_ports`) and
+  the scan shift simulation pass, and the idle ratio passes on final netlists.
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
   macro, so the 592 west and east mesh ports, whose tile pins lie on the
   cluster's own buffered pins with no wire, show no port buffer and no
-  parasitics (tried again with signoff 1.6d on `tile-rebuild`: the same 592
-  ports and nets). `scripts/mesh_ports` stands in for both and passes
+  parasitics (tried again with signoff 1.6d on `tile-activity` after three ECO
+  rounds: the same 592 ports and nets). `scripts/mesh_ports` stands in for both and passes
   (`doc/checks.rst`).
 - The spine above staging memory 1 is a plain region 36 um wide, which the
   outline cannot avoid with the memories on the data flow (`doc/plan.rst`).
 - The tile's timing abstract is optimistic at the tile-edge hop by up to 9.9 ps
-  of setup and 18.7 ps of hold at SS against flat timing (`tile-activity` after
-  one ECO round), because its check arcs hold the capturing tile's clock
+  of setup and 26.7 ps of hold at SS against flat timing (`tile-activity` after
+  three ECO rounds), because its check arcs hold the capturing tile's clock
   insertion without derate and its one clock-to-output arc per output serves
   hold as well (`doc/checks.rst`).
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
@@ -188,9 +190,15 @@ Open:
   stage's script as it runs, so that a script edited under a running stage can
   end it early without an error (`runs/cluster_eco.rst`), `flow/handoff.mk`
   repeats the view rules of `flow/backend.mk`, the ECO times its new repair
-  buffers without wires until a second round extracts them, the second ECO round
-  of `tile-activity` ran by hand from the first round's database and the tile's
-  stage stamps were rewritten to the cluster views of 0cff895, the ECO's
+  buffers without wires until a second round extracts them, the second and third
+  ECO rounds of `tile-activity` ran by hand from the round before's database, on
+  the settings of their own commits (a clean `make` moves the port's load in the
+  first round and copies the clock pad in the second), and the tile's stage stamps
+  were rewritten to the cluster views of 0cff895 and the ECO settings of
+  36d24fb, the first ECO round's split buffers hang far registers a buffer stage
+  below their leaf, so they arrive last in the tile (up to 596 ps at SS), the
+  placement stage's `buffer_ports` leaves `scan_en` without a port buffer,
+  which the ECO mends, the ECO's
   detailed route covers the whole tile in its first pass for a few nets (about
   45 min), the cluster's drop passes by 0.02 mV at a clock buffer beside quad
   2's instruction memory, and the ECO's rule that reroutes the pins of cells
