@@ -152,8 +152,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_route -start_incremental
 
 # Hang each register that the tree builder left far from its leaf buffer on the nearest leaf buffer of
-# the same branch: one such register, 72 um from its leaf, broke the clock slew limit. The clock is
-# changed in the first round only.
+# the same branch: one such register, 72 um from its leaf, broke the clock slew limit. Registers are
+# moved, and clock buffers resized and split, in the first round only.
 set leaf_reach 30.0
 set dbu [$block getDbUnitsPerMicron]
 proc distance {a b} {
@@ -454,7 +454,8 @@ if {$eco_round > 1 && [info exists eco_clock_clone_slew]} {
 # Put every load of each port that the level names behind one buffer. The placement stage's
 # buffer_ports leaves out inputs under case analysis, such as scan_en in function mode, and the
 # hold repair then buffered all of scan_en's loads but one clock gate's test enable. A port that
-# drives one buffer and other loads hands those loads to the buffer; any other gets a new buffer.
+# drives one buffer and other loads hands those loads to the buffer. A port with no buffer or with
+# several stops the stage, since no run has needed a new one.
 if {[info exists eco_port_buffers]} {
   foreach name $eco_port_buffers {
     set bterm [$block findBTerm $name]
@@ -470,26 +471,16 @@ if {[info exists eco_port_buffers]} {
       }
     }
     if {[llength $buffers] == 1 && ![llength $others]} continue
-    if {[llength $buffers] == 1} {
-      set target [[[[lindex $buffers 0] getInst] findITerm Y] getNet]
-      foreach iterm $others {
-        $iterm disconnect
-        $iterm connect $target
-      }
-      puts "eco: [llength $others] loads of port $name moved behind [[[lindex $buffers 0] getInst] getName]"
-      lappend rehung $net $target
-    } else {
-      set box [$bterm getBBox]
-      set core [$block getCoreArea]
-      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-      set loads [concat $buffers $others]
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
-        -load_pins [get_pins [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] \
-        -location [list $x $y] -buffer_name ${name}_port_buffer -net_name ${name}_port_buffer_net
-      puts "eco: port $name given a buffer for its [llength $loads] loads"
-      lappend rehung $net [[lindex $loads 0] getNet]
+    if {[llength $buffers] != 1} {
+      utl::error FLW 5 "eco: port $name drives [llength $buffers] buffers and [llength $others] other loads"
     }
+    set target [[[[lindex $buffers 0] getInst] findITerm Y] getNet]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $target
+    }
+    puts "eco: [llength $others] loads of port $name moved behind [[[lindex $buffers 0] getInst] getName]"
+    lappend rehung $net $target
   }
   set rehung [lsort -unique $rehung]
 }

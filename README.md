@@ -137,9 +137,9 @@ Closed:
 Open:
 
 - The tile on the current RTL, `tile-activity` (`runs/tile_activity.rst`), is
-  signed off but for the two tool rows below: after three ECO rounds, `signoff
-  run signoff/dpc_tile.toml -j 14 --record` gives SIGNOFF OPEN with 28 checks
-  passed, among them setup (+10.0 ps at SS) and hold (+4.4 ps at FF) in both
+  not signed off. After three ECO rounds, `signoff run signoff/dpc_tile.toml -j
+  14 --record` gives SIGNOFF OPEN, open only on the two tool rows below, with 28
+  checks passed, among them setup (+10.0 ps at SS) and hold (+4.4 ps at FF) in both
   modes at every corner, clock slew (52.7 ps at TT), routing, DRC, LVS, the drop
   (1.81% and 1.76% against 2%), gate-level runs, equivalence, both mutant draws
   and the hand-off views' comparison. The third round gave a far load of a
