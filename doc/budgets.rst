@@ -111,23 +111,29 @@ can take.
 Side  Hops it serves                     Budget used                            Latest measured
 ====  =================================  =====================================  =================================
 N     Row channel (clusters 0 and 1),    Out by 300 ps, in at 460 ps. 160 ps    Cluster: met at every corner in
-      tile edge (clusters 2 and 3)       of channel wire, or 90 ps and 70 ps    both modes (``cluster-keep``).
-                                         across the strips                      Tile edge hop met, see below
-S     Row channel (clusters 2 and 3),    As N                                   As N
-      tile edge (clusters 0 and 1)
+      tile edge (clusters 2 and 3)       of channel wire, or 90 ps and 70 ps    both modes, worst output setup
+                                         across the strips                      +31.4 ps at SS on a byte output
+                                                                                (``cluster-activity``). Tile
+                                                                                edge hop met, see below
+S     Row channel (clusters 2 and 3),    As N                                   Cluster: met at every corner in
+      tile edge (clusters 0 and 1)                                              both modes (``cluster-activity``).
+                                                                                Tile edge hop met, see below
 E     Spine (clusters 0 and 2), tile     Out by 300 ps, in at 460 ps. 160 ps    Cluster: met at every corner in
-      edge (clusters 1 and 3)            of spine wire, or 0.04 um of wire at   both modes (``cluster-keep``;
+      edge (clusters 1 and 3)            of spine wire, or 0.04 um of wire at   both modes (``cluster-activity``;
                                          the edge                               hold on the word inputs was
                                                                                 -26.5 ps at FF on
                                                                                 ``cluster-strap``)
 W     Spine (clusters 1 and 3), tile     Out by 300 ps, in at 460 ps. 160 ps    Cluster: met at every corner in
-      edge (clusters 0 and 2)            of spine wire, or none at the edge     both modes (``cluster-keep``)
+      edge (clusters 0 and 2)            of spine wire, or none at the edge     both modes (``cluster-activity``)
 ====  =================================  =====================================  =================================
 
-The cluster's worst setup slack over all paths is +17.8 ps and its worst hold
-slack +6.3 ps at FF (sign-off of ``cluster-keep``). On ``cluster-strap`` the
-east word inputs missed hold by 26.5 ps, because the ECO stage had rerouted the
-feed of their clock gates' leaf buffer and slowed it by 40 ps.
+The cluster's worst setup slack over all paths is +31.4 ps at SS, on the path
+from a byte link sender's data register to ``mesh_n_byte_o_data[2]``, and its
+worst hold slack is +9.4 ps at FF, from ``scan_in[0]`` into a byte link
+sender's scan input, in both modes (sign-off of ``cluster-activity``). On
+``cluster-strap`` the east word inputs missed hold by 26.5 ps, because the ECO
+stage had rerouted the feed of their clock gates' leaf buffer and slowed it by
+40 ps.
 
 The hops themselves are timed at the tile, either flat over both netlists or
 with the cluster's Liberty views:
@@ -135,16 +141,20 @@ with the cluster's Liberty views:
 ========================  ===================================================  ===================================
 Hop                       Latest measured                                      Run
 ========================  ===================================================  ===================================
-Tile edge, every side     Setup at least +237.9 ps (E to W, SS), hold at       ``cluster-final`` with
-                          least +48.9 ps (W to E, FF)                          ``tile-route``, flat timing
-Row channel and spine     No figure of their own. No mesh path is among the    ``tile-scan-route``, sign-off
-                          failing endpoints of the tile's timing with the      slack at bdfb859
-                          cluster's Liberty views
+Tile edge, every side     Setup at least +360.8 ps (S to N, SS), hold at       ``tile-activity`` with
+                          least +79.7 ps (E to W, FF)                          ``cluster-activity``, flat timing
+Row channel and spine     No figure of their own. Every path of the tile's     ``tile-activity``, sign-off slack
+                          sign-off meets with the cluster's Liberty views,     at 36d24fb
+                          setup by +10.0 ps at SS and hold by +4.4 ps at FF
+                          at worst, both on paths inside the top
 ========================  ===================================================  ===================================
 
-The edge hop was measured on the earlier floorplan, before the cluster's -40 ps
-hold budget. Flat timing has not been run on ``cluster-strap`` with
-``tile-scan-route``.
+The edge hop is timed flat through both levels' netlists and sign-off's
+parasitics, with each mesh output joined to its mirror input on an abutted copy
+of the tile. The tile's Liberty view is optimistic against flat timing at that
+hop by up to 9.9 ps of setup and 26.7 ps of hold at SS (``tile-activity``,
+``scripts/edge_hop``), so keep that margin when the hop is timed with the
+abstract.
 
 Loader, power management and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,23 +168,32 @@ top 778 ps for the wire across the spine and its receiving logic.
 ===================  =========================================  ===========================================
 Ports                Where the other end stands                 Latest measured
 ===================  =========================================  ===========================================
-``ld_i_*``,          The loader relay's output register and     Cluster: met (``cluster-keep``). Tile: hold
-``ld_i_credit``      credit counter beside the pins             -4.7 ps at FF on 4 endpoints, cluster 3's
+``ld_i_*``,          The loader relay's output register and     Cluster: met (``cluster-activity``). Tile:
+``ld_i_credit``      credit counter beside the pins             met in sign-off (``tile-activity``). Hold
+                                                                had missed by 4.7 ps at FF on cluster 3's
                                                                 ``ld_i_credit`` into its relay
-                                                                (``tile-scan-route``, miss)
-``ld_o_*``,          The loader's receive buffer in the         Cluster: met (``cluster-keep``). Tile: no
-``ld_o_credit``      spine, with no relay                       figure of its own
-``pm_*``             The sleep controller in the top            Cluster: met (``cluster-keep``). Tile: no
+                                                                (``tile-scan-route``)
+``ld_o_*``,          The loader's receive buffer in the         Cluster: met (``cluster-activity``). Tile:
+``ld_o_credit``      spine, with no relay                       met in sign-off (``tile-activity``), no
                                                                 figure of its own
-``rst_n``            The top's distribution register in the     Cluster: met (``cluster-keep``). Tile: the
-                     middle of the south strip                  record of ``tile-scan-route`` names a setup
-                                                                miss from the core reset to a clock gate's
-                                                                enable, without its level
+``pm_*``             The sleep controller in the top            Cluster: met (``cluster-activity``). Tile:
+                                                                met in sign-off (``tile-activity``), no
+                                                                figure of its own
+``rst_n``            The top's distribution register in the     Cluster: met (``cluster-activity``). Tile:
+                     middle of the south strip                  met in sign-off with the cluster's Liberty
+                                                                views, but flat timing misses setup by
+                                                                10.3 ps at SS from ``core_rst_n`` into
+                                                                cluster 0's reset register
+                                                                (``tile-activity``)
 ===================  =========================================  ===========================================
 
-The tile's worst setup path, -16.4 ps at SS on 5 endpoints, runs inside the
-loader from the loader's enable register to ``u_loader.g_port[3]``, short of
-the cluster pins (``tile-scan-route``).
+The tile's worst setup path in sign-off, +10.0 ps at SS, runs from the core
+reset register ``core_rst_n`` to the enable of one of the top's clock gates,
+and its worst hold path, +4.4 ps at FF, from ``u_loader.entry_fill[0]`` to
+``u_loader_clock.gate_en`` (``tile-activity``). The clock of ``core_rst_n``
+comes through a split buffer that the first ECO round added below its leaf,
+which makes it one of the latest registers of the tile (573.7 ps at SS, see
+`Clock share`_).
 
 Clock and scan ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -186,11 +205,12 @@ Ports                            Budget                                       La
                                  uncertainty
 ``clk`` in shift                 Named ``scan_clk`` in the cluster's shift    See `Clock share`_
                                  constraints, 10000 ps period
-``scan_mode``, ``scan_en``       0 by case analysis in function. In shift     Cluster: met, shift hold +6.3 ps at
-                                 ``scan_mode`` is 1 and ``scan_en`` is timed  FF (``cluster-keep``)
-                                 as an input at 4000 ps
-``scan_in``, ``scan_out``        444 ps each way in function, since they      Cluster: met (``cluster-keep``)
-                                 carry nothing with ``scan_en`` at 0
+``scan_mode``, ``scan_en``       0 by case analysis in function. In shift     Cluster: met, ``scan_en`` setup
+                                 ``scan_mode`` is 1 and ``scan_en`` is timed  +3955 ps at SS in shift
+                                 as an input at 4000 ps                       (``cluster-activity``)
+``scan_in``, ``scan_out``        444 ps each way in function, since they      Cluster: met, hold +9.4 ps at FF
+                                 carry nothing with ``scan_en`` at 0          from ``scan_in[0]`` in both modes
+                                                                              (``cluster-activity``)
 ===============================  ===========================================  ===================================
 
 Clock share
@@ -203,27 +223,36 @@ cluster's tree, built below its root gate with the clock gates as leaves, takes
 where no buffer can stand, and reach the north clusters' pins about 280 um away.
 The 595 ps are split from these two trees as built:
 
-=======  =============================================  ============  ===========================  ===============================
-Level    Budget                                         Share         Latest measured (SS)         Run
-=======  =============================================  ============  ===========================  ===============================
-Cluster  340 ps from its clock pin to every register    57% of the    305.8 ps, skew 69.3 ps       ``cluster-rebuild``, clock
-         and memory clock pin, skew 70 ps               insertion,    (187.7 ps and 50.1 ps at
-                                                        70% of the    FF)                          report
+=======  =============================================  ============  ==================================  ===============================
+Level    Budget                                         Share         Latest measured (SS)                Run
+=======  =============================================  ============  ==================================  ===============================
+Cluster  340 ps from its clock pin to every register    57% of the    297.0 ps, skew 67.6 ps (180.9 ps    ``cluster-activity``, clock
+         and memory clock pin, skew 70 ps               insertion,    and 49.5 ps at FF)                  report
+                                                        70% of the
                                                         skew
-Top      255 ps from the tile pin, test mux included,   43% and 30%   222.2 ps to the latest pin,  ``tile-rebuild``, clock
-         to the four cluster pins, matched within                     matched within 10.0 ps       report
-         30 ps
-Tile     595 ps, skew 100 ps                            The sum       544.8 ps, skew 96.1 ps       ``tile-rebuild`` with
-                                                                      (100.7 ps at FF, a miss)     ``cluster-rebuild``
-=======  =============================================  ============  ===========================  ===============================
+Top      255 ps from the tile pin, test mux included,   43% and 30%   221.8 ps to the latest pin,         ``tile-activity``, clock
+         to the four cluster pins, matched within                     matched within 16.6 ps (144.9 ps    report
+         30 ps                                                        and 7.0 ps at FF)
+Tile     595 ps, skew 100 ps                            The sum       595.9 ps, skew 161.5 ps (401.9 ps   ``tile-activity`` with
+                                                                      and 132.6 ps at FF). Insertion      ``cluster-activity``, clock
+                                                                      misses at SS, skew at SS and FF     report
+=======  =============================================  ============  ==================================  ===============================
 
-The top's own registers and memories are not held to the 255 ps. They are
-padded until their median meets the clusters' registers, so every sink of the
-tile lies in one window below 595 ps. A first split of 400 ps and 195 ps left
-the top no room for its root, and the pins were reached at 329 to 353 ps
-(``tile-relay``). No clock report has been run on the routed replanned tile.
-The last routed tile, on the earlier floorplan, read 783.3 ps and 176.4 ps of
-skew at SS (``tile-route``), which misses both limits.
+Every figure in the table is from ``scripts/clock_report`` with sign-off's
+parasitics. The cluster and the top meet their shares, and the tile misses. The
+top's own registers and memories are not held to the 255 ps. They are padded
+at the clock tree stage until their median meets the clusters' registers, but
+the nine latest registers of the tile (568 to 596 ps at SS) hang on split
+buffers that the first ECO round added one buffer stage below their leaf
+buffers. Without them the top's registers end at 558 ps and the clusters'
+registers start at 434 ps, so the skew would still be 124 ps. The replanned
+tile on the earlier RTL read 544.8 ps and 96.1 ps of skew at SS, and 100.7 ps
+of skew at FF (``tile-rebuild`` with ``cluster-rebuild``).
+
+A first split of 400 ps and 195 ps left the top no room for its root, and the
+pins were reached at 329 to 353 ps (``tile-relay``). The last routed tile, on
+the earlier floorplan, read 783.3 ps and 176.4 ps of skew at SS
+(``tile-route``), which misses both limits.
 
 IR share
 --------
@@ -235,16 +264,19 @@ limit holds its own share.
 =======  =====  ================================  ======================================  =============================
 Level    Share  Where it is measured              Latest measured, VDD and VSS            Run
 =======  =====  ================================  ======================================  =============================
-Cluster  1%     From the cluster's M6 supply      0.73% and 0.77% over the workload       ``cluster-rebuild``, sign-off
-                pins
-Top      2%     From the 32 bumps of each net to  1.87% and 1.82% over the workload       ``tile-rebuild``, sign-off
-                the cells and cluster pins        (3.65% and 3.82% with the first grid)   at 9a13ce6
-Tile     3%     The sum                           2.60% and 2.59%                         Both runs above
+Cluster  1%     From the cluster's M6 supply      0.997% and 0.905% over the workload     ``cluster-activity``,
+                pins                                                                      sign-off at 0cff895
+Top      2%     From the 32 bumps of each net to  1.81% and 1.76% over the workload       ``tile-activity``, sign-off
+                the cells and cluster pins        (3.65% and 3.82% with the first grid)   at 36d24fb
+Tile     3%     The sum                           2.81% and 2.67%                         Both runs above
 =======  =====  ================================  ======================================  =============================
 
 The cluster met its share once its M5 straps gained a pair beside the memory
 halos, where row ends had been fed from one side (2.19% and 2.84% on
-``cluster-gates``). The top's estimate before routing, 1.47% and 1.70% on
+``cluster-gates``). On ``cluster-activity`` its VDD drop passes by only
+0.02 mV, with 6.98 mV at a clock buffer beside quad 2's instruction memory. The
+top's worst drops lie at the supply pins of cluster 3 (VDD) and cluster 1
+(VSS). The top's estimate before routing, 1.47% and 1.70% on
 ``tile-fp4``, left out the clusters' current at full load. Each active 256x64
 memory is counted at 1.5 mW and each 256x128 at 2.5 mW, which are estimates on
 abstract models.
@@ -260,10 +292,6 @@ Run                    Level    Commit                      Command
 ``cluster-strap``      cluster  RTL 50c645e, flow 5511f7f   Flow to GDS with the ECO, then ``signoff run
                                                             signoff/dpc_cluster.toml -j 6 --record`` and
                                                             ``scripts/clock_report``
-``cluster-keep``       cluster  RTL 50c645e, flow 20bf6ac   ECO and final stages on the routed database of
-                                                            ``cluster-strap``, ``signoff run
-                                                            signoff/dpc_cluster.toml -j 6 --record`` at 9e3a985
-                                                            and ``scripts/clock_report dpc_cluster``
 ``cluster-final``      cluster  RTL 24fb24a, flow d340274   Flow to GDS without the ECO
 ``tile-fp4``           tile     RTL 532f5a7, flow 389d091   ``make build/dpc_tile/grt.odb LEVEL=dpc_tile
                                                             THREADS=4``, then ``scripts/grid_drop.tcl``
@@ -275,9 +303,6 @@ Run                    Level    Commit                      Command
                                                             ``signoff run signoff/dpc_tile.toml --only`` on every
                                                             check but the bench, coverage, mutants, gate-level
                                                             runs and DRC at bdfb859
-``tile-grid-route``    tile     RTL 50c645e, flow d4a9ac4   The flow from floorplan to GDS, ``signoff run
-                                                            signoff/dpc_tile.toml -j 10 --record`` at c1344e1
-                                                            and ``scripts/clock_report``
 ``cluster-rebuild``    cluster  RTL 50c645e, flow 9a13ce6   ``make`` from synthesis on a new machine, ``signoff
                                                             run signoff/dpc_cluster.toml -j 4 --record``
 ``tile-rebuild``       tile     RTL 50c645e, flow 9a13ce6   ``make`` from synthesis on the views of
@@ -287,6 +312,20 @@ Run                    Level    Commit                      Command
 ``tile-route``         tile     RTL 24fb24a, flow 111ed6f   Detailed route (four passes), ``signoff run
                                                             signoff/dpc_tile.toml -j 12 --record``, and ``make
                                                             checks`` at 111ed6f with ``cluster-final``
+``cluster-activity``   cluster  RTL 32f2966 and beb6d82,    ``make`` from synthesis to views on six threads
+                                flow 0cff895                (detailed route and ECO on ten), the ECO stage again
+                                                            on the routed database at 0cff895, ``signoff run
+                                                            signoff/dpc_cluster.toml -j 3 --record`` at
+                                                            0cff895, ``scripts/clock_report`` at 36d24fb with
+                                                            sign-off's parasitics
+``tile-activity``      tile     RTL 32f2966 and beb6d82,    ``make`` from synthesis on the views of
+                                flow 36d24fb                ``cluster-activity``, three ECO rounds (1605f30,
+                                                            then 1d9c56d and 36d24fb by hand on the round
+                                                            before's database), ``make final`` and ``make views
+                                                            gds``, ``signoff run signoff/dpc_tile.toml -j 14
+                                                            --record`` at 36d24fb, ``scripts/clock_report``,
+                                                            ``flat_timing`` and ``edge_hop`` at 36d24fb, each
+                                                            run alone with sign-off's parasitics
 =====================  =======  ==========================  ======================================================
 
 The run records in ``runs/`` give the reports behind each figure.

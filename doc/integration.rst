@@ -8,11 +8,19 @@ places 256 times, abutted in a 16x16 mesh and clocked by one 900 MHz clock
 8 KB staging buffer, the sleep controller, the APB register block and the clock
 and reset roots.
 
-The tile is not signed off yet. Each figure below names the run that measured
-it, and the section `Runs`_ gives the commit and command of each run. The tile
-run named most often is ``tile-rebuild``, the replanned tile built from
-synthesis with ``make``, and the cluster run is ``cluster-rebuild``, the
-signed-off cluster that it reads.
+The tile is not signed off. Most figures below come from the latest runs on the
+current RTL. The cluster run ``cluster-activity`` gives SIGNOFF PASS with 28
+checks. The tile run ``tile-activity`` is built on that cluster's views and was
+taken through three ECO rounds, and its sign-off gives SIGNOFF OPEN with 28
+checks passed. Only two items stay open, the port-buffer and parasitics rows on
+the 592 abutted west and east mesh ports, which are listed as faults of the
+sign-off tool. The project's own checks on the same two databases still miss
+the tile's clock insertion and skew, flat timing, the top's hold-buffer area,
+the plain strip in the spine and the abstract's accuracy at the edge hop.
+
+Each figure names the run that measured it, and the section `Runs`_ gives the
+commit and command of each run. A figure that names an older run was not
+measured again on the latest runs.
 
 Outline
 -------
@@ -97,18 +105,20 @@ Mesh output delay          688 ps, min 0   1111 - 390 - 33, so an output reaches
                                            within 390 ps
 Left for setup, wire and   331 ps          1111 - 390 - 390
 uncertainty
-Worst edge hop, setup      +387.8 ps       S to N at SS, flat, ``tile-rebuild`` with
-                                           ``cluster-rebuild`` (``scripts/edge_hop``)
-Worst edge hop, hold       +91.3 ps        W to E at FF, flat, same run
+Worst edge hop, setup      +360.8 ps       S to N at SS, flat, ``tile-activity`` with
+                                           ``cluster-activity`` (``scripts/flat_timing``)
+Worst edge hop, hold       +79.7 ps        E to W at FF, flat, same runs
 =========================  ==============  ===============================================
 
-The hop is timed flat over both tiles' netlists and parasitics, with the
-clusters as their Liberty views. The tile's own Liberty view is optimistic
-against that by up to 10.0 ps of setup and 26.3 ps of hold at SS (5.1 ps and
-16.0 ps at FF), because its check arcs carry the capturing tile's clock
-insertion with no derate and one clock-to-output arc serves setup and hold.
-Keep that margin when you time the hop with the abstract. Any skew between the
-``clk`` pins of two neighbours also comes out of these margins.
+The hop is timed flat through the netlists and parasitics of both levels, with
+the path to each mesh output joined to the path from its mirror input on an
+abutted copy of the tile. The tile's own Liberty view is optimistic against
+flat timing by up to 9.9 ps of setup and 26.7 ps of hold at SS (6.5 ps and
+16.0 ps at FF) on ``tile-activity`` (``scripts/edge_hop``), because its check
+arcs carry the capturing tile's clock insertion with no derate and one
+clock-to-output arc serves setup and hold. Keep that margin when you time the
+hop with the abstract. Any skew between the ``clk`` pins of two neighbours also
+comes out of these margins.
 
 Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs into 5 fF.
 
@@ -134,28 +144,40 @@ clock gate splits the tree into the gated branch and the free-running branch.
 Treat the ``clk`` pin as one sink of your tree. The tile's insertion delay and
 skew are split between its levels, because the cluster is hardened first:
 
-==========  ====================================  ============================  ===========================
-Level       Budget                                Latest measured (SS)          Run
-==========  ====================================  ============================  ===========================
-Cluster     340 ps from its clock pin, skew       305.8 ps, skew 69.3 ps        ``cluster-rebuild``
-            70 ps                                 (187.7 ps and 50.1 ps at FF)
-Top         255 ps from the tile pin to the four  222.2 ps to the latest pin,   ``tile-rebuild``
-            cluster pins, matched within 30 ps    matched within 10.0 ps
-Tile        595 ps to any register or memory      544.8 ps, skew 96.1 ps        ``tile-rebuild`` with
-            clock pin, skew 100 ps                (376.5 ps and 100.7 ps at     ``cluster-rebuild``
-                                                  FF), skew a miss at FF
-==========  ====================================  ============================  ===========================
+==========  ====================================  ==================================  ===========================
+Level       Budget                                Latest measured (SS)                Run
+==========  ====================================  ==================================  ===========================
+Cluster     340 ps from its clock pin, skew       297.0 ps, skew 67.6 ps (180.9 ps    ``cluster-activity``
+            70 ps                                 and 49.5 ps at FF)
+Top         255 ps from the tile pin to the four  221.8 ps to the latest pin,         ``tile-activity``
+            cluster pins, matched within 30 ps    matched within 16.6 ps (144.9 ps
+                                                  and 7.0 ps at FF)
+Tile        595 ps to any register or memory      595.9 ps, skew 161.5 ps (401.9 ps   ``tile-activity`` with
+            clock pin, skew 100 ps                and 132.6 ps at FF). Insertion      ``cluster-activity``
+                                                  misses at SS, skew at SS and FF
+==========  ====================================  ==================================  ===========================
 
-The top's own registers and memories are padded until their median meets the
-clusters' registers, so every sink of the tile lies in one window below 595 ps.
-The tile's skew meets its 100 ps at SS and misses it by 0.7 ps at FF, so allow
-for it between neighbouring tiles. The last routed tile on the earlier floorplan read 783.3 ps
-and 176.4 ps of skew at SS (``tile-route``).
+Every figure in the table is from ``scripts/clock_report`` with sign-off's
+parasitics. The top's own registers and memories are padded at the clock tree
+stage until their median meets the clusters' registers, but on
+``tile-activity`` the tile misses both its limits. The nine latest registers
+(568 to 596 ps at SS) hang on split buffers that the first ECO round added one
+buffer stage below their leaf buffers. Without them the top's registers end at
+558 ps, while the clusters' registers start at 434 ps (cluster 2's pin at
+205.2 ps and its earliest register 229.3 ps behind it), so the skew would still
+be 124 ps. Meeting 100 ps needs those splits fed from their leaf's own input and
+the top's registers brought into the clusters' window at the clock tree stage.
+Until then, allow for this skew between neighbouring tiles. The replanned tile
+on the earlier RTL read 544.8 ps and 96.1 ps of skew at SS, and 100.7 ps of
+skew at FF (``tile-rebuild``). The last routed tile on the earlier floorplan
+read 783.3 ps and 176.4 ps of skew at SS (``tile-route``).
 
-The insertion of ``pclk`` and of ``scan_clk`` has not been reported by any run.
-In shift the APB outputs and ``irq`` are held against the mean clock of every
-register, 192 to 280 ps after the APB branch's own, by hold buffers that the
-flow adds for shift (``tile-grid-route``).
+No run has reported the insertion of ``pclk`` or of ``scan_clk``. Sign-off gives
+only their mean arrival at the registers at SS, 192.1 ps for ``pclk`` in
+function and 536.3 ps for ``scan_clk`` in shift (``tile-activity``). In shift
+the APB outputs and ``irq`` are held against that mean, 227 ps at FF to 346 ps
+at SS after the APB branch's own clock, by hold buffers that the flow adds for
+shift (``tile-activity``, sign-off's port skew in shift).
 
 Power
 -----
@@ -185,32 +207,50 @@ comes ahead of it.
 =======  ========  ==========================================  ============================
 Level    Share     Latest measured, VDD and VSS                Run
 =======  ========  ==========================================  ============================
-Cluster  1%        0.73% and 0.77% over the workload           ``cluster-rebuild``, sign-off
-Top      2%        1.87% and 1.82% over the workload, worst    ``tile-rebuild``, sign-off
-                   at cluster 3's and cluster 1's supply pins  at 9a13ce6
-Tile     3%        2.60% and 2.59%, the sum of the two         Both runs above
+Cluster  1%        0.997% and 0.905% over the workload         ``cluster-activity``,
+                                                               sign-off at 0cff895
+Top      2%        1.81% and 1.76% over the workload, worst    ``tile-activity``, sign-off
+                   at cluster 3's and cluster 1's supply pins  at 36d24fb
+Tile     3%        2.81% and 2.67%, the sum of the two         Both runs above
 =======  ========  ==========================================  ============================
+
+The cluster's worst VDD drop is 6.98 mV, 0.02 mV inside its share, at a clock
+buffer beside quad 2's instruction memory.
 
 Power by mode:
 
 ===========================================  ==========================  ===================================
 Mode                                         Figure                      Run
 ===========================================  ==========================  ===================================
-Workload, one cluster, all cells and         54.83 mW at TT              ``cluster-strap``, sign-off power
-memories                                                                 over the workload window
+Workload, one cluster, all cells and         53.15 mW at TT              ``cluster-activity``, sign-off
+memories                                                                 power over the workload window
+Workload, tile, all cells and memories       219.3 mW at TT, with each   ``tile-activity``, sign-off power
+                                             cluster counted at the      over the workload window
+                                             53.15 mW of its own run
 Whole bench run, tile                        123.76 mW at TT, mostly     ``tile-route``, sign-off power
                                              loading                     (earlier floorplan)
-Workload, standard cells of the tile         73.50 mW at SS              ``cluster-final`` with
-                                                                         ``tile-route``, idle ratio check
-Idle, standard cells of the tile             13.83 mW at SS, 18.8% of    ``cluster-final`` with
-                                             the workload (limit 15%)    ``tile-route``, idle ratio check
+Workload, standard cells of the tile         52.20 mW at SS, 63.20 mW    ``tile-activity`` with
+                                             at TT                       ``cluster-activity``, idle ratio
+                                                                         check
+Idle, standard cells of the tile             6.96 mW at SS, 13.3% of     ``tile-activity`` with
+                                             the workload (limit 15%),   ``cluster-activity``, idle ratio
+                                             6.22 mW and 9.8% at TT      check
 Asleep with no traffic                       Not measured                None
 ===========================================  ==========================  ===================================
 
-Idle is all four clusters asleep while the word switches forward mesh traffic at a
-quarter of the link rate. Both standard-cell figures predate the top's loader
-clock gate. No sign-off run has measured the replanned tile's power over the
-workload window.
+The tile's sign-off figure does not come from the activity of its own cluster
+instances. Sign-off counts each ``dpc_cluster`` with the 53.15 mW of the
+cluster's own run (212.6 mW for the four), each staging memory with the 2.5 mW
+that the sign-off limits give an active 256x128 memory, and only the
+top's own cells, about 1.5 mW, from the tile's activity. Both sign-off figures
+leave out glitch power, and their memory power is an estimate.
+
+Idle is all four clusters asleep while the word switches forward mesh traffic at
+a quarter of the link rate. The standard-cell figures are taken on the final
+netlists of both levels with sign-off's parasitics (``scripts/idle_power_ratio``)
+and leave out the memories, which that check puts at 4.38 mW idle and 81.90 mW
+under the workload. Of the idle power at SS, the clusters' free-running clock
+branches take 2.42 mW and the top's clock tree 1.41 mW.
 
 Resets, AXI4 and APB
 --------------------
@@ -294,9 +334,9 @@ the top's core and APB branches. The reset synchronizers are on no chain.
 =============  ==========================  =====================  =====================
 Level          Chain lengths (flops)       Shift simulation       Run
 =============  ==========================  =====================  =====================
-Cluster        1,607, 1,606, 1,606, 1,606  Each in its length     ``cluster-rebuild``
-Top segment    972 on each chain           Within the tile chain  ``tile-rebuild``
-Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-rebuild``
+Cluster        1,607, 1,606, 1,606, 1,606  Each in its length     ``cluster-activity``
+Top segment    972 on each chain           Within the tile chain  ``tile-activity``
+Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-activity``
 =============  ==========================  =====================  =====================
 
 In function ``scan_mode`` and ``scan_en`` must be 0. In shift the constraints
@@ -384,28 +424,7 @@ Runs
 =====================  =======  ==========================  ======================================================
 Run                    Level    Commit                      Command
 =====================  =======  ==========================  ======================================================
-``cluster-strap``      cluster  RTL 50c645e, flow 5511f7f   Flow to GDS with the ECO, then ``signoff run
-                                                            signoff/dpc_cluster.toml -j 6 --record``,
-                                                            ``scripts/clock_report``, ``scripts/scan_shift_sim``
-                                                            at 970c58e
-``cluster-keep``       cluster  RTL 50c645e, flow 20bf6ac   ECO and final stages on the routed database of
-                                                            ``cluster-strap``, ``signoff run
-                                                            signoff/dpc_cluster.toml -j 6 --record`` at 9e3a985
 ``cluster-final``      cluster  RTL 24fb24a, flow d340274   Flow to GDS without the ECO
-``tile-scan``          tile     RTL 50c645e, flow 5407938   The flow's clock tree and global routing stages on
-                                                            4 threads
-``tile-scan-route``    tile     RTL 50c645e, flow 5407938   Detailed route of ``tile-scan`` (four passes), final
-                                                            stage with the views of ``cluster-strap``, then
-                                                            ``signoff run signoff/dpc_tile.toml --only`` on every
-                                                            check but the bench, coverage, mutants, gate-level
-                                                            runs and DRC at bdfb859, and
-                                                            ``scripts/scan_shift_sim`` at 970c58e
-``tile-grid-route``    tile     RTL 50c645e, flow d4a9ac4   The flow from floorplan to GDS in a scratch checkout
-                                                            (eight routing passes, the ECO), the rail patches of
-                                                            c1344e1, ``signoff run signoff/dpc_tile.toml -j 10
-                                                            --record`` at c1344e1, ``scripts/clock_report``,
-                                                            ``scan_shift_sim``, ``layout_targets``,
-                                                            ``mesh_ports`` and ``edge_hop``
 ``cluster-rebuild``    cluster  RTL 50c645e, flow 9a13ce6   ``make`` from synthesis to views and GDS on a new
                                                             machine, ``signoff run signoff/dpc_cluster.toml -j 4
                                                             --record`` at 9a13ce6
@@ -419,6 +438,23 @@ Run                    Level    Commit                      Command
 ``tile-route``         tile     RTL 24fb24a, flow 111ed6f   Detailed route (four passes), ``signoff run
                                                             signoff/dpc_tile.toml -j 12 --record``, and ``make
                                                             checks`` at 111ed6f with ``cluster-final``
+``cluster-activity``   cluster  RTL 32f2966 and beb6d82,    ``make`` from synthesis to views on six threads
+                                flow 0cff895                (detailed route and ECO on ten), the ECO stage again
+                                                            on the routed database at 0cff895, ``signoff run
+                                                            signoff/dpc_cluster.toml -j 3 --record`` at
+                                                            0cff895, ``scripts/clock_report``,
+                                                            ``scan_shift_sim`` and ``layout_targets`` at 36d24fb
+                                                            with sign-off's parasitics
+``tile-activity``      tile     RTL 32f2966 and beb6d82,    ``make`` from synthesis on the views of
+                                flow 36d24fb                ``cluster-activity``, three ECO rounds (1605f30,
+                                                            then 1d9c56d and 36d24fb by hand on the round
+                                                            before's database), ``make final`` and ``make views
+                                                            gds``, ``signoff run signoff/dpc_tile.toml -j 14
+                                                            --record`` at 36d24fb, ``scripts/clock_report``,
+                                                            ``scan_shift_sim``, ``layout_targets``,
+                                                            ``mesh_ports``, ``flat_timing``, ``edge_hop`` and
+                                                            ``idle_power_ratio`` at 36d24fb, each run alone
+                                                            with sign-off's parasitics
 =====================  =======  ==========================  ======================================================
 
 The run records in ``runs/`` give the reports behind each figure.
