@@ -86,7 +86,7 @@ fakeram macros (typical-only views) is an estimate.
 | Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 297.0 ps and 67.6 ps at SS, 180.9 ps and 49.5 ps at FF | `cluster-activity` at 0cff895, `scripts/clock_report` with sign-off's parasitics |
 | Top insertion, matching | 255 ps, 30 ps | 221.8 ps to the latest cluster pin at SS (144.9 ps at FF), pins matched within 16.6 ps (7.0 ps at FF) | `tile-activity` (three ECO rounds, 36d24fb), `scripts/clock_report` |
 | Tile insertion, skew | 595 ps, 100 ps | 595.9 ps and 161.5 ps of skew at SS, 401.9 ps and 132.6 ps at FF (miss: the nine latest registers are behind the first ECO round's split buffers; 544.8 ps, 96.1 ps and 100.7 ps on `tile-rebuild`) | `tile-activity` (three ECO rounds, 36d24fb), `scripts/clock_report` |
-| Hold buffers | under 10% of cell area | top's own 15.18% (miss; 13.78% on `tile-rebuild`); cluster 9.52% on `cluster-rebuild` | `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
+| Hold buffers | under 10% of cell area | top's own 15.18% (miss; 13.78% on `tile-rebuild`); cluster 9.72% | `tile-activity` (three ECO rounds, 36d24fb) with `cluster-activity`, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.5%, top 13.2%, tile 1.9% | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.997% on VDD and 0.905% on VSS over the workload; tile 1.81% and 1.76% | `cluster-activity` at 0cff895, `tile-activity` (three ECO rounds, 36d24fb), `signoff` ir |
 | Idle power ratio | at most 15% | 13.3% at SS (6.96 of 52.20 mW of standard cells), 9.8% at TT, on the final netlists of both levels with sign-off's parasitics | `tile-activity` (three ECO rounds, 36d24fb) with `cluster-activity`, `scripts/idle_power_ratio` |
@@ -194,8 +194,10 @@ Open:
   ECO rounds of `tile-activity` ran by hand from the round before's database, on
   the settings of their own commits (a clean `make` moves the port's load in the
   first round and copies the clock pad in the second), and the tile's stage stamps
-  were rewritten to the cluster views of 0cff895 and the ECO settings of
-  36d24fb, the first ECO round's split buffers hang far registers a buffer stage
+  were rewritten to the cluster views of 0cff895 and the ECO scripts of 36d24fb
+  and 62de5b6, the ECO's repair may swap the pins of a few cells (two to four a
+  round) whose nets are not in its own reroute list, so that only sign-off's LVS,
+  which passed after each round, shows them connected, the first ECO round's split buffers hang far registers a buffer stage
   below their leaf, so they arrive last in the tile (up to 596 ps at SS), the
   placement stage's `buffer_ports` leaves `scan_en` without a port buffer,
   which the ECO mends, the ECO's
