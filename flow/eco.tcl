@@ -451,118 +451,6 @@ if {$eco_round > 1 && [info exists eco_clock_clone_slew]} {
   puts "eco: $clones clock buffers copied for their far loads"
 }
 
-# Balance the level's clock in the round that the level names, on the extraction of the rounds before.
-# On tile-activity, after three rounds, the first round's split buffers, each one stage below its leaf,
-# held the nine latest registers (568 to 596 ps at SS), and the clusters' registers began at 434 ps
-# while the top's other registers reached 558, so the tile's skew was 161.5 ps at SS against 100.
-if {[info exists eco_balance_round] && $eco_round == $eco_balance_round} {
-  proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        return [$iterm getInst]
-      }
-    }
-    return NULL
-  }
-  proc clock_arrival {inst pin} {
-    get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise
-  }
-
-  # A split buffer whose registers arrive after the level's bound takes its feed from higher up its
-  # leaf's branch, a clock buffer's stage at a time, until its registers' arrival less the stages that
-  # it skips is within the bound. The buffers of a branch stand together, so the split's wire stays
-  # about as long as before.
-  set refed 0
-  set refeeds {}
-  foreach split [$block getInsts] {
-    if {![string match clock_split_* [$split getName]]} continue
-    set latest 0.0
-    foreach iterm [[[$split findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set latest [expr {max($latest, [clock_arrival [$iterm getInst] [[$iterm getMTerm] getName]])}]
-      }
-    }
-    set input [$split findITerm A]
-    set feed [$input getNet]
-    set estimate $latest
-    set skipped {}
-    while {$estimate > $eco_clock_split_latest} {
-      set driver [clock_driver $feed]
-      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set estimate [expr {$estimate - ([clock_arrival $driver Y] - [clock_arrival $driver A])}]
-      lappend skipped [$driver getName]
-      set feed [[$driver findITerm A] getNet]
-    }
-    if {$feed ne [$input getNet]} {
-      lappend refeeds [list $input $feed [format "eco: %s fed ahead of %s, its registers at %.1f ps at SS, about %.1f after" \
-        [$split getName] [join $skipped ", "] $latest $estimate]]
-    }
-  }
-  foreach refeed $refeeds {
-    lassign $refeed input feed message
-    set old [$input getNet]
-    $input disconnect
-    $input connect $feed
-    incr refed
-    puts $message
-
-    # A buffer left without loads goes, and its feed is routed again without it
-    set loads 0
-    foreach iterm [$old getITerms] {
-      incr loads [$iterm isInputSignal]
-    }
-    set driver [clock_driver $old]
-    if {!$loads && $driver ne "NULL"} {
-      set driver_feed [[$driver findITerm A] getNet]
-      puts "eco: [$driver getName] has no load left and goes"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
-      lappend rehung $driver_feed
-    } else {
-      lappend rehung $old
-    }
-    lappend rehung $feed
-  }
-  puts "eco: $refed split buffers fed higher up their branch"
-
-  # Put the clock cells that the level lists in front of each named clock pin, to bring the
-  # partitions' and memories' registers within the top's window. The cells stand at the pin, and
-  # legalisation takes them to the nearest free sites.
-  set delays 0
-  foreach {name cells} $eco_clock_delays {
-    lassign [split $name /] inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 6 "eco: no instance $inst_name for a clock delay"
-    }
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set before [clock_arrival $inst $pin_name]
-    lappend rehung $net
-    foreach cell $cells {
-      set delay_name clock_delay_$delays
-      set delay [odb::dbInst_create $block [[$block getDb] findMaster $cell] $delay_name]
-      set delay_net [odb::dbNet_create $block ${delay_name}_net]
-      $delay_net setSigType CLOCK
-      [$delay findITerm A] connect $net
-      [$delay findITerm Y] connect $delay_net
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      lappend rehung $delay_net
-      set net $delay_net
-      incr delays
-    }
-    $iterm disconnect
-    $iterm connect $net
-    puts [format "eco: %s, at %.1f ps at SS, behind %s" $name $before [join $cells ", "]]
-  }
-  set rehung [lsort -unique $rehung]
-  puts "eco: $delays clock cells put in front of [expr {[llength $eco_clock_delays] / 2}] clock pins"
-}
-
 # Put every load of each port that the level names behind one buffer. The placement stage's
 # buffer_ports leaves out inputs under case analysis, such as scan_en in function mode, and the
 # hold repair then buffered all of scan_en's loads but one clock gate's test enable. A port that
@@ -607,13 +495,9 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 if {[info exists eco_held_ports]} {
   set_case_analysis 0 [get_ports $eco_held_ports]
 }
-# A round without margins makes its edits only, so that the next round repairs on their extracted wires
-if {$eco_setup_margin ne ""} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-}
-if {$eco_hold_margin ne ""} {
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize only the new, resized and moved cells: the others stay where the router left them
 set changed {}

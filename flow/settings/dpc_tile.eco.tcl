@@ -10,12 +10,8 @@ set eco_repair 1
 # margin covers the reroute of every cell that round added, and in a later round it buffers hundreds
 # of paths that meet. Its reroute left one endpoint at -0.9 ps of hold at FF and setup at +9.1 ps at SS
 # in sign-off, so the third round repairs both with small margins, which leave the paths that meet
-# with room alone. The fourth round balances the clock (below) and repairs nothing: its edits take
-# the wires off the clock nets that they change. A repair in the same round, tried on tile-activity,
-# found hold within 4 ps at a cluster's mesh output, which met by 11.1 ps at FF in sign-off and whose
-# clock the edits only delay, and added 12 hold buffers. The fifth round repairs on the extraction of
-# the fourth's wires with the third round's margins.
-set eco_round_margins {1 {25 12} 2 {25 0} 3 {10 4} 4 {} 5 {10 4}}
+# with room alone.
+set eco_round_margins {1 {25 12} 2 {25 0} 3 {10 4}}
 lassign [dict get $eco_round_margins $eco_round] eco_setup_margin eco_hold_margin
 set eco_slew_margin 15
 
@@ -46,29 +42,6 @@ set eco_held_ports {scan_mode}
 # sign-off's port_buffers check counts it among the ports without one
 set eco_port_buffers {scan_en}
 
-# Balance the clock in the fourth round, on the extraction of the third. At SS the top's registers
-# reached 558.4 ps (the loader's) apart from those behind split buffers, which reached 595.9, and
-# the memories' clock pins 459.7; the clusters' pins were at 221.8, 221.2, 205.2 and 212.8 ps, and a
-# cluster's registers follow its pin by 229.3 to 297.0 ps. A split whose registers arrive after 545 ps
-# takes its feed from higher up its branch, which leaves 13 ps for its wire below the loader's latest.
-set eco_balance_round 4
-set eco_clock_split_latest 545.0
-
-# A clock cell in front of a cluster's pin, on placement estimates of the final database of
-# tile-activity round 3, adds 38.4 ps at SS and 20.6 at FF (BUFx2), 30.8 and 18.0 (BUFx4), 22.0
-# and 13.8 (BUFx8) or 14.1 and 9.2 (BUFx12f), the same at each pin within 0.3 ps. The cells below
-# take the four pins to about 243.6 ps at SS (155.8 to 162.9 at FF), so that the clusters' registers
-# start at 472 ps, inside the limit of 255 ps to the pins, and the memories' pins to about 474 ps,
-# which costs hold at 17 memory inputs within 13.5 ps at FF.
-set eco_clock_delays {
-  u_cluster0/clk BUFx8_ASAP7_75t_SL
-  u_cluster1/clk BUFx8_ASAP7_75t_SL
-  u_cluster2/clk BUFx2_ASAP7_75t_SL
-  u_cluster3/clk BUFx4_ASAP7_75t_SL
-  {u_staging_buffer.g_half\[0\].u_sram.u_macro/clk} BUFx12f_ASAP7_75t_SL
-  {u_staging_buffer.g_half\[1\].u_sram.u_macro/clk} BUFx12f_ASAP7_75t_SL
-}
-
 # Bound the reroute, which also takes up the markers that the detailed route left. Six passes left one
 # marker on tile-pins, where the fifth and sixth passes left the same one.
 set eco_route_passes 10
@@ -81,9 +54,8 @@ set eco_stack_free {161.4 0.0 176.0 10.0}
 # Repair a second time on the extraction of the first round's wires. The first round times its new
 # repair buffers without wires, and on tile-activity the reroute gave two of them on the core reset's
 # net 68 and 70 ps of wire delay, so setup fell from +25.0 to -33.9 ps at five clock gates' enables.
-# A third round repairs what the second round's reroute left (margins above), a fourth balances the
-# clock and a fifth repairs after it.
-set eco_rounds 5
+# A third round repairs what the second round's reroute left (margins above).
+set eco_rounds 3
 
 # Route again only the nets of new, resized and moved cells. Rerouting the pins of every cell that abuts
 # a new one as well (tried on tile-activity against the three DRT-1231 restarts of tile-rounds) added
