@@ -605,3 +605,14 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0 after all three rounds; signoff drc 0
      - n/a
      - tile_activity
+   * - tile-balance
+     - tile
+     - 32f2966 and beb6d82
+     - the third round's database through a clock balance round and a repair round (c180430, ten threads): four cluster pins at 243.9 to 244.9 ps at SS behind one clock cell each, twelve split buffers fed higher up their branch, the tile's latest register at 597.4 ps at SS on the flow's extraction; stopped in the fifth round's reroute, not signed off, flow change taken back (bf9bfd3)
+     - met (flow's extraction after round 4)
+     - 0
+     - -2.3 (flow's extraction after round 4)
+     - 0
+     - 0 after round 4
+     - n/a
+     - tile_activity

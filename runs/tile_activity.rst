@@ -346,3 +346,51 @@ and the flat hold misses from the AXI read data inputs into ``u_r_station``,
 where flat the port budgets count from a mean clock arrival that the clusters'
 registers pull about 60 ps ahead (``doc/checks.rst``, Last results). The edge
 hop figures equal those after the second round: no hop net changed.
+
+Clock balance attempt (tile-balance)
+------------------------------------
+
+Run ``tile-balance`` took the third round's database through two more ECO
+rounds on ten threads (c180430): a fourth round that only edits the clock and
+a fifth that repairs on the extraction of the fourth's wires. It was stopped in
+the fifth round's reroute, was not signed off, and the flow change was taken
+back (bf9bfd3). The tile stays on the third round's database.
+
+The fourth round put one clock cell in front of each cluster's clock pin, chosen
+from the delay that each cell adds on placement estimates of the third round's
+database (BUFx2 38.4, BUFx4 30.8, BUFx8 22.0 and BUFx12f 14.1 ps at SS, the
+same at every pin within 0.3 ps), and fed each split buffer whose registers
+arrived after 545 ps at SS from higher up its branch, one or two buffer stages
+above its leaf. On the flow's extraction of the fourth round's wires, at SS:
+
+==================================  ===========  ===========
+Sink                                Round 3      Round 4
+==================================  ===========  ===========
+Cluster pins                        205.2-221.8  243.9-244.9
+Staging memories' clock pins        459.7-461.2  459.0-464.2
+Top's earliest register             477.0        477.0
+``u_sleep_ctrl.pm_clk_en[2]``       593.1        597.4
+``u_request_sync``, later stage     595.9        569.0
+Loader's latest register            558.4        558.4
+==================================  ===========  ===========
+
+The cluster pins landed within 1.3 ps of the 243.6 ps derived. The splits did
+not: ``clock_split_13`` and ``clock_split_12`` (``pm_clk_en[2]`` and ``[3]``),
+127 and 135 um from their leaf, moved onto the input net of a BUFx4 pad, which took
+54.5 ps under their wires and reached its own branch 39 ps later than before,
+so that ``scan_lockup_0_0`` and other registers of that branch rose to 568 ps. The memories' BUFx12f stood beside the memories'
+own clock buffer after legalisation and added no delay. At FF the latest
+register was ``pm_clk_en[2]`` at 401.8 ps and the earliest cluster register
+about 284 ps. The skew would have stayed near 138 ps at SS and 118 ps at FF.
+
+The fifth round found hold at ``mesh_e0_word_o_data[3]``, an abutted mesh
+output where no buffer can stand, at -2.3 ps on the flow's extraction (the
+third round's sign-off gave that output +11.1 ps at FF); its repair added two
+hold buffers and a pin swap elsewhere. The flow's extraction reads hold
+differently from sign-off's (-15.4 ps on the third round's database, which
+sign-off passes at +4.4 ps), so the figure is not a sign-off result.
+
+A far register is the cause in every case: a buffer beside it adds a stage,
+and feeding that buffer higher up loads a weak pad with the long wire. The
+next attempt moves such registers to their leaf at the clock tree stage, or
+builds the top's leaves where its registers stand, before routing.

@@ -85,7 +85,7 @@ fakeram macros (typical-only views) is an estimate.
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
 | Cluster insertion, skew | 340 ps, 70 ps (split of the 595 ps in `doc/plan.rst`) | 297.0 ps and 67.6 ps at SS, 180.9 ps and 49.5 ps at FF | `cluster-activity` at 0cff895, `scripts/clock_report` with sign-off's parasitics |
 | Top insertion, matching | 255 ps, 30 ps | 221.8 ps to the latest cluster pin at SS (144.9 ps at FF), pins matched within 16.6 ps (7.0 ps at FF) | `tile-activity` (three ECO rounds, 36d24fb), `scripts/clock_report` |
-| Tile insertion, skew | 595 ps, 100 ps | 595.9 ps and 161.5 ps of skew at SS, 401.9 ps and 132.6 ps at FF (miss: the nine latest registers are behind the first ECO round's split buffers; 544.8 ps, 96.1 ps and 100.7 ps on `tile-rebuild`) | `tile-activity` (three ECO rounds, 36d24fb), `scripts/clock_report` |
+| Tile insertion, skew | 595 ps, 100 ps | 595.9 ps and 161.5 ps of skew at SS, 401.9 ps and 132.6 ps at FF (miss: the nine latest registers are behind the first ECO round's split buffers; 544.8 ps, 96.1 ps and 100.7 ps on `tile-rebuild`; 597.4 ps and about 138 ps at SS on `tile-balance`, flow's extraction) | `tile-activity` (three ECO rounds, 36d24fb), `scripts/clock_report` |
 | Hold buffers | under 10% of cell area | top's own 15.18% (miss; 13.78% on `tile-rebuild`); cluster 9.72% | `tile-activity` (three ECO rounds, 36d24fb) with `cluster-activity`, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.5%, top 13.2%, tile 1.9% | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.997% on VDD and 0.905% on VSS over the workload; tile 1.81% and 1.76% | `cluster-activity` at 0cff895, `tile-activity` (three ECO rounds, 36d24fb), `signoff` ir |
@@ -150,7 +150,12 @@ Open:
   132.6 ps at FF against 100 ps and its insertion 595.9 ps at SS against 595
   ps. The nine latest registers (568 to 596 ps) are those that the first ECO
   round hung on split buffers a stage below their leaves, and the top's other
-  registers reach 558 ps against the clusters' earliest at 434 ps. The top's
+  registers reach 558 ps against the clusters' earliest at 434 ps. A clock
+  balance ECO round (`tile-balance`, c180430, not signed off and taken back)
+  put the four cluster pins at 243.9 to 244.9 ps at SS as derived, but feeding
+  the far splits from higher up their branch slowed the pads that took their
+  wires, and the latest register rose to 597.4 ps (`runs/tile_activity.rst`).
+  The next attempt moves far registers to their leaves before routing. The top's
   hold cells cover 15.18% of its logic area against 10%. Flat timing misses
   setup by 10.3 ps from the core reset register, which is one of those nine,
   into cluster 0, and hold by 17.9 ps at FF at the AXI read data inputs, where
