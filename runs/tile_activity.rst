@@ -361,7 +361,8 @@ from the delay that each cell adds on placement estimates of the third round's
 database (BUFx2 38.4, BUFx4 30.8, BUFx8 22.0 and BUFx12f 14.1 ps at SS, the
 same at every pin within 0.3 ps), and fed each split buffer whose registers
 arrived after 545 ps at SS from higher up its branch, one or two buffer stages
-above its leaf. On the flow's extraction of the fourth round's wires, at SS:
+above its leaf. Clock arrivals at SS, the third round's with sign-off's
+parasitics and the fourth round's on the flow's extraction of its wires:
 
 ==================================  ===========  ===========
 Sink                                Round 3      Round 4
@@ -370,18 +371,20 @@ Cluster pins                        205.2-221.8  243.9-244.9
 Staging memories' clock pins        459.7-461.2  459.0-464.2
 Top's earliest register             477.0        477.0
 ``u_sleep_ctrl.pm_clk_en[2]``       593.1        597.4
-``u_request_sync``, later stage     595.9        569.0
+``u_request_sync``, later of two    595.9        569.0
 Loader's latest register            558.4        558.4
 ==================================  ===========  ===========
 
 The cluster pins landed within 1.3 ps of the 243.6 ps derived. The splits did
 not: ``clock_split_13`` and ``clock_split_12`` (``pm_clk_en[2]`` and ``[3]``),
-127 and 135 um from their leaf, moved onto the input net of a BUFx4 pad, which took
-54.5 ps under their wires and reached its own branch 39 ps later than before,
-so that ``scan_lockup_0_0`` and other registers of that branch rose to 568 ps. The memories' BUFx12f stood beside the memories'
-own clock buffer after legalisation and added no delay. At FF the latest
-register was ``pm_clk_en[2]`` at 401.8 ps and the earliest cluster register
-about 284 ps. The skew would have stayed near 138 ps at SS and 118 ps at FF.
+127 and 135 um from their leaf, moved onto the input net of a BUFx4 pad, which
+took 54.5 ps under their wires and reached its own branch 39 ps later than
+before, so that ``scan_lockup_0_0`` and other registers of that branch rose to
+568 ps. The memories' BUFx12f stood 4.6 um from the memories' own clock buffer
+and added no delay. At FF the latest register was ``pm_clk_en[2]`` at 401.8
+ps, and the earliest cluster register about 284 ps (the pin's arrival plus the
+cluster's earliest register in its own report). The skew would have stayed
+near 138 ps at SS and 118 ps at FF.
 
 The fifth round found hold at ``mesh_e0_word_o_data[3]``, an abutted mesh
 output where no buffer can stand, at -2.3 ps on the flow's extraction (the
