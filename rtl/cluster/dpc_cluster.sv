@@ -105,6 +105,7 @@ module dpc_cluster (
   logic [3:0][7:0]      byte_recv_data;
   logic [3:0]           byte_recv_valid;
   logic [3:0]           byte_recv_valid_next;
+  logic [3:0]           byte_recv_remains;
   logic [3:0]           byte_recv_pop;
   logic [3:0]           byte_busy;
   logic [3:0]           byte_wake;
@@ -117,6 +118,7 @@ module dpc_cluster (
   logic [31:0] word_recv_data;
   logic        word_recv_valid;
   logic        word_recv_valid_next;
+  logic        word_recv_remains;
   logic        word_recv_pop;
   logic        word_busy;
   logic        word_wake;
@@ -125,6 +127,7 @@ module dpc_cluster (
   logic [3:0]       quad_halted;
   logic [3:0]       quad_done;
   logic [3:0]       quad_active;
+  logic [3:0]       quad_finishing;
   logic [3:0]       quad_halt;
   logic [3:0]       quad_start;
   logic [3:0]       stall_request;
@@ -246,8 +249,10 @@ module dpc_cluster (
   end
 `endif
 
-  // Restart the done quads when data waits for them
-  assign restart = ~(|quad_active) & (word_recv_valid | (|byte_recv_valid));
+  // Restart the quads in the cycle in which the last running one executes its sleep row or later,
+  // when data that a running quad can take outlasts that cycle's reads. A byte for a halted quad
+  // waits for that quad.
+  assign restart = ~(|(quad_active & ~quad_finishing)) & (word_recv_remains | (|(byte_recv_remains & ~quad_halted)));
 
   // Quads
   for (genvar q = 0; q < 4; q++) begin : g_quad
@@ -261,6 +266,7 @@ module dpc_cluster (
       .halted            (quad_halted[q]),
       .done              (quad_done[q]),
       .active            (quad_active[q]),
+      .finishing         (quad_finishing[q]),
       .stall_request     (stall_request[q]),
       .stall_needs       (stall_needs[q]),
       .stall_needs_next  (stall_needs_next[q]),
@@ -364,6 +370,7 @@ module dpc_cluster (
       .recv_data       (byte_recv_data[q]),
       .recv_valid      (byte_recv_valid[q]),
       .recv_valid_next (byte_recv_valid_next[q]),
+      .recv_remains    (byte_recv_remains[q]),
       .recv_pop        (byte_recv_pop[q]),
       .busy            (byte_busy[q]),
       .wake            (byte_wake[q])
@@ -390,6 +397,7 @@ module dpc_cluster (
     .recv_data       (word_recv_data),
     .recv_valid      (word_recv_valid),
     .recv_valid_next (word_recv_valid_next),
+    .recv_remains    (word_recv_remains),
     .recv_pop        (word_recv_pop),
     .busy            (word_busy),
     .wake            (word_wake)

@@ -12,6 +12,7 @@ module dpc_quad
   output logic         halted,
   output logic         done,
   output logic         active,
+  output logic         finishing,
   output logic         stall_request,
   output logic [3:0]   stall_needs,
   output logic [3:0]   stall_needs_next,
@@ -63,6 +64,7 @@ module dpc_quad
   logic         data_pointer;
   logic         send_word;
   logic         sleep;
+  logic         decode_sleep;
   logic         send_byte;
   logic [3:0]   send_byte_select;
   logic [3:0]   unit_op;
@@ -97,6 +99,7 @@ module dpc_quad
   assign execute = running & advance;
   assign decode = decode_zero | execute;
   assign active = ~halted & ~done;
+  assign finishing = execute & sleep;
 
   // Step the quad state, with HALT over START and START over the program
   always_ff @(posedge clk) begin
@@ -117,8 +120,8 @@ module dpc_quad
       done <= 1'b0;
     end else begin
       fetch_zero <= 1'b0;
-      decode_zero <= fetch_zero | (execute & sleep);
-      done <= (done & ~restart) | (execute & sleep);
+      decode_zero <= fetch_zero;
+      done <= (done | finishing) & ~restart;
     end
   end
 
@@ -127,7 +130,7 @@ module dpc_quad
     if (rst || halt || start) begin
       running_next = 1'b0;
     end else begin
-      running_next = (running & ~(execute & sleep)) | (decode_zero & ~done) | (done & restart);
+      running_next = (running & ~(finishing & ~restart)) | decode_zero | (done & restart);
     end
   end
 
@@ -140,21 +143,22 @@ module dpc_quad
   end
 
   // Choose the fetch address. A stalled word is read again so that the memory output
-  // still holds it next cycle, and a done quad keeps word 0 decoded and reads word 1
-  // only when a restart comes, so that address 0 executes in the next cycle.
+  // still holds it next cycle. A sleep row in decode fetches address 0, so that word 0 is
+  // decoded while the sleep row executes and row 0 can execute in the next cycle. A done
+  // quad keeps word 0 decoded and reads the word after it only when a restart comes.
+  assign decode_sleep = controls_next[8];
+
   always_comb begin
     if (fetch_zero) begin
       fetch_next = 8'd0;
-    end else if (running && advance && sleep) begin
-      fetch_next = 8'd0;
-    end else if (running && advance) begin
-      fetch_next = fetch_address + 8'd1;
-    end else if (running) begin
+    end else if (running && !advance) begin
       fetch_next = fetch_address;
+    end else if (running || decode_zero) begin
+      fetch_next = decode_sleep ? 8'd0 : fetch_address + 8'd1;
     end else begin
-      fetch_next = 8'd1;
+      fetch_next = sleep ? 8'd0 : 8'd1;
     end
-    fetch_read = ~done | decode_zero | restart;
+    fetch_read = ~done | restart;
   end
 
   always_ff @(posedge clk) begin

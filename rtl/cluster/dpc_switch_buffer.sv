@@ -16,6 +16,7 @@ module dpc_switch_buffer
   output logic [WIDTH-1:0] head_data,
   output logic             head_valid,
   output logic             head_valid_next,
+  output logic             head_remains,
   input  logic             pop
 );
 
@@ -106,7 +107,10 @@ module dpc_switch_buffer
   // decided from the count decoded ahead, so that no adder sits on that path.
   assign last_entry = (count == COUNT_BITS'(1));
   assign one_free = (count == COUNT_BITS'(LINK_DEPTH - 1));
-  assign head_valid_next = ~rst & (load | (head_valid & ~(take & last_entry)));
+
+  // Report whether an entry outlasts this cycle's pop, so that the quads can restart in the cycle of their sleep row
+  assign head_remains = head_valid & ~(take & last_entry);
+  assign head_valid_next = ~rst & (load | head_remains);
   assign full_next = ~rst & ~take & (full | (load & one_free));
 
   always_ff @(posedge buffer_clk) begin

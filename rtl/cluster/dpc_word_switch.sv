@@ -19,6 +19,7 @@ module dpc_word_switch (
   output logic [31:0]      recv_data,
   output logic             recv_valid,
   output logic             recv_valid_next,
+  output logic             recv_remains,
   input  logic             recv_pop,
   output logic             busy,
   output logic             wake
@@ -62,6 +63,7 @@ module dpc_word_switch (
     .head_data       (in_data[4]),
     .head_valid      (in_valid[4]),
     .head_valid_next (),
+    .head_remains    (),
     .pop             (in_pop[4])
   );
 
@@ -113,6 +115,7 @@ module dpc_word_switch (
     .head_data       (recv_data),
     .head_valid      (recv_valid),
     .head_valid_next (recv_valid_next),
+    .head_remains    (recv_remains),
     .pop             (recv_pop & gate_en)
   );
 

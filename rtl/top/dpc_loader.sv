@@ -102,6 +102,7 @@ module dpc_loader
   logic              fill_staged;
   logic              fill_reading;
   logic              fill_complete;
+  logic              store_ahead;
 
   // send stage
   descriptor_t       send_entry;
@@ -214,8 +215,11 @@ module dpc_loader
   assign fill_waiting = entry_fill[fill_ptr] && !fill_reading;
   assign fill_staged = (fill_entry.op == LD_LOAD_IMEM) || (fill_entry.op == LD_LOAD_DMEM);
 
-  // An image beat holds two instruction rows, a data beat one row.
-  assign read_start = fill_waiting && fill_staged;
+  // Hold the reads behind a STORE_DMEM until its last write response, since AXI4 does not order
+  // a read against a write that has not been answered. An image beat holds two instruction rows,
+  // a data beat one row.
+  assign store_ahead = entry_send[send_ptr] && (send_entry.op == LD_STORE_DMEM);
+  assign read_start = fill_waiting && fill_staged && !store_ahead;
   assign read_address = fill_entry.address;
   assign read_last_beat = (fill_entry.op == LD_LOAD_IMEM) ? {1'b0, fill_entry.count[7:1]} : fill_entry.count;
 
