@@ -53,14 +53,14 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
 set_false_path -hold -from [get_ports presetn]
 
-# Crossings from the APB branch into the core branch
-# In function these paths cross from pclk to clk and land on the request
-# synchronizer or on data that the four-phase handshake holds still. In shift
-# scan_en is 1 and every scan flop takes its SI input, so their D inputs carry
-# nothing, and the synchronizer's first stage is on no chain. The paths keep
-# their setup check at the shift period and lose only the hold check, which
-# the two branches' insertion difference would otherwise fill with buffers.
+# Crossing from the APB branch into the core branch
+# In function this path lands on the request synchronizer's first stage, which
+# is on no chain. A capture cycle can take the request register's new value
+# into it, but a pattern cannot rely on a synchronizer's value in any case,
+# since in function it samples a clock that is asynchronous to its own. The
+# path keeps its setup check at the shift period and loses only the hold check.
+# The access registers beside it are scan flops that a capture cycle loads from
+# the request registers, so their paths keep both checks.
 set apb_held [get_cells u_apb_regs.request*]
-set core_capture [get_pins {u_apb_regs.u_request_sync.stage1_synchronizer/D u_apb_regs.access_address*/D u_apb_regs.access_data*/D u_apb_regs.access_write*/D}]
-set_false_path -hold -from $apb_held -to $core_capture
-
+set synchronizer_capture [get_pins u_apb_regs.u_request_sync.stage1_synchronizer/D]
+set_false_path -hold -from $apb_held -to $synchronizer_capture

@@ -125,12 +125,15 @@ itself) stay timed and are repaired for hold in the flow.
 * ``rst_n`` and ``presetn`` keep their functional treatment, bounded to one
   shift period with no removal or hold check. The tester holds both deasserted
   while the chains shift, and the reset synchronizers are on no chain.
-* The paths from the APB request registers to the request synchronizer's first
-  stage and to the core's ``access_*`` registers have no hold check. With
-  ``scan_en`` at 1 every scan flop selects ``SI``, so these ``D`` inputs carry
-  nothing in shift, and the synchronizer's first stage is on no chain. Their
-  setup check at the shift period stays. The functional file covers the same
-  paths as the ``pclk`` to ``clk`` crossing.
+* The path from the APB request register to the request synchronizer's first
+  stage has no hold check. That stage is on no chain, and no pattern can rely
+  on what a synchronizer captures. Its setup check at the shift period stays.
+  The functional file covers the same path as the ``pclk`` to ``clk`` crossing.
+* The paths from the APB request registers to the core's ``access_*``
+  registers (43 scan flops) keep both checks, since a capture cycle loads these
+  flops from the request registers on the other branch of the test muxes. The
+  flow's repair sessions time them from ``pclk`` to ``clk`` with both clocks'
+  edges at their roots, as the shift clock has them.
 
 The APB outputs and ``irq`` keep their hold check in shift, as sign-off requires
 of every clocked port. They leave from the APB branch of the test muxes, about
@@ -140,10 +143,10 @@ hold budget counted from their own branch's clock is no fix: against the mean
 it is a minimum output delay of about +290 ps, looser than the specification's
 0 ps, and sign-off's constraint check rejects it.
 
-A hold miss on the crossing paths in shift measures only the difference in insertion
+A hold check on the crossing paths in shift measures the difference in insertion
 between the two branches of the test muxes (280 to 300 ps on the tile laid out
-with the replanned floorplan, before hold repair), and a buffer spent on them
-would never serve a transfer.
+with the replanned floorplan, before hold repair), and the hold buffers on the
+43 paths into the ``access_*`` registers make up that difference.
 
 Checking the files
 ------------------

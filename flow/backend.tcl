@@ -70,6 +70,14 @@ proc shift_hold_budgets {} {
     set_output_delay {*}[at_mean_arrival pclk] -min [expr {-$lag}] [get_ports $::shift_hold_outputs]
   }
 
+  # Shift captures the access registers from the APB branch's request registers, both on the shift
+  # clock, so the function crossing from pclk to clk gets back its hold check, timed from edges that
+  # coincide at the two roots as the shift clock's do. The pins that the level names keep none.
+  if {[info exists ::shift_crossing_unchecked]} {
+    unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_pins $::shift_crossing_unchecked]
+  }
+
   # Shift also counts the inputs from a register near the mean of every register on the shift clock,
   # which a function session cannot name, so the inputs that the level lists get its margin on top
   if {[info exists ::shift_hold_inputs]} {

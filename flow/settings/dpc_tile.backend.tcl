@@ -54,18 +54,20 @@ set clock_pad_early_only 1
 # the clusters come earlier, within 8 ps, with a BUFx4 where 25 ps or more are missing (about 31 ps at
 # SS in front of a cluster pin on tile-activity) and a BUFx12f (about 14 ps) where less
 set clock_trunk_centre 1
+set clock_trunk_tolerance 8.0
+set clock_trunk_pad_step 25.0
 # The view's clock tree paths leave out the constraints' late derate, with which the tree is timed
 # (181.2 to 246.3 ps at SS in the view of cluster-clean; 195.7 to 258.6 ps at its registers, timed from
 # its pin with its wires and the derate)
 set clock_view_derate 1.05
-set clock_trunk_tolerance 8.0
-set clock_trunk_pad_step 25.0
-# Buffer the staging memories against the finished tree, 30 ps ahead of its earliest register. The
+# Buffer the staging memories against the finished tree, 10 ps ahead of its earliest register. The
 # memories' views ask 50 ps of hold at their inputs, and with their clocks at the middle of the top's
 # span (48 ps after its earliest register) or at its earliest, the hold repair at the clock tree stage
-# gave their write data 256 buffers, 3,687 and 3,515 hold buffers in all against 3,053 before.
+# gave their write data 256 buffers, 3,687 and 3,515 hold buffers in all against 3,053 before. A 30 ps
+# lead, taken on placement estimates, put staging memory 1 18 ps ahead of the clusters' earliest
+# register once routed (tile-centre), which set the tile's skew.
 set clock_memories_last 1
-set clock_memory_lead 30.0
+set clock_memory_lead 10.0
 set setup_margin 10
 # 0.95 of the constraints less 8%, about 16 ps of the 210 ps clock-to-output arc at FF and 26 ps of the
 # 350 ps at SS
@@ -82,6 +84,9 @@ set shift_hold_outputs {apb_prdata* apb_pready apb_pslverr irq}
 # function
 set shift_hold_inputs {m_axi_*}
 set shift_input_margin 15
+
+# Crossing from pclk to clk without a hold check in shift: the request synchronizer's first stage
+set shift_crossing_unchecked {u_apb_regs.u_request_sync.stage1_synchronizer/D}
 
 # Repair at global routing, with a slew margin for the 84 pins that the routed tile left over the limit
 set route_setup_margin 10
