@@ -282,13 +282,20 @@ quad, and only the command ``START`` runs it. A running quad is either
   first word executes a few cycles after the command.
 * A quad executes one instruction word (four 16-bit instructions) a cycle, at
   addresses 0, 1, 2 and so on. The address wraps from 255 to 0.
-* A quad whose instruction has the sleep bit set becomes done after that
-  instruction. A done quad executes nothing.
-* When every running quad is done, and data is waiting for the quads (an entry
-  in the word switch's C output, or in any byte switch's Q output), every
-  running quad becomes executing at address 0 in the next cycle. This begins
-  the next evaluation. A done quad has already fetched address 0, so the
-  restart costs no cycle.
+* A quad whose instruction has the sleep bit set ends its evaluation with that
+  instruction, and becomes done after it unless the next evaluation begins at
+  once. A done quad executes nothing.
+* The next evaluation begins after a cycle in which every running quad is done
+  or executes its sleep instruction, and an entry that a running quad can take
+  is left after that cycle's reads: an entry in the word switch's C output, or
+  in the Q output of a running quad's byte switch. In the next cycle every
+  running quad executes address 0. A quad has fetched address 0 by the time
+  its sleep instruction executes, so with data waiting, address 0 executes in
+  the cycle right after the sleep instruction, and a program of ``L`` words
+  repeats every ``L`` cycles. When the quads are already done, address 0
+  executes in the cycle after the first one in which an entry is in the output.
+* A byte in the Q output of a halted quad waits for that quad and begins no
+  evaluation.
 
 Evaluation restart does not depend on the clock gate. Loader words and bytes
 that pass through the byte switches from one link to another never restart a
@@ -760,7 +767,8 @@ the loader's queue of two descriptors and sets ``BUSY``. When the queue is full
 (``QUEUE_FULL``), ``START`` is ignored and sets ``ERROR`` with ``ERR_KIND`` 3.
 Writing the descriptor registers while the loader runs changes only later
 descriptors. The loader executes descriptors in order and sets ``DONE`` after
-each. ``irq`` is ``IRQ_EN & (DONE | ERROR)``, synchronized into ``pclk``.
+each. A LOAD_IMEM or LOAD_DMEM behind a STORE_DMEM issues its first AXI read
+only after the last write response of the store, so it reads the stored rows. ``irq`` is ``IRQ_EN & (DONE | ERROR)``, synchronized into ``pclk``.
 
 =============  ====================================================================
 OP             Action
@@ -787,7 +795,7 @@ cluster's bit in ``ERR_CLUSTERS``.
 
 The staging buffer is two 256x128 memories used as halves. Descriptor ``k``
 uses half ``k mod 2``, so the AXI reads of one descriptor can run while the
-previous one is still being sent. The selected half's read data is registered
+previous one is still being sent, except behind a STORE_DMEM. The selected half's read data is registered
 beside the memories before it reaches the loader, so a staging row reaches the
 loader's row queue four cycles after its read is issued. The queue holds five
 rows, which keeps one row a cycle flowing to AXI writes and one row every four
@@ -854,5 +862,7 @@ Multicast with a busy output      The input waits for it; the other outputs take
 APB write during a running        Affects only later descriptors
 descriptor
 Loader fill and send              The fill uses the other half; order is free
+STORE_DMEM, then a load from      The load's first AR waits for the store's last B, so the
+memory                            load reads the stored rows
 Two APB accesses                  Serialized by the APB protocol
 ================================  ==========================================================

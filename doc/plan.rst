@@ -146,8 +146,9 @@ Three decisions keep the two branches consistent:
 
 Waking the clock and starting an evaluation are separate. Loader words and
 bytes that only pass through a byte switch run the clock but never restart a
-quad. An evaluation restarts when every running quad is done and data waits
-for the quads, whether or not the clock has stopped.
+quad. An evaluation restarts when every running quad is done or executes its
+sleep instruction and data waits that a running quad can take, whether or not
+the clock has stopped.
 
 Top level
 ---------
