@@ -173,9 +173,16 @@ Port             Dir    Bits  Function
 ===============  =====  ====  ===========================================
 
 The APB interface runs on ``pclk`` and the registers live in the ``clk``
-domain. Each transfer crosses with a four-phase request and acknowledge, so
-``apb_pready`` is held low for a few ``pclk`` cycles (wait states) in every
-access phase. See `Resets`_ for the error response while the core is in reset.
+domain. Each transfer crosses with a four-phase request and acknowledge. The
+request is raised at the end of the first access cycle, and the ``clk`` side
+acknowledges at the fourth ``clk`` rising edge after it, or at the fifth when
+the loader clock was stopped (see `Loader clock stop`_). ``apb_pready`` is 1 in
+the third ``pclk`` cycle after the first ``pclk`` edge that samples the
+acknowledge. A new request also waits until the acknowledge of the previous
+transfer has been seen to fall. At 900 MHz and 100 MHz even five ``clk`` cycles
+fit within one ``pclk`` cycle, so every access phase takes exactly five ``pclk``
+cycles (four wait states), whether or not the loader clock was stopped. See
+`Resets`_ for the error response while the core is in reset.
 
 Cluster ports
 -------------
@@ -261,7 +268,8 @@ can see as a stalled sender.
 
 The C output of the word switch holds ``LINK_DEPTH`` entries that the quads
 read (see `Instruction set`_). The C input holds ``LINK_DEPTH`` entries that the
-quads send.
+quads send. The Q output and the Q input of each byte switch hold
+``LINK_DEPTH`` entries as well.
 
 Cluster execution
 -----------------
@@ -301,6 +309,11 @@ Evaluation restart does not depend on the clock gate. Loader words and bytes
 that pass through the byte switches from one link to another never restart a
 quad.
 
+ALU, BMU and data-read operations that are still in flight when every running
+quad is done complete while the quads wait. A row of the next evaluation that
+reads one of them within its latency therefore sees either the old or the new
+result, and a program must not rely on either.
+
 Lockstep and stalls
 ~~~~~~~~~~~~~~~~~~~
 
@@ -324,8 +337,9 @@ Halting
 ~~~~~~~
 
 ``HALT`` stops the quads that it names after the current cycle. Operations
-already issued to an ALU or BMU complete. A halted quad keeps its registers and
-results. ``START`` of a quad that is already running restarts it at 0.
+already issued to an ALU or BMU complete, and so do data reads. A halted quad
+keeps its registers and results. ``START`` of a quad that is already running
+restarts it at 0.
 
 Instruction set
 ---------------
@@ -401,7 +415,9 @@ a       Name        Value
 The head of the Q output is consumed at the end of an executed cycle in which
 any element of the quad reads ``BYTE``. The head of the C output is consumed at
 the end of an executed cycle in which any element of any quad reads ``WORD``.
-All readers in that cycle see the same entry.
+All readers in that cycle see the same entry. ``NOP`` reads its ``a`` source
+like any other operation, so with ``BYTE`` or ``WORD`` it stalls on an empty
+output and consumes the head.
 
 Quad control
 ~~~~~~~~~~~~
@@ -423,7 +439,9 @@ Element  Bits    Function
 =======  ======  ==================================================================
 
 All values that an instruction word sends, adds or passes to a unit are the
-``RES`` values at the start of its cycle, before that cycle's writes.
+``RES`` values at the start of its cycle, before that cycle's writes. In the
+same way, a data-memory write stores ``{R7, R6, R5, R4}`` as they were at the
+start of its cycle.
 
 Adders
 ~~~~~~
@@ -563,6 +581,8 @@ cmd   Name     Words after the header       Effect
                                             response
 ====  =======  ===========================  =================================================
 
+Rows past 255 (``row + count`` above 255) wrap to row 0.
+
 Response word: bits 31:28 repeat ``cmd``, bit 27 is the error flag, and the
 rest is 0. A command sets the error flag when:
 
@@ -668,8 +688,9 @@ What you see at the ports:
 ====================================  =========================================================
 Port or event                         Effect of the clock stop
 ====================================  =========================================================
-APB transfer                          The ``clk`` side starts one ``clk`` cycle later when the
-                                      clock was stopped. This can add one ``pclk`` wait state.
+APB transfer                          The ``clk`` side acknowledges one ``clk`` cycle later, which
+                                      adds no wait state at the nominal clocks (see
+                                      `APB subordinate`_)
 ``irq``                               None: the interrupt register is updated before the
                                       clock stops
 ``m_axi_rready``, ``m_axi_bready``    0 while the clock is stopped and in the cycle before it
@@ -699,8 +720,11 @@ from a running gated clock, which the enable register gives from its own reset. 
 quad is halted, every buffer is empty, every credit counter is full, every route
 is 0, the loader is idle, and the APB-visible registers hold their reset values.
 An AXI transfer in flight is abandoned: the chip resets the network in the same
-cycles. While the tile is in reset it accepts no transfer on any port: links
-return no credit and drop arriving words, and ``m_axi_*ready`` are 0.
+cycles. While the tile is in reset it accepts no transfer on any port. From
+the third ``clk`` rising edge after ``rst_n`` falls, the mesh links drive
+``valid`` and ``credit`` low, so they return no credit, and every word that
+arrives from the second edge on is dropped. ``m_axi_rready``, ``m_axi_bready``
+and every AXI ``valid`` are 0 from the second edge.
 
 APB reset
 ~~~~~~~~~
@@ -734,7 +758,8 @@ Offset   Name          Access  Fields
 0x00     ID            RO      ``32'h4450_4301``
 0x04     CTRL          RW      Bit 0 ``START`` (write 1 to queue the descriptor; reads 0),
                                bit 1 ``IRQ_EN``
-0x08     STATUS        RW      Bit 0 ``BUSY`` (RO), bit 1 ``DONE`` (write 1 to clear), bit 2
+0x08     STATUS        RW      Bit 0 ``BUSY`` (RO, 1 while any accepted descriptor is not
+                               done), bit 1 ``DONE`` (write 1 to clear), bit 2
                                ``ERROR`` (write 1 to clear), bit 3 ``QUEUE_FULL`` (RO), bits 5:4
                                ``ERR_KIND`` (RO, last error), bits 11:8 ``ERR_CLUSTERS``
                                (clusters that answered with an error, cleared with ``ERROR``)
@@ -754,25 +779,31 @@ Offset   Name          Access  Fields
                                ``pm_sleep_req``
 =======  ============  ======  ================================================================
 
-Reset values are 0 but ID. An access to any other offset completes with
-``apb_pslverr`` 1, reads 0 and has no effect. ``ERR_KIND`` is 1 for an AXI error
-response, 2 for a cluster's error response, and 3 for ``START`` while the queue
-was full.
+Reset values are 0 but ID. Bits outside a register's fields read 0 and ignore
+writes. A write to a read-only register (ID, RESULT, SLEEP) or to a read-only
+field of STATUS has no effect and completes without ``apb_pslverr``. An access
+to any other offset completes with ``apb_pslverr`` 1, reads 0 and has no
+effect. ``ERR_KIND`` is 1 for an AXI error response, 2 for a cluster's error
+response, and 3 for ``START`` while the queue was full.
 
 Loader
 ------
 
 Writing ``CTRL.START`` copies the descriptor registers (OP to CFG_VALUE) into
-the loader's queue of two descriptors and sets ``BUSY``. When the queue is full
-(``QUEUE_FULL``), ``START`` is ignored and sets ``ERROR`` with ``ERR_KIND`` 3.
-Writing the descriptor registers while the loader runs changes only later
-descriptors. The loader executes descriptors in order and sets ``DONE`` after
-each. A LOAD_IMEM or LOAD_DMEM behind a STORE_DMEM issues its first AXI read
-only after the last write response of the store, so it reads the stored rows. ``irq`` is ``IRQ_EN & (DONE | ERROR)``, synchronized into ``pclk``.
+the loader's queue of two descriptors and sets ``BUSY``. The queue counts the
+descriptor being executed, so ``QUEUE_FULL`` is 1 while two accepted descriptors
+are not done. When the queue is full, ``START`` is ignored and sets ``ERROR``
+with ``ERR_KIND`` 3. Writing the descriptor registers while the loader runs
+changes only later descriptors. The loader executes descriptors in order and
+sets ``DONE`` after each. A LOAD_IMEM or LOAD_DMEM behind a STORE_DMEM issues
+its first AXI read only after the last write response of the store, so it reads
+the stored rows. ``irq`` is ``IRQ_EN & (DONE | ERROR)``, synchronized into
+``pclk``.
 
 =============  ====================================================================
 OP             Action
 =============  ====================================================================
+0              Does nothing and sets ``DONE``
 LOAD_IMEM      Reads ``8 * rows`` bytes from ``ADDR`` into the staging buffer, then
                sends ``WIMEM`` with ``QUADS`` and ``ROW`` to every cluster in
                ``CLUSTERS``. Beat ``k`` holds rows ``2k`` (bits 63:0) and ``2k+1``.
@@ -789,9 +820,15 @@ RSTAT          Sends ``RSTAT`` to the lowest cluster in ``CLUSTERS`` and stores 
 
 A broadcast sends each word to every selected cluster in the same cycle, and
 moves to the next word only when every selected cluster has a credit. A
-descriptor is done when every selected cluster's response has arrived. A
+descriptor is done when every selected cluster's response has arrived, and a
+``STORE_DMEM`` only when the write response of its last burst has arrived
+after that, so you can read its rows from memory once ``DONE`` is set. A
 response with the error flag sets ``ERROR`` with ``ERR_KIND`` 2 and the
 cluster's bit in ``ERR_CLUSTERS``.
+
+With ``CLUSTERS`` 0 a descriptor sends nothing and sets ``DONE`` without an
+error. A load still reads its rows from AXI, a ``STORE_DMEM`` writes nothing,
+and ``RSTAT`` leaves ``RESULT`` unchanged.
 
 The staging buffer is two 256x128 memories used as halves. Descriptor ``k``
 uses half ``k mod 2``, so the AXI reads of one descriptor can run while the

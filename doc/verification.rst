@@ -713,18 +713,11 @@ Point                                              Reading
 Rounding sum ``x + R`` beyond 32 bits (``NAR16``)  Not defined, avoided by the generator
 or 16 bits (``NAR8``)
 Register file after reset                          0, like every other ``clk`` register
-``{R7, R6, R5, R4}`` for a data write              Values at the start of the row
 Quad status of a halted quad                       Halted bit set, done bit clear
-Unit results when every quad is done or halted     Complete, as ``pm_idle`` requires
-ALU, BMU or data read results across a sleep or    Avoided: evaluations end three quiet rows early
-halt while later rows read them
-``NOP`` with the ``BYTE`` or ``WORD`` source       Avoided: the assembler writes no source for ``NOP``
-Descriptor queue of two                            Counts the descriptor being executed
 Route change with entries waiting on an            Not relied on, except one word that waits in
 unrouted input                                     ``mesh_w0`` after the core reset and must leave
                                                    on the new route
 ``STORE_DMEM`` from a running quad                 The zero words are written to memory
-Unused bits of APB registers                       Read 0
 ``rst_n`` release timing                           Clusters run from the fifth ``clk`` edge after
                                                    ``rst_n`` rises
 Functional clock pins while ``scan_mode`` is 1     No effect, whether held low, running or held
