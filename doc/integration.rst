@@ -304,8 +304,9 @@ stopped, and are 1 whenever a burst is outstanding.
 The APB target has a 12-bit byte address (bits 1:0 ignored) and 32-bit
 registers. It ignores ``apb_penable`` and counts the access phase from the
 cycle after the setup phase. Each access crosses into the ``clk`` domain with a
-four-phase handshake, so ``apb_pready`` adds a few ``pclk`` wait states, and
-can add one more when the loader clock was stopped. An unmapped offset answers
+four-phase handshake, so every access phase takes five ``pclk`` cycles (four
+wait states) at the nominal clocks, whether or not the loader clock was
+stopped. An unmapped offset answers
 ``apb_pslverr``. ``irq`` is a level in the ``pclk`` domain. The APB ports have
 5 ns in and out on ``pclk``.
 

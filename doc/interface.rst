@@ -309,10 +309,10 @@ Evaluation restart does not depend on the clock gate. Loader words and bytes
 that pass through the byte switches from one link to another never restart a
 quad.
 
-ALU, BMU and data-read operations that are still in flight when every running
-quad is done complete while the quads wait. A row of the next evaluation that
-reads one of them within its latency therefore sees either the old or the new
-result, and a program must not rely on either.
+ALU, BMU and data-read operations that are still in flight when an evaluation
+ends complete on their own, while the quads wait or run the next evaluation. A
+row of the next evaluation that reads one of them within its latency therefore
+sees either the old or the new result, and a program must not rely on either.
 
 Lockstep and stalls
 ~~~~~~~~~~~~~~~~~~~
@@ -832,11 +832,11 @@ and ``RSTAT`` leaves ``RESULT`` unchanged.
 
 The staging buffer is two 256x128 memories used as halves. Descriptor ``k``
 uses half ``k mod 2``, so the AXI reads of one descriptor can run while the
-previous one is still being sent, except behind a STORE_DMEM. The selected half's read data is registered
-beside the memories before it reaches the loader, so a staging row reaches the
-loader's row queue four cycles after its read is issued. The queue holds five
-rows, which keeps one row a cycle flowing to AXI writes and one row every four
-cycles to a broadcast.
+previous one is still being sent, except behind a STORE_DMEM. The selected
+half's read data is registered beside the memories before it reaches the
+loader, so a staging row reaches the loader's row queue four cycles after its
+read is issued. The queue holds five rows, which keeps one row a cycle flowing
+to AXI writes and one row every four cycles to a broadcast.
 
 Loader links
 ~~~~~~~~~~~~
