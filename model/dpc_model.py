@@ -286,7 +286,7 @@ class Cluster:
         return [q for q in self.quads if q.state != "halted"]
 
     def data_waiting(self):
-        return bool(self.c_out) or any(self.q_out)
+        return bool(self.c_out) or any(self.q_out[n] for n, q in enumerate(self.quads) if q.state != "halted")
 
     def flush(self):
         for pair in self.pairs:
