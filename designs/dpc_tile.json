@@ -89,7 +89,10 @@
       "+test=routes",
       "+test=stalls",
       "+test=isa",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=store_order",
+      "+test=halted_byte",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,7 +23,7 @@ Build and run every run from the repository root with the bench target of ``tb/b
     make bench
 
 Both testbenches are built with Verilator under ``build/bench/``. Each run writes
-``build/bench/NAME.log`` and the target closes with a line such as ``14 passed, 0 failed``.
+``build/bench/NAME.log`` and the target closes with a line such as ``17 passed, 0 failed``.
 ``BENCH_JOBS`` sets Verilator's build threads (4 unless given). A single run is started by hand with
 its plusargs::
 
@@ -94,6 +94,12 @@ name. Any other address answers ``DECERR`` with zero data. A run can mark one re
 write window as erroneous, answering ``SLVERR`` or ``DECERR``. Read data in an error window is the
 stored data, and writes in an error window are not stored. The ready and response valid signals
 are random with a selectable probability.
+
+A run can also fix the write response latency. ``B`` then follows the last ``W`` beat of its burst by
+exactly that many cycles, and the burst's data is stored only when ``B`` is issued, which is the
+latest that AXI4 allows. A read that overtakes the write therefore returns the old data. The model
+also keeps the cycle of each ``B`` handshake and of the first ``AR`` request after a mark, so that a
+run can check the order of a read behind a write.
 
 The model checks every request against the manager rules of the specification: ID, size, burst
 type, cache, protection, lock, QoS and region, at most 16 beats, no 4 KB crossing, full strobes,
@@ -166,6 +172,15 @@ Code  Operation            Data
                            bit 8 it checks the rate and prints no figure
 20    read beat            With bit 8 it marks the last AXI read beat, else it waits
                            for the next read beat and then the given cycles
+21    write latency        ``B`` latency in the argument, 0 for the random default
+22    read order           With bit 8 it marks, else it waits for the given number of
+                           ``B`` handshakes and the first ``AR`` after the mark, and
+                           fails unless that ``AR`` comes after the last of them
+23    count window         Link, cycles, expected count. The link returns a credit for
+                           every item from then on, and counts the items that nothing
+                           expects instead of failing on them
+24    spacing              Link, items to skip, item count, spacing in cycles and a
+                           time limit. Prints the spacings seen and fails on any other
 ====  ===================  ========================================================
 
 Byte links pack four items into each data word, item 0 in bits 7:0. A pattern item ``i`` is
@@ -221,6 +236,9 @@ isa             Every operation, source and control value, ALU corner
                 operands, configuration write order, partial ``HALT``
 scan_clock      Both domains on ``scan_clk`` through the test muxes, with
                 ``clk`` and ``pclk`` held low, running and held high
+store_order     A data load queued behind a store to the same address
+halted_byte     A byte waiting for a halted quad while the others are done
+restart         Evaluations that restart on waiting words, from 1 to 256 rows
 ==============  ============================================================  ===========================
 
 workload
@@ -511,6 +529,47 @@ A test mux that ignores its select leaves the tile without a clock in the first 
 APB read never completes. A mux that lets its functional clock through as well as ``scan_clk``
 gives the core edges at the ``clk`` rate in the second part, and no clock but a constant 1 in the
 third, which also stops the APB side if its own mux is the faulty one.
+
+store_order
+~~~~~~~~~~~
+
+The loader executes descriptors in order, so a ``LOAD_DMEM`` or ``LOAD_IMEM`` must read what an
+earlier ``STORE_DMEM`` wrote. AXI4 orders nothing between a read and a write whose ``B`` has not
+arrived, so the first ``AR`` of the later descriptor must follow the last ``B`` of the store.
+
+Each case loads known rows into quad 0 of cluster 0 and writes other contents at an address X.
+With the memory model answering every ``B`` 600 cycles after the burst's last ``W``, the run queues
+a ``STORE_DMEM`` of those rows to X and, straight after it, a ``LOAD_DMEM`` from X into quad 2 of
+cluster 1. It prints the cycle of the store's last ``B`` and of the load's first ``AR``, and fails
+when the ``AR`` comes first. Memory at X must then hold the rows, and a ``STORE_DMEM`` from quad 2
+of cluster 1 must return them too. The cases are 2 rows, 12 rows that cross a 4 KB page (two write
+bursts of 5 and 7 beats), and 32 rows (two bursts of 16).
+
+halted_byte
+~~~~~~~~~~~
+
+Quad 0 of cluster 0 runs one row that sends a word to ``mesh_w0`` and sleeps, while quads 1 to 3
+stay halted. Byte switch 2 routes its Q output from S. After the first word, one byte arrives on
+``mesh_s0`` byte link 2 and waits in the Q output of halted quad 2. Only waiting data that a running
+quad can take starts an evaluation, so ``mesh_w0`` must carry no word over the next 600 cycles. The
+link returns every credit during that window, so the count shows every restart. Quad 2 is then
+started on a program that reads the byte and sends it to ``mesh_w0`` byte link 2, where it must
+arrive once, and ``mesh_w0`` must have carried exactly one word in the whole run.
+
+restart
+~~~~~~~
+
+A quad that has executed its sleep row has already fetched row 0, so an evaluation whose word is
+already waiting executes row 0 in the cycle after the sleep row. Quad 0 of cluster 0 runs a program
+of L rows. Row 0 reads ``WORD`` in all four elements and sends the results, which hold the word of
+the previous evaluation, and row L - 1 sleeps. The word switch routes C from W and W from C. After
+one evaluation the bench sends 40 words into ``mesh_w0`` as fast as the credits allow, and each
+evaluation then sends one word back.
+
+The words must leave in order with the model's values, exactly L cycles apart. The first two words
+of the burst are not timed, because they can reach the C output after the quad is ready. The run
+takes L = 1, 3, 7, 40 and 256, and last a 256-row program without a sleep row, which wraps from
+255 to 0 and is the control at 256 cycles.
 
 Cluster testbench
 -----------------

@@ -25,6 +25,7 @@ OP_CORE_RESET, OP_APB_RESET, OP_CLEAR_LINKS, OP_CHECK_IRQ, OP_CHECK_COUNT, OP_CH
     0x15, 0x16, 0x17, 0x18, 0x19, 0x1A)
 OP_CLOCK_PINS = 0x1C
 OP_CLOCK_ENABLE, OP_LOADER_SPAN, OP_LOADER_FIGURE, OP_READ_BEAT = 0x1D, 0x1E, 0x1F, 0x20
+OP_B_LATENCY, OP_ORDER, OP_COUNT_WINDOW, OP_SPACING = 0x21, 0x22, 0x23, 0x24
 HOLD = 0xFFFF
 
 # clk and pclk pins in the scan_clock run
@@ -259,6 +260,23 @@ class Scenario:
 
     def check_irq(self, value):
         self.emit(OP_CHECK_IRQ, value)
+
+    def count_window(self, link, cycles, expected):
+        self.emit(OP_COUNT_WINDOW, link, [cycles, expected],
+                  comment=f"count items on {link_name(link)} for {cycles} cycles")
+
+    def spacing(self, link, skip, count, cycles, timeout=20000):
+        self.emit(OP_SPACING, link, [skip, count, cycles, timeout],
+                  comment=f"{count} items on {link_name(link)} {cycles} cycles apart")
+
+    def b_latency(self, cycles):
+        self.emit(OP_B_LATENCY, cycles, comment=f"write responses after {cycles} cycles")
+
+    def order_mark(self):
+        self.emit(OP_ORDER, 0x100, comment="mark read and write order")
+
+    def order_check(self, bursts, timeout=20000):
+        self.emit(OP_ORDER, 0, [bursts, timeout], comment=f"first read request after write response {bursts}")
 
     # loader
 
@@ -2058,6 +2076,120 @@ def gen_scan_clock():
 # Cluster testbench runs. The cluster testbench numbers a direction's links like the tile's edge
 # positions (n, s, e, w times five, plus 1 + j for byte link j) and the loader port as link 20. The
 # model stands in with cluster 0 of a tile, whose S and W sides are tile edges s0 and w0.
+def write_bursts(address, rows):
+    """Bursts of a data block, split at 16 beats and at every 4 KB page."""
+    bursts = 0
+    while rows:
+        beats = min(rows, 16, (4096 - address % 4096) // 16)
+        address += 16 * beats
+        rows -= beats
+        bursts += 1
+    return bursts
+
+
+# Rows and page offset of each store and load pair
+STORE_ORDER_CASES = [(2, 0x100), (12, 4096 - 5 * 16), (32, 0)]
+
+
+def gen_store_order():
+    scenario = Scenario("store_order", watchdog=60000)
+    generator = random.Random(71)
+    for rows, offset in STORE_ORDER_CASES:
+        scenario.note(f"store_order: {rows} rows, page offset {offset:#x}")
+        scenario.load_data(0x1, 0, random_rows(generator, rows))
+        base = scenario.allocate(8192, align=4096)
+        address = base + offset
+        scenario.mem_write(address, data_bytes(random_rows(generator, rows)))
+
+        # Queue the load behind the store, both on one address
+        scenario.b_latency(600)
+        scenario.order_mark()
+        scenario.descriptor(STORE_DMEM, 0x1, quads=0, row=0, count=rows - 1, address=address, check=False)
+        scenario.descriptor(LOAD_DMEM, 0x2, quads=2, row=0, count=rows - 1, address=address)
+        scenario.order_check(write_bursts(address, rows))
+        scenario.mem_check(address, 16 * rows)
+        scenario.b_latency(0)
+
+        scenario.note("store_order: quad 2 of cluster 1 must hold the stored rows")
+        scenario.store_data(1, 2, 0, rows)
+    scenario.end()
+    return scenario
+
+
+def gen_halted_byte():
+    scenario = Scenario("halted_byte", watchdog=20000)
+    words_out = word_link("w0")
+    bytes_out = byte_link("w0", 2)
+    scenario.note("halted_byte: quad 0 sends one word and sleeps, quads 1 to 3 halted")
+    sender = assemble("""
+    quad 0
+      MOV ONE | MOV ONES | NOP | NOP ; send sleep
+    """)[0]
+    reader = assemble("""
+    quad 0
+      MOV BYTE | NOP | NOP | NOP
+      NOP | NOP | NOP | NOP ; bsend=E0 sleep
+    """)[0]
+    scenario.load_program(0x1, {0x1: sender, 0x4: reader})
+    scenario.configure(0x1, WROUTE, route(w=LOCAL))
+    scenario.configure(0x1, BROUTE0 + 2, route(local=S))
+    start_quads(scenario, 0x1, 0x1)
+    scenario.wait_received(words_out, 1)
+
+    scenario.note("halted_byte: a byte for halted quad 2 must not restart quad 0")
+    scenario.send(byte_link("s0", 2), [0x5A])
+    scenario.expect_outputs()
+    scenario.count_window(words_out, 600, 0)
+
+    scenario.note("halted_byte: quad 2 starts and takes the waiting byte")
+    scenario.configure(0x1, BROUTE0 + 2, route(local=S, w=LOCAL))
+    start_quads(scenario, 0x1, 0x4)
+    scenario.wait_mesh()
+    scenario.wait(200)
+    scenario.check_count(bytes_out, 1)
+    scenario.check_count(words_out, 1)
+    scenario.end()
+    return scenario
+
+
+def restart_program(length, sleep=True):
+    rows = ["MOV WORD | MOV WORD | MOV WORD | MOV WORD ; send" + (" sleep" if sleep and length == 1 else "")]
+    if length > 2:
+        rows.append(f"{length - 2} * NOP | NOP | NOP | NOP")
+    if length > 1:
+        rows.append("NOP | NOP | NOP | NOP" + (" ; sleep" if sleep else ""))
+    return assemble("quad 0\n" + "\n".join(rows))[0]
+
+
+# Program lengths, the last one without a sleep row as the control
+RESTART_CASES = [(1, True), (3, True), (7, True), (40, True), (256, True), (256, False)]
+RESTART_WORDS = 40
+
+
+def gen_restart():
+    scenario = Scenario("restart", watchdog=60000)
+    generator = random.Random(83)
+    words = word_link("w0")
+    scenario.configure(0x1, WROUTE, route(w=LOCAL, local=W))
+    for length, sleep in RESTART_CASES:
+        scenario.note(f"restart: {length} rows" + (" ending in a sleep row" if sleep else " wrapping without sleep"))
+        scenario.descriptor(HALT, 0x1, quads=0x1)
+        scenario.load_program(0x1, {0x1: restart_program(length, sleep)})
+        start_quads(scenario, 0x1, 0x1)
+        scenario.send(words, [generator.getrandbits(32)])
+        scenario.expect_outputs()
+        scenario.wait_mesh()
+
+        # Skip the first two words of the burst, which may arrive after the quad is ready
+        scenario.note(f"restart: {RESTART_WORDS} words waiting, one evaluation each")
+        scenario.send(words, [generator.getrandbits(32) for _ in range(RESTART_WORDS)])
+        scenario.expect_outputs()
+        scenario.spacing(words, 2, RESTART_WORDS - 2, length, timeout=RESTART_WORDS * 300)
+        scenario.wait_mesh()
+    scenario.end()
+    return scenario
+
+
 LOADER_LINK = 20
 CLUSTER_SIDES = {"s": "s0", "w": "w0"}
 
@@ -2203,6 +2335,9 @@ RUNS = {
     "routes": gen_routes,
     "stalls": gen_stalls,
     "scan_clock": gen_scan_clock,
+    "store_order": gen_store_order,
+    "halted_byte": gen_halted_byte,
+    "restart": gen_restart,
     "cluster_clock": gen_cluster_clock,
     "cluster_loader": gen_cluster_loader,
 }

@@ -57,6 +57,10 @@ module dpc_tile_tb;
   localparam logic [7:0] OP_LOADER_SPAN    = 8'h1E;
   localparam logic [7:0] OP_LOADER_FIGURE  = 8'h1F;
   localparam logic [7:0] OP_READ_BEAT      = 8'h20;
+  localparam logic [7:0] OP_B_LATENCY      = 8'h21;
+  localparam logic [7:0] OP_ORDER          = 8'h22;
+  localparam logic [7:0] OP_COUNT_WINDOW   = 8'h23;
+  localparam logic [7:0] OP_SPACING        = 8'h24;
 
   // Clocks and resets
   real  period_ns = 1.111;
@@ -441,6 +445,8 @@ module dpc_tile_tb;
   longint unsigned rx_granted [LINKS];
   longint unsigned rx_accepted [LINKS];
   int unsigned     rx_delay [LINKS];
+  longint unsigned rx_cycle [LINKS][RING];
+  logic            rx_free [LINKS];
   int              trace_link = -1;
   logic            send_in_reset = 0;
   logic [31:0]     send_in_reset_data = 0;
@@ -460,6 +466,7 @@ module dpc_tile_tb;
       rx_granted[l] = DEPTH;
       rx_accepted[l] = 0;
       rx_delay[l] = 0;
+      rx_free[l] = 0;
     end
     tx_valid = '0;
     tx_data = '0;
@@ -548,13 +555,17 @@ module dpc_tile_tb;
         if (rx_valid[l]) begin
           if (l == trace_link)
             $display("[%0t ns] %s item %0d = %h", $realtime, link_name(l), rx_received[l], rx_data[l] & link_mask(l));
+          rx_cycle[l][rx_received[l] % RING] = cycle;
           rx_received[l]++;
           if (rx_owed[l] >= DEPTH)
             fail($sformatf("%s sent without a credit", link_name(l)));
           rx_owed[l]++;
           rx_due[l][due_tail[l] % DUE_RING] = cycle + 1 + (rx_delay[l] == HOLD ? 0 : rx_delay[l]);
           due_tail[l]++;
-          if (expect_count(l) == 0) begin
+          if (expect_count(l) == 0 && rx_free[l]) begin
+            // Counted by a window that returns every credit
+            rx_accepted[l]++;
+          end else if (expect_count(l) == 0) begin
             fail($sformatf("%s unexpected %h (after %0d)", link_name(l), rx_data[l] & link_mask(l), rx_received[l] - 1));
           end else begin
             logic [31:0] expected;
@@ -569,7 +580,7 @@ module dpc_tile_tb;
         // Return a credit only while the stream still expects more than the credits granted, so
         // that a link closes exactly at the end of its expected stream.
         if (due_tail[l] != due_head[l] && rx_delay[l] != HOLD && rx_due[l][due_head[l] % DUE_RING] <= cycle &&
-            rx_granted[l] < expected_total(l)) begin
+            (rx_granted[l] < expected_total(l) || rx_free[l])) begin
           due_head[l]++;
           rx_credit[l] = 1;
           rx_owed[l]--;
@@ -946,6 +957,8 @@ module dpc_tile_tb;
         end
         OP_MEM_WRITE, OP_MEM_CHECK: begin
           logic [39:0] address;
+          int unsigned wrong;
+          wrong = 0;
           address[31:0] = next_word();
           address[39:32] = next_word();
           for (int unsigned beat = 0; beat < arg; beat++) begin
@@ -955,10 +968,14 @@ module dpc_tile_tb;
             if (op == OP_MEM_WRITE) begin
               u_memory.write_beat_at(address, data);
             end else if (u_memory.read_beat_at(address) != data) begin
-              fail($sformatf("memory at %h is %h, expected %h", address, u_memory.read_beat_at(address), data));
+              wrong++;
+              if (wrong <= 4)
+                fail($sformatf("memory at %h is %h, expected %h", address, u_memory.read_beat_at(address), data));
             end
             address += 16;
           end
+          if (wrong > 4)
+            fail($sformatf("%0d of %0d beats of memory differ", wrong, arg));
           if (op == OP_MEM_CHECK)
             $display("[%0t ns] checked %0d beats of memory", $realtime, arg);
         end
@@ -1183,6 +1200,86 @@ module dpc_tile_tb;
               fail("no AXI read beat arrived after the mark");
             while (u_memory.ticks < beat + delay)
               @(negedge tick);
+          end
+        end
+        OP_B_LATENCY: begin
+          u_memory.b_latency = arg;
+          $display("[%0t ns] write responses %0d cycles after the last W beat", $realtime, arg);
+        end
+        OP_ORDER: begin
+          if (arg[8]) begin
+            u_memory.order_mark();
+          end else begin
+            int unsigned bursts;
+            longint unsigned limit, last_b;
+            bursts = next_word();
+            limit = cycle + next_word();
+            while ((u_memory.order_b_count < bursts || !u_memory.order_ar_seen) && cycle < limit)
+              @(posedge tick);
+            if (u_memory.order_b_count < bursts) begin
+              fail($sformatf("%0d write responses after the mark, waited for %0d", u_memory.order_b_count, bursts));
+            end else if (!u_memory.order_ar_seen) begin
+              fail("no read request after the mark");
+            end else begin
+              last_b = u_memory.order_b_tick[bursts - 1];
+              $display("[%0t ns] last B of the store at cycle %0d, first AR after it at cycle %0d", $realtime, last_b,
+                       u_memory.order_ar_tick);
+              if (u_memory.order_ar_tick <= last_b)
+                fail($sformatf("AR at cycle %0d, %0d cycles before the store's last B at cycle %0d",
+                               u_memory.order_ar_tick, last_b - u_memory.order_ar_tick, last_b));
+            end
+          end
+        end
+        OP_COUNT_WINDOW: begin
+          longint unsigned first, count, expected, cycles;
+          cycles = next_word();
+          expected = next_word();
+          // Leave the credits free after the window too, so that a later count sees every item
+          first = rx_received[arg];
+          rx_free[arg] = 1;
+          wait_cycles(cycles);
+          count = rx_received[arg] - first;
+          $display("[%0t ns] %s carried %0d items in %0d cycles", $realtime, link_name(arg), count, cycles);
+          if (count != expected)
+            fail($sformatf("%s carried %0d items in %0d cycles, expected %0d", link_name(arg), count, cycles, expected));
+        end
+        OP_SPACING: begin
+          longint unsigned first, count, spacing, limit, last, repeats;
+          string seen;
+          logic mismatch;
+          first = rx_received[arg] + next_word();
+          count = next_word();
+          spacing = next_word();
+          limit = cycle + next_word();
+          while (rx_received[arg] < first + count && cycle < limit)
+            @(posedge tick);
+          if (rx_received[arg] < first + count) begin
+            fail($sformatf("%s received %0d items, waited for %0d", link_name(arg), rx_received[arg], first + count));
+          end else begin
+            // Print the spacings as runs of equal values
+            seen = "";
+            mismatch = 0;
+            last = 0;
+            repeats = 0;
+            for (longint unsigned i = first + 1; i < first + count; i++) begin
+              longint unsigned gap;
+              gap = rx_cycle[arg][i % RING] - rx_cycle[arg][(i - 1) % RING];
+              if (gap != spacing)
+                mismatch = 1;
+              if (repeats != 0 && gap != last) begin
+                seen = {seen, $sformatf(" %0d x%0d", last, repeats)};
+                repeats = 0;
+              end
+              last = gap;
+              repeats++;
+            end
+            if (repeats != 0)
+              seen = {seen, $sformatf(" %0d x%0d", last, repeats)};
+            $display("[%0t ns] %s items %0d to %0d, spacings in cycles:%s", $realtime, link_name(arg), first,
+                     first + count - 1, seen);
+            if (mismatch)
+              fail($sformatf("%s items %0d to %0d left at spacings of%s cycles, expected %0d", link_name(arg), first,
+                             first + count - 1, seen, spacing));
           end
         end
         default: begin

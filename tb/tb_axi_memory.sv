@@ -62,6 +62,11 @@ module tb_axi_memory #(
   logic [39:0] write_error_limit = '0;
   logic [1:0]  write_error_resp = 2'b10;
 
+  // Fixed write response latency in cycles after the last W beat, 0 for the random default. With a
+  // fixed latency the burst's data becomes visible to reads only when its B is issued, the latest
+  // point that AXI4 allows, so a read that overtakes the write sees the old data.
+  int unsigned b_latency = 0;
+
   int unsigned errors = 0;
   int unsigned read_bursts = 0;
   int unsigned write_bursts = 0;
@@ -74,6 +79,13 @@ module tb_axi_memory #(
   longint unsigned write_request_tick = 0;
   longint unsigned read_tick_before_write = 0;
 
+  // Read and write order after a mark: B handshakes and the first AR request
+  localparam int ORDER_SLOTS = 16;
+  int unsigned     order_b_count = 0;
+  longint unsigned order_b_tick [ORDER_SLOTS];
+  longint unsigned order_ar_tick = 0;
+  logic            order_ar_seen = 0;
+
   // Request state
   logic [47:0] read_queue [$];
   logic [47:0] write_queue [$];
@@ -85,6 +97,7 @@ module tb_axi_memory #(
   logic [1:0] write_resp = 0;
   int unsigned b_delay = 0;
   logic b_pending = 0;
+  logic [167:0] held_writes [$];
 
   // Previous cycle, for stability checks
   logic        last_arvalid = 0;
@@ -125,6 +138,11 @@ module tb_axi_memory #(
     return mem[index(address)];
   endfunction
 
+  function automatic void order_mark();
+    order_b_count = 0;
+    order_ar_seen = 0;
+  endfunction
+
   function automatic void clear();
     for (int i = 0; i < BEATS; i++)
       mem[i] = '0;
@@ -160,6 +178,7 @@ module tb_axi_memory #(
       write_beat = 0;
       write_open = 0;
       b_pending = 0;
+      held_writes.delete();
       arready = 0;
       awready = 0;
       wready = 0;
@@ -182,6 +201,12 @@ module tb_axi_memory #(
       if (awvalid && !(last_awvalid && !last_awready)) begin
         write_request_tick = ticks;
         read_tick_before_write = last_read_tick;
+      end
+
+      // Note the first read request after the mark
+      if (arvalid && !order_ar_seen) begin
+        order_ar_seen = 1;
+        order_ar_tick = ticks;
       end
 
       // Accept addresses and write data
@@ -232,6 +257,8 @@ module tb_axi_memory #(
           write_error = 1;
           if (write_resp == 0)
             write_resp = write_error_resp;
+        end else if (b_latency != 0) begin
+          held_writes.push_back({address, data});
         end else begin
           write_beat_at(address, data);
         end
@@ -239,7 +266,7 @@ module tb_axi_memory #(
           void'(write_queue.pop_front());
           write_beat = 0;
           b_pending = 1;
-          b_delay = $urandom % 4;
+          b_delay = b_latency != 0 ? b_latency : $urandom % 4;
           if (write_error)
             write_error_bursts++;
         end else begin
@@ -251,12 +278,21 @@ module tb_axi_memory #(
       if (bvalid && bready) begin
         bvalid = 0;
         write_open = 0;
+        if (order_b_count < ORDER_SLOTS)
+          order_b_tick[order_b_count] = ticks;
+        order_b_count++;
       end else if (!bvalid && b_pending) begin
         if (b_delay == 0) begin
           bvalid = 1;
           bid = 0;
           bresp = write_resp;
           b_pending = 0;
+          while (held_writes.size() != 0) begin
+            logic [39:0] held_address;
+            logic [127:0] held_data;
+            {held_address, held_data} = held_writes.pop_front();
+            write_beat_at(held_address, held_data);
+          end
         end else begin
           b_delay--;
         end
