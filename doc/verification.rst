@@ -181,6 +181,8 @@ Code  Operation            Data
                            expects instead of failing on them
 24    spacing              Link, items to skip, item count, spacing in cycles and a
                            time limit. Prints the spacings seen and fails on any other
+25    switch figure        Links, switches crossed by each item and switch count.
+                           Prints ``idle_words_per_switch_cycle`` over the window
 ====  ===================  ========================================================
 
 Byte links pack four items into each data word, item 0 in bits 7:0. A pattern item ``i`` is
@@ -224,7 +226,7 @@ backpressure    Every link filled against held credits, slow and immediate    DR
                 credit return, interlock
 sleep           Traffic into and through sleeping clusters, data at the       DR-1, DR-2, DR-3, R2-1,
                 clock stop in every cluster, a DMA read across evaluations    R2-3, R2-5
-idle            Through traffic at a quarter of the link rate, all asleep     Idle power target
+idle            Every word switch at a quarter of its capacity, all asleep    Idle power target
 core_reset      Core reset alone in mid-traffic and at every cycle of a load  DR-11
                 into a sleeping cluster
 apb_reset       APB reset alone in mid-traffic
@@ -373,10 +375,13 @@ its own burst.
 idle
 ~~~~
 
-Every quad runs a two-row evaluation and sleeps. The four through streams of the workload then
-cross every cluster with one word every fourth cycle, while ``SLEEP`` shows every cluster asleep.
-The run prints ``idle_start_ns`` and ``idle_end_ns`` for a window of 1,600 cycles and checks that
-each stream kept its rate.
+Every quad runs a two-row evaluation and sleeps. Each word switch then routes N to S, S to N, E to W
+and W to E, and all eight word inputs of the tile carry one word every fourth cycle through two
+clusters to the opposite edge, so every word switch forwards one word a cycle, a quarter of its
+four outputs' capacity, while ``SLEEP`` shows every cluster asleep. The run prints
+``idle_start_ns`` and ``idle_end_ns`` for a window of 1,600 cycles, checks that each stream kept its
+rate, and prints ``idle_words_per_switch_cycle`` from the words that reached the edges in the
+window, each counted once for each of the two switches that it crossed.
 
 core_reset
 ~~~~~~~~~~

@@ -25,7 +25,7 @@ OP_CORE_RESET, OP_APB_RESET, OP_CLEAR_LINKS, OP_CHECK_IRQ, OP_CHECK_COUNT, OP_CH
     0x15, 0x16, 0x17, 0x18, 0x19, 0x1A)
 OP_CLOCK_PINS = 0x1C
 OP_CLOCK_ENABLE, OP_LOADER_SPAN, OP_LOADER_FIGURE, OP_READ_BEAT = 0x1D, 0x1E, 0x1F, 0x20
-OP_B_LATENCY, OP_ORDER, OP_COUNT_WINDOW, OP_SPACING = 0x21, 0x22, 0x23, 0x24
+OP_B_LATENCY, OP_ORDER, OP_COUNT_WINDOW, OP_SPACING, OP_SWITCH_FIGURE = 0x21, 0x22, 0x23, 0x24, 0x25
 HOLD = 0xFFFF
 
 # clk and pclk pins in the scan_clock run
@@ -374,7 +374,7 @@ def random_rows(generator, count):
     return [generator.getrandbits(128) for _ in range(count)]
 
 
-# Routes shared by the workload and idle runs. Each cluster sends its C input to one edge and reads
+# Workload routes. Each cluster sends its C input to one edge and reads
 # its C output from the other, and two through streams cross every cluster.
 WORKLOAD_WROUTES = {
     0: route(n=S, s=LOCAL, w=E, local=W),
@@ -1341,6 +1341,12 @@ def sleep_entry_sweep(scenario, generator, delays=24):
         scenario.rstat(cluster)
 
 
+# Each edge input crosses two clusters to the opposite edge, so every word switch carries four streams
+IDLE_STREAMS = [("w0", "e0"), ("e0", "w0"), ("w1", "e1"), ("e1", "w1"),
+                ("s0", "n0"), ("n0", "s0"), ("s1", "n1"), ("n1", "s1")]
+IDLE_HOPS = 2
+
+
 def gen_idle():
     scenario = Scenario("idle", watchdog=60000)
     rate_gap = 3
@@ -1352,27 +1358,28 @@ def gen_idle():
       NOP | NOP | NOP | NOP ; sleep
     """)[0]
     scenario.load_program(0xF, {0xF: program})
-    set_workload_routes(scenario, byte_streams=False)
+    scenario.configure(0xF, WROUTE, route(n=S, s=N, e=W, w=E))
     start_quads(scenario, 0xF, 0xF)
     scenario.apb_poll(SLEEP, 0xFF, 0xF0, comment="every cluster asleep")
 
-    scenario.note("idle: through words at a quarter of the link rate across every cluster")
+    scenario.note("idle: one word every fourth cycle on every edge input, one word a cycle per switch")
     patterns = {}
-    for number, (source, sink) in enumerate(THROUGH_STREAMS):
+    for number, (source, sink) in enumerate(IDLE_STREAMS):
         seed = 0x1D1E_0000 + number
         scenario.send_pattern(word_link(source), count, seed, gap=rate_gap)
         patterns[word_link(sink)] = (seed, count)
     scenario.expect_outputs(patterns=patterns)
-    sinks = [word_link(sink) for _, sink in THROUGH_STREAMS]
+    sinks = [word_link(sink) for _, sink in IDLE_STREAMS]
     scenario.wait_received(sinks[0], 40)
     scenario.apb_read(SLEEP, 0xF0, comment="still asleep with traffic")
     scenario.emit(OP_WINDOW_START, 1, comment="idle window")
     scenario.wait(1600)
     scenario.emit(OP_WINDOW_END, 1)
     scenario.emit(OP_RATE_CHECK, 0, link_mask(sinks) + [245])
+    scenario.emit(OP_SWITCH_FIGURE, 0, link_mask(sinks) + [IDLE_HOPS, 4], comment="words per switch cycle")
     scenario.apb_read(SLEEP, 0xF0, comment="still asleep with traffic")
     scenario.wait_mesh()
-    scenario.check_credits([word_link(source) for source, _ in THROUGH_STREAMS])
+    scenario.check_credits([word_link(source) for source, _ in IDLE_STREAMS])
     scenario.end()
     return scenario
 

@@ -61,6 +61,7 @@ module dpc_tile_tb;
   localparam logic [7:0] OP_ORDER          = 8'h22;
   localparam logic [7:0] OP_COUNT_WINDOW   = 8'h23;
   localparam logic [7:0] OP_SPACING        = 8'h24;
+  localparam logic [7:0] OP_SWITCH_FIGURE  = 8'h25;
 
   // Clocks and resets
   real  period_ns = 1.111;
@@ -1083,6 +1084,23 @@ module dpc_tile_tb;
           $display("[%0t ns] slowest link %s carried %0d items in %0d cycles", $realtime, link_name(slowest),
                    window_count[slowest], window_cycles);
           $display("FIGURE %s %0.3f", names[arg], rate * multiplier);
+        end
+        OP_SWITCH_FIGURE: begin
+          logic [63:0] mask;
+          longint unsigned items;
+          int unsigned hops, switches;
+          mask[31:0] = next_word();
+          mask[63:32] = next_word();
+          hops = next_word();
+          switches = next_word();
+          items = 0;
+          for (int l = 0; l < LINKS; l++)
+            if (mask[l])
+              items += window_count[l];
+          $display("[%0t ns] %0d words left the tile in %0d cycles, each through %0d of the %0d word switches",
+                   $realtime, items, window_cycles, hops, switches);
+          $display("FIGURE idle_words_per_switch_cycle %0.3f",
+                   real'(items * hops) / real'(switches) / real'(window_cycles));
         end
         OP_RATE_CHECK: begin
           logic [63:0] mask;
