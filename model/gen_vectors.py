@@ -2179,7 +2179,7 @@ def gen_restart():
     words = word_link("w0")
     scenario.configure(0x1, WROUTE, route(w=LOCAL, local=W))
     for length, sleep in RESTART_CASES:
-        scenario.note(f"restart: {length} rows" + (" ending in a sleep row" if sleep else " wrapping without sleep"))
+        scenario.note(f"restart: L = {length}, " + ("ending in a sleep row" if sleep else "wrapping without a sleep row"))
         scenario.descriptor(HALT, 0x1, quads=0x1)
         scenario.load_program(0x1, {0x1: restart_program(length, sleep)})
         start_quads(scenario, 0x1, 0x1)
