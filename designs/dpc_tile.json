@@ -89,10 +89,7 @@
       "+test=routes",
       "+test=stalls",
       "+test=isa",
-      "+test=scan_clock",
-      "+test=store_order",
-      "+test=halted_byte",
-      "+test=restart"
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

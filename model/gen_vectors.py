@@ -627,7 +627,7 @@ def apb_decode_sweep(scenario):
 
 
 def gen_loader():
-    scenario = Scenario("loader", watchdog=60000)
+    scenario = Scenario("loader", watchdog=80000)
     generator = random.Random(21)
 
     scenario.note("loader: APB reset values, read-back and unmapped offsets")
@@ -754,6 +754,9 @@ def gen_loader():
     loader_rate(scenario, 0xF, 0, random.Random(13))
     scenario.note("loader: rate on the link to cluster 2 alone")
     loader_rate(scenario, 0x4, 1, random.Random(14))
+
+    scenario.core_reset(2)
+    store_order_steps(scenario)
     scenario.end()
     return scenario
 
@@ -1296,6 +1299,9 @@ def gen_sleep():
     scenario.check_credits([through, echo, words_in])
 
     sleep_entry_sweep(scenario, generator)
+
+    scenario.core_reset(2)
+    halted_byte_steps(scenario)
     scenario.end()
     return scenario
 
@@ -1917,7 +1923,7 @@ def lockstep_image():
 
 
 def gen_stalls():
-    scenario = Scenario("stalls", watchdog=60000)
+    scenario = Scenario("stalls", watchdog=100000)
     generator = random.Random(101)
     lockstep_stalls(scenario, random.Random(108), lockstep_image())
 
@@ -2016,6 +2022,9 @@ def gen_stalls():
     scenario.descriptor(HALT, 0x8, quads=0x1)
     scenario.rstat(3)
     scenario.store_data(3, 0, 0, 256)
+
+    scenario.core_reset(2)
+    restart_steps(scenario)
     scenario.end()
     return scenario
 
@@ -2098,11 +2107,11 @@ def write_bursts(address, rows):
 STORE_ORDER_CASES = [(2, 0x100), (12, 4096 - 5 * 16), (32, 0)]
 
 
-def gen_store_order():
-    scenario = Scenario("store_order", watchdog=60000)
+def store_order_steps(scenario):
+    """A LOAD_DMEM queued behind a STORE_DMEM to the same address, with slow write responses."""
     generator = random.Random(71)
     for rows, offset in STORE_ORDER_CASES:
-        scenario.note(f"store_order: {rows} rows, page offset {offset:#x}")
+        scenario.note(f"loader: a load behind a store, {rows} rows, page offset {offset:#x}")
         scenario.load_data(0x1, 0, random_rows(generator, rows))
         base = scenario.allocate(8192, align=4096)
         address = base + offset
@@ -2117,17 +2126,16 @@ def gen_store_order():
         scenario.mem_check(address, 16 * rows)
         scenario.b_latency(0)
 
-        scenario.note("store_order: quad 2 of cluster 1 must hold the stored rows")
+        scenario.note("loader: quad 2 of cluster 1 must hold the stored rows")
         scenario.store_data(1, 2, 0, rows)
-    scenario.end()
-    return scenario
 
 
-def gen_halted_byte():
-    scenario = Scenario("halted_byte", watchdog=20000)
+def halted_byte_steps(scenario):
+    """A byte that waits for a halted quad while the running quad is done."""
     words_out = word_link("w0")
     bytes_out = byte_link("w0", 2)
-    scenario.note("halted_byte: quad 0 sends one word and sleeps, quads 1 to 3 halted")
+    before = dict(scenario.expected_count)
+    scenario.note("sleep: quad 0 sends one word and sleeps, quads 1 to 3 halted")
     sender = assemble("""
     quad 0
       MOV ONE | MOV ONES | NOP | NOP ; send sleep
@@ -2141,22 +2149,20 @@ def gen_halted_byte():
     scenario.configure(0x1, WROUTE, route(w=LOCAL))
     scenario.configure(0x1, BROUTE0 + 2, route(local=S))
     start_quads(scenario, 0x1, 0x1)
-    scenario.wait_received(words_out, 1)
+    scenario.wait_received(words_out, before[words_out] + 1)
 
-    scenario.note("halted_byte: a byte for halted quad 2 must not restart quad 0")
+    scenario.note("sleep: a byte for halted quad 2 must not restart quad 0")
     scenario.send(byte_link("s0", 2), [0x5A])
     scenario.expect_outputs()
     scenario.count_window(words_out, 600, 0)
 
-    scenario.note("halted_byte: quad 2 starts and takes the waiting byte")
+    scenario.note("sleep: quad 2 starts and takes the waiting byte")
     scenario.configure(0x1, BROUTE0 + 2, route(local=S, w=LOCAL))
     start_quads(scenario, 0x1, 0x4)
     scenario.wait_mesh()
     scenario.wait(200)
-    scenario.check_count(bytes_out, 1)
-    scenario.check_count(words_out, 1)
-    scenario.end()
-    return scenario
+    scenario.check_count(bytes_out, before[bytes_out] + 1)
+    scenario.check_count(words_out, before[words_out] + 1)
 
 
 def restart_program(length, sleep=True):
@@ -2173,13 +2179,13 @@ RESTART_CASES = [(1, True), (3, True), (7, True), (40, True), (256, True), (256,
 RESTART_WORDS = 40
 
 
-def gen_restart():
-    scenario = Scenario("restart", watchdog=60000)
+def restart_steps(scenario):
+    """Evaluations of 1 to 256 rows that restart on a word already waiting."""
     generator = random.Random(83)
     words = word_link("w0")
     scenario.configure(0x1, WROUTE, route(w=LOCAL, local=W))
     for length, sleep in RESTART_CASES:
-        scenario.note(f"restart: L = {length}, " + ("ending in a sleep row" if sleep else "wrapping without a sleep row"))
+        scenario.note(f"stalls: restart with L = {length}, " + ("ending in a sleep row" if sleep else "wrapping without a sleep row"))
         scenario.descriptor(HALT, 0x1, quads=0x1)
         scenario.load_program(0x1, {0x1: restart_program(length, sleep)})
         start_quads(scenario, 0x1, 0x1)
@@ -2188,13 +2194,11 @@ def gen_restart():
         scenario.wait_mesh()
 
         # Skip the first two words of the burst, which may arrive after the quad is ready
-        scenario.note(f"restart: {RESTART_WORDS} words waiting, one evaluation each")
+        scenario.note(f"stalls: {RESTART_WORDS} words waiting, one evaluation each")
         scenario.send(words, [generator.getrandbits(32) for _ in range(RESTART_WORDS)])
         scenario.expect_outputs()
         scenario.spacing(words, 2, RESTART_WORDS - 2, length, timeout=RESTART_WORDS * 300)
         scenario.wait_mesh()
-    scenario.end()
-    return scenario
 
 
 LOADER_LINK = 20
@@ -2342,9 +2346,6 @@ RUNS = {
     "routes": gen_routes,
     "stalls": gen_stalls,
     "scan_clock": gen_scan_clock,
-    "store_order": gen_store_order,
-    "halted_byte": gen_halted_byte,
-    "restart": gen_restart,
     "cluster_clock": gen_cluster_clock,
     "cluster_loader": gen_cluster_loader,
 }

@@ -1,7 +1,7 @@
 # Testbench build and runs
 
 BENCH_DIR ?= build/bench
-BENCH_TESTS ?= workload loader backpressure sleep idle core_reset apb_reset axi_error routes stalls isa scan_clock store_order halted_byte restart
+BENCH_TESTS ?= workload loader backpressure sleep idle core_reset apb_reset axi_error routes stalls isa scan_clock
 BENCH_CLUSTER_TESTS ?= cluster_clock cluster_loader
 BENCH_PERIOD_NS ?= 1.111
 BENCH_JOBS ?= 4
