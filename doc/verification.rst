@@ -23,7 +23,7 @@ Build and run every run from the repository root with the bench target of ``tb/b
     make bench
 
 Both testbenches are built with Verilator under ``build/bench/``. Each run writes
-``build/bench/NAME.log`` and the target closes with a line such as ``17 passed, 0 failed``.
+``build/bench/NAME.log`` and the target closes with a line such as ``14 passed, 0 failed``.
 ``BENCH_JOBS`` sets Verilator's build threads (4 unless given). A single run is started by hand with
 its plusargs::
 
@@ -221,11 +221,13 @@ Run             Covers                                                        Re
 ==============  ============================================================  ===========================
 workload        Sustained throughput and the activity for power               DR-4, DR-7
 loader          Descriptors, broadcast, data blocks each way, writes to a     DR-3
-                running quad, status and interrupt, register decode
+                running quad, status and interrupt, register decode, a load
+                queued behind a store to the same address
 backpressure    Every link filled against held credits, slow and immediate    DR-6
                 credit return, interlock
 sleep           Traffic into and through sleeping clusters, data at the       DR-1, DR-2, DR-3, R2-1,
-                clock stop in every cluster, a DMA read across evaluations    R2-3, R2-5
+                clock stop in every cluster, a DMA read across evaluations,   R2-3, R2-5
+                a byte waiting for a halted quad
 idle            Every word switch at a quarter of its capacity, all asleep    Idle power target
 core_reset      Core reset alone in mid-traffic and at every cycle of a load  DR-11
                 into a sleeping cluster
@@ -233,14 +235,12 @@ apb_reset       APB reset alone in mid-traffic
 axi_error       ``SLVERR`` and ``DECERR`` on reads and writes
 routes          Rerouted C port, C port between pairs, blocked multicast      DR-5, DR-7
 stalls          Stalls in every cluster and their invisibility, full Q and C  DR-6, R2-2, R2-4, R2-6
-                inputs, ``SEND_CONFLICT``, DMA to a running quad
+                inputs, ``SEND_CONFLICT``, DMA to a running quad, restarts
+                on waiting words from 1 to 256 rows
 isa             Every operation, source and control value, ALU corner
                 operands, configuration write order, partial ``HALT``
 scan_clock      Both domains on ``scan_clk`` through the test muxes, with
                 ``clk`` and ``pclk`` held low, running and held high
-store_order     A data load queued behind a store to the same address
-halted_byte     A byte waiting for a halted quad while the others are done
-restart         Evaluations that restart on waiting words, from 1 to 256 rows
 ==============  ============================================================  ===========================
 
 workload
@@ -535,36 +535,36 @@ APB read never completes. A mux that lets its functional clock through as well a
 gives the core edges at the ``clk`` rate in the second part, and no clock but a constant 1 in the
 third, which also stops the APB side if its own mux is the faulty one.
 
-store_order
-~~~~~~~~~~~
+Load behind a store
+~~~~~~~~~~~~~~~~~~~
 
-The loader executes descriptors in order, so a ``LOAD_DMEM`` or ``LOAD_IMEM`` must read what an
+The last part of ``loader``, after a core reset. The loader executes descriptors in order, so a ``LOAD_DMEM`` or ``LOAD_IMEM`` must read what an
 earlier ``STORE_DMEM`` wrote. AXI4 orders nothing between a read and a write whose ``B`` has not
 arrived, so the first ``AR`` of the later descriptor must follow the last ``B`` of the store.
 
 Each case loads known rows into quad 0 of cluster 0 and writes other contents at an address X.
-With the memory model answering every ``B`` 600 cycles after the burst's last ``W``, the run queues
+With the memory model answering every ``B`` 600 cycles after the burst's last ``W``, the part queues
 a ``STORE_DMEM`` of those rows to X and, straight after it, a ``LOAD_DMEM`` from X into quad 2 of
 cluster 1. It prints the cycle of the store's last ``B`` and of the load's first ``AR``, and fails
 when the ``AR`` comes first. Memory at X must then hold the rows, and a ``STORE_DMEM`` from quad 2
 of cluster 1 must return them too. The cases are 2 rows, 12 rows that cross a 4 KB page (two write
 bursts of 5 and 7 beats), and 32 rows (two bursts of 16).
 
-halted_byte
-~~~~~~~~~~~
+Byte for a halted quad
+~~~~~~~~~~~~~~~~~~~~~~
 
-Quad 0 of cluster 0 runs one row that sends a word to ``mesh_w0`` and sleeps, while quads 1 to 3
+The last part of ``sleep``, after a core reset. Quad 0 of cluster 0 runs one row that sends a word to ``mesh_w0`` and sleeps, while quads 1 to 3
 stay halted. Byte switch 2 routes its Q output from S. After the first word, one byte arrives on
 ``mesh_s0`` byte link 2 and waits in the Q output of halted quad 2. Only waiting data that a running
 quad can take starts an evaluation, so ``mesh_w0`` must carry no word over the next 600 cycles. The
 link returns every credit during that window, so the count shows every restart. Quad 2 is then
 started on a program that reads the byte and sends it to ``mesh_w0`` byte link 2, where it must
-arrive once, and ``mesh_w0`` must have carried exactly one word in the whole run.
+arrive once, and ``mesh_w0`` must have carried exactly one word since the reset.
 
-restart
-~~~~~~~
+Restart on waiting data
+~~~~~~~~~~~~~~~~~~~~~~~
 
-A quad that has executed its sleep row has already fetched row 0, so an evaluation whose word is
+The last part of ``stalls``, after a core reset. A quad that has executed its sleep row has already fetched row 0, so an evaluation whose word is
 already waiting executes row 0 in the cycle after the sleep row. Quad 0 of cluster 0 runs a program
 of L rows. Row 0 reads ``WORD`` in all four elements and sends the results, which hold the word of
 the previous evaluation, and row L - 1 sleeps. The word switch routes C from W and W from C. After
@@ -572,8 +572,8 @@ one evaluation the bench sends 40 words into ``mesh_w0`` as fast as the credits 
 evaluation then sends one word back.
 
 The words must leave in order with the model's values, exactly L cycles apart. The first two words
-of the burst are not timed, because they can reach the C output after the quad is ready. The run
-takes L = 1, 3, 7, 40 and 256, and last a 256-row program without a sleep row, which wraps from
+of the burst are not timed, because they can reach the C output after the quad is ready. The
+part takes L = 1, 3, 7, 40 and 256, and last a 256-row program without a sleep row, which wraps from
 255 to 0 and is the control at 256 cycles.
 
 Cluster testbench

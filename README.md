@@ -40,8 +40,8 @@ that they add. The fifth (0f8b091) corrects three faults that changed what
 the ports show: a LOAD_DMEM or LOAD_IMEM queued behind a STORE_DMEM read memory
 before the store's write response, a byte waiting for a halted quad restarted
 the running quads every other cycle, and each evaluation that restarted on
-waiting data lost a cycle. The bench runs `store_order`, `halted_byte` and
-`restart` fail on the RTL before it and pass on it. The partition side P is
+waiting data lost a cycle. The bench runs `loader`, `sleep` and `stalls` each
+end with a part that fails on the RTL before it and passes on it. The partition side P is
 161.46 um, held fixed in the flow, and the tile outline is 2P + 36 = 358.92 um
 square, both locked goals.
 
@@ -73,7 +73,7 @@ fakeram macros (typical-only views) is an estimate.
 | Byte adds per cluster cycle | 8 | 8 | d9e29a5, workload |
 | INT16 MACs per cluster cycle | 2 | 2 | d9e29a5, workload |
 | Words per link cycle | 1 | 1.0 | d9e29a5, workload |
-| Testbench runs | all pass | 17 of 17 (15 tile, 2 cluster) | 1826c95, `make bench` |
+| Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | a010061, `make bench` |
 | Loader words per link cycle | 1 | 1.000 to four clusters and to one | cedfb65, `make bench`, loader |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the cluster root gate's test enable) | fd5a74b, `signoff` bench and mutants |
 | Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (96.7% and 95.0% by the tile testbench alone) | 0cff895, `signoff` mutants on `cluster-activity` |
@@ -110,7 +110,7 @@ Closed:
 - Murphi models of the link credit protocol and the word switch's multicast
   pipeline (`make model`, outside CI).
 - The whole RTL at full size, its reference model and its self-checking
-  testbenches of the tile (fifteen runs) and the cluster (two runs), which
+  testbenches of the tile (twelve runs) and the cluster (two runs), which
   pass, with line and branch coverage and the mutant bars met. The cluster
   draw now leaves no survivor.
 - The cluster signed off on the current RTL: `cluster-activity`, with activity
