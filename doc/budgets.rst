@@ -226,8 +226,8 @@ The 595 ps are split from these two trees as built:
 =======  =============================================  ============  ==================================  ===============================
 Level    Budget                                         Share         Latest measured (SS)                Run
 =======  =============================================  ============  ==================================  ===============================
-Cluster  295 ps from its clock pin, driven as the       50% of the    258.6 ps, skew 62.9 ps (163.4 ps    ``cluster-clean``, clock
-         tile drives it, to every register and          insertion,    and 41.8 ps at FF)                  report
+Cluster  295 ps from its clock pin, driven as the       50% of the    260.5 ps, skew 67.8 ps (169.9 ps    ``cluster-fixes``, clock
+         tile drives it, to every register and          insertion,    and 50.2 ps at FF)                  report
          memory clock pin, skew 70 ps                   70% of the
                                                         skew
 Top      300 ps from the tile pin, test mux included,   50% and 30%   272.2 ps to the latest pin,         ``tile-centre`` routed, before

@@ -8,11 +8,16 @@ places 256 times, abutted in a 16x16 mesh and clocked by one 900 MHz clock
 8 KB staging buffer, the sleep controller, the APB register block and the clock
 and reset roots.
 
-The tile is not signed off. Most figures below come from the latest runs on the
-current RTL. The cluster run ``cluster-activity`` gives SIGNOFF PASS with 28
-checks. The tile run ``tile-activity`` is built on that cluster's views and was
-taken through three ECO rounds, and its sign-off gives SIGNOFF OPEN with 28
-checks passed. Only two items stay open, the port-buffer and parasitics rows on
+The tile is not signed off. Most figures below come from the delivered tile
+``tile-activity`` and its cluster ``cluster-activity``, on the RTL before
+0f8b091, which corrects three faults that the ports show (a load behind a
+store, restarts on a byte for a halted quad, and a lost cycle at each restart).
+On the current RTL the cluster run ``cluster-fixes`` gives SIGNOFF PASS with 28
+checks, and the tile built on it has not yet been taken to sign-off, so the
+views in ``views/`` still describe the RTL before 0f8b091. The cluster run
+``cluster-activity`` gives SIGNOFF PASS with 28 checks. The tile run
+``tile-activity`` is built on that cluster's views and was taken through three
+ECO rounds, and its sign-off gives SIGNOFF OPEN with 28 checks passed. Only two items stay open, the port-buffer and parasitics rows on
 the 592 abutted west and east mesh ports, which are listed as faults of the
 sign-off tool. The project's own checks on the same two databases still miss
 the tile's clock insertion and skew, flat timing, the top's hold-buffer area,
@@ -147,8 +152,8 @@ skew are split between its levels, because the cluster is hardened first:
 ==========  ====================================  ==================================  ===========================
 Level       Budget                                Measured (SS)                       Run
 ==========  ====================================  ==================================  ===========================
-Cluster     295 ps from its clock pin, driven     258.6 ps, skew 62.9 ps (163.4 ps    ``cluster-clean``
-            as the tile drives it, skew 70 ps     and 41.8 ps at FF)
+Cluster     295 ps from its clock pin, driven     260.5 ps, skew 67.8 ps (169.9 ps    ``cluster-fixes``
+            as the tile drives it, skew 70 ps     and 50.2 ps at FF)
 Top         300 ps from the tile pin to the four  221.8 ps to the latest pin,         ``tile-activity`` (the
             cluster pins, matched within 30 ps    matched within 16.6 ps (144.9 ps    delivered views)
                                                   and 7.0 ps at FF)
@@ -340,8 +345,18 @@ Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-activit
 
 In function ``scan_mode`` and ``scan_en`` must be 0. In shift the constraints
 hold ``scan_mode`` at 1 and leave ``scan_en`` free, so shift and capture are
-both timed at the 10 ns period, and each port has 4 ns outside. Hold
-``rst_n`` and ``presetn`` deasserted while the chains shift.
+timed at the 10 ns period, and each port has 4 ns outside. Hold ``rst_n`` and
+``presetn`` deasserted while the chains shift.
+
+Capture is not safe into 43 scan flops of the top: ``u_apb_regs.access_address``
+(10), ``u_apb_regs.access_data`` (32) and ``u_apb_regs.access_write`` (1). A
+capture cycle loads them from the APB request registers on the other branch of
+the test muxes, which runs 280 to 300 ps ahead. The delivered tile
+(``tile-activity``) was timed with no hold check on these paths, so they can
+capture the value launched by the same edge. The check is restored in the
+constraints, and on the global route of ``tile-fixes`` it still misses by 19.6
+ps at FF (estimate). Mask these flops in capture until a signed-off tile meets
+the check.
 
 Sleep and wake
 --------------

@@ -649,3 +649,25 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0 after eight passes
      - n/a
      - clean_rebuild
+   * - cluster-fixes
+     - cluster
+     - 0f8b091
+     - rebuilt from synthesis with ``make`` (flow d0e63df, eight threads, detailed route on ten, 1 h 6 min beside other jobs): 0 markers after twelve passes, ECO 14 cells and 48 nets rerouted to 0 in four passes; SIGNOFF PASS with 28 checks; hold cells 10.28% (miss)
+     - +10.3 (sign-off)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0; signoff drc 0
+     - 15,143 (59%)
+     - rtl_fixes
+   * - tile-fixes
+     - tile
+     - 0f8b091
+     - built from synthesis on the views of cluster-fixes (flow d0e63df, ten threads): global route with 0 overflow, 3,343 hold buffers at the tree and 436 at global routing; shift hold of the access registers -19.6 ps at FF (estimate); detailed route on twelve threads unfinished when recorded
+     - 0.0 (flow's estimate, global route)
+     - 0
+     - +4.3
+     - 0
+     - n/a
+     - 110,323 (86%, with the clusters)
+     - rtl_fixes

@@ -2,26 +2,27 @@ name,figure,value
 dpc_cluster,bench_byte_adds_per_cluster_cycle,8
 dpc_cluster,bench_cycles,12471
 dpc_cluster,bench_element_ops_per_cluster_cycle,16
-dpc_cluster,bench_idle_end_ns,4989.56
-dpc_cluster,bench_idle_start_ns,3213.8
+dpc_cluster,bench_idle_end_ns,3588.74
+dpc_cluster,bench_idle_start_ns,1813.8
+dpc_cluster,bench_idle_words_per_switch_cycle,1.001
 dpc_cluster,bench_int16_macs_per_cluster_cycle,2
 dpc_cluster,bench_loader_words_per_link_cycle_four_clusters,1
 dpc_cluster,bench_loader_words_per_link_cycle_one_cluster,1
 dpc_cluster,bench_words_per_link_cycle,1
 dpc_cluster,bench_workload_end_ns,13547.7
 dpc_cluster,bench_workload_start_ns,13103.7
-dpc_cluster,cell_area_um2,6518.7
+dpc_cluster,cell_area_um2,6544.04
 dpc_cluster,core_area_um2,25721.7
 dpc_cluster,die_area_um2,26069.3
 dpc_cluster,excepted_endpoints,0
 dpc_cluster,exceptions,3
-dpc_cluster,hold_slack_ns,0.012049
+dpc_cluster,hold_slack_ns,0.011951
 dpc_cluster,period_ns,1.111
-dpc_cluster,power_mw,53.1586
-dpc_cluster,setup_slack_ns,0.02131
-dpc_cluster,synth_cells,34118
-dpc_cluster,timed_endpoints,36120
-dpc_cluster,wire_length_um,363491
+dpc_cluster,power_mw,53.1998
+dpc_cluster,setup_slack_ns,0.010253
+dpc_cluster,synth_cells,33989
+dpc_cluster,timed_endpoints,36162
+dpc_cluster,wire_length_um,367717
 dpc_tile,bench_byte_adds_per_cluster_cycle,8
 dpc_tile,bench_cycles,12471
 dpc_tile,bench_element_ops_per_cluster_cycle,16

@@ -1,0 +1,134 @@
+Three RTL faults and the shift crossing
+=======================================
+
+Three faults changed what the ports show, and each was corrected at 0f8b091
+with a part of a bench run that fails on the RTL before it:
+
+* A LOAD_DMEM or LOAD_IMEM queued behind a STORE_DMEM started its AXI reads
+  as soon as it reached the loader's fill stage, while the store ahead of it
+  had not had its write responses, so the load could read the old contents.
+  The fill stage now holds the reads while a STORE_DMEM is in the send stage,
+  which it leaves only after its last ``B``.
+* The cluster restarted its done quads on a byte in the Q output of a halted
+  quad, which no running quad can take, so they ran an evaluation about every
+  other cycle until that quad was started. Only the Q outputs of running quads
+  count now.
+* A quad fetched address 0 only in the cycle of its sleep instruction, so word
+  0 reached decode a cycle late and every restart on waiting data cost a cycle.
+  The sleep bit of the word in decode now steers the fetch to address 0, and
+  the restart is decided in the sleep instruction's own cycle from the entries
+  that outlast that cycle's reads (``head_remains`` of the switch buffer).
+
+Sign-off allows twelve bench runs, so the checks are the last parts of the
+``loader``, ``sleep`` and ``stalls`` runs, each after a core reset. On the RTL
+before the change (``make bench`` with ``rtl/`` of 0f8b091's parent):
+
+::
+
+   CHECK FAILED at 43963.8 ns: AR at cycle 39010, 382 cycles before the store's last B at cycle 39392
+   CHECK FAILED at 20188.8 ns: w0.word carried 296 items in 600 cycles, expected 0
+   CHECK FAILED at 45436.9 ns: w0.word items 3 to 40 left at spacings of 2 x37 cycles, expected 1
+
+and at a010061 every run passes:
+
+::
+
+   [43963.8 ns] last B of the store at cycle 39392, first AR after it at cycle 39398
+   [20188.8 ns] w0.word carried 0 items in 600 cycles
+   [45393.6 ns] w0.word items 3 to 40, spacings in cycles: 1 x37
+
+================================  ==================  ==================
+Case                              Before              After
+================================  ==================  ==================
+Load behind a store, 32 rows      AR 1,224 cycles     AR 6 cycles after
+                                  before the last B   the last B
+Byte for a halted quad            296 words in 600    0 words
+                                  cycles
+Restart spacing, L = 1, 3, 7, 40  2, 4, 8, 41 cycles  1, 3, 7, 40 cycles
+Restart spacing, L = 256          257 cycles          256 cycles
+================================  ==================  ==================
+
+The same change gives the idle run the load that the idle target names: all
+eight word inputs carry one word every fourth cycle through two clusters, so
+every word switch forwards one word a cycle (``idle_words_per_switch_cycle``
+1.001 over the window, against 0.5 before).
+
+Cluster (cluster-fixes)
+-----------------------
+
+``make LEVEL=dpc_cluster THREADS=8 ROUTE_THREADS=10 gds`` on the RTL of 0f8b091
+and the flow of d0e63df, then ``make abstract`` and ``signoff run
+signoff/dpc_cluster.toml -j 3 --record``. The longer restart decision shows at
+the clock tree stage, where the stall register's copies were the worst
+endpoint (``u_stall.g_copy[4].advance_copy``, -23.2 ps, repaired to +11.6 ps
+by 27 resizes), and on the routed cluster before its ECO (-6.8 ps, the same
+copies, repaired with one resize). The detailed route took twelve passes
+(15,787, 2,501, 2,066, 143, 24, 6, 6, 1, 1, 1, 1, 0 markers) in 1 h 6 min beside
+the CI run and the tile's synthesis, and the ECO rerouted 48 nets to 0 markers.
+
+======================  =====================  =====================
+Figure                  cluster-clean          cluster-fixes
+======================  =====================  =====================
+RTL                     before 0f8b091         0f8b091
+Setup at SS             +21.3 ps               +10.3 ps
+Hold at FF              +12.0 ps               +12.0 ps
+Clock slew at TT        55.3 ps                48.5 ps
+Drop, VDD and VSS       1.0014%, 0.909%        0.682%, 0.650%
+Insertion, skew at SS   258.6 ps, 62.9 ps      260.5 ps, 67.8 ps
+Insertion, skew at FF   163.4 ps, 41.8 ps      169.9 ps, 50.2 ps
+Workload power          53.16 mW               53.20 mW
+Hold cells              not measured           10.28% (miss)
+Sign-off                SIGNOFF FAIL, 27       SIGNOFF PASS, 28
+======================  =====================  =====================
+
+The clock figures are from ``scripts/clock_report dpc_cluster`` with sign-off's
+parasitics, timed from the pin. The drop passes with room, so its row in
+``signoff/pending`` is gone. The hold cells (9,225 cells, 672.5 of 6,544.0 um2,
+``scripts/layout_targets``) miss the 10% target: the clock tree stage added
+4,613 and global routing 4,610 with its 20 ps margin.
+
+Tile (tile-fixes)
+-----------------
+
+``make LEVEL=dpc_tile THREADS=10 ROUTE_THREADS=12 grt`` on the views of
+``cluster-fixes``, then ``route``. The clock tree stage gave 24 far buffers
+and padded 122, 15 and 3 leaves in three rounds. With the staging memories 10
+ps ahead of the tree's earliest register (30 ps before), it placed them at
+461.8 and 455.6 ps and the cluster pins at 270.1 to 276.1 ps (placement
+estimates). Global routing ended with no overflow, setup met and hold at +4.3
+ps, with 3,343 hold buffers at the tree and 436 at global routing (3,076 and
+1,831 on ``tile-centre``). The flow's clock report at global routing reads
+399.0 ps (``u_loader.fifo_row``, early derate) to 532.8 ps (``u_cluster3``,
+late derate, 248.1 ps of it inside the cluster's view). The detailed route had
+not finished when this record was written, so no routed figure of the tile on
+the corrected RTL exists yet.
+
+Shift crossing
+--------------
+
+The shift constraints had dropped the hold check from the APB request
+registers to the 43 scan flops ``u_apb_regs.access_address``, ``access_data``
+and ``access_write``, on the grounds that their ``D`` inputs carry nothing
+while ``scan_en`` is 1. A capture cycle loads them from the request registers,
+on the APB branch of the test muxes, so the check is restored (d0e63df). Only
+the request synchronizer's first stage, on no chain, keeps the exception. The
+repair sessions time the crossing from ``pclk`` to ``clk`` with both clocks'
+edges at their ports.
+
+On the tile's global route the function session and shift mode disagree by
+the time that the ``pclk`` port's driving cell and wire take (``pclk (in)``
+21.6 ps at FF against 0.8 ps for ``clk``), so the repair left the paths short in
+shift:
+
+======================  ======================  ======================
+Worst access register   Repair session (func)   Shift mode
+======================  ======================  ======================
+Hold at SS              +130.5 ps               +73.8 ps
+Hold at FF              +11.3 ps                -19.6 ps
+======================  ======================  ======================
+
+These are estimates from global routing (``tile-fixes``, placement and
+global-route parasitics). The repair session needs a hold uncertainty on the
+crossing, or edges that coincide at the test muxes rather than at the ports,
+before the tile's ECO stage. That change touches ``flow/backend.tcl``, an
+input of every stage of both levels, and was not made while the tile routed.

@@ -16,8 +16,8 @@ drawn by `scripts/cell_density.py` from the database of the run `tile-relay`, fl
 floorplan, was run `tile-route`. The routed replanned tile is `runs/dpc_tile.png`
 (run `tile-activity` after its third ECO round, drawn by `flow/picture.py` from its
 GDS with the cluster of `cluster-activity`; the wide M8 and M9 straps cover most of
-it), and the routed cluster is `runs/dpc_cluster.png` (run `cluster-activity`, drawn
-by `flow/picture.py` from its GDS after the ECO of 0cff895).
+it), and the routed cluster is `runs/dpc_cluster.png` (run `cluster-fixes`, drawn
+by `flow/picture.py` from its GDS).
 
 The design is specified in [doc/plan.rst](doc/plan.rst) (the plan, with its
 floorplan, clocking, sizes and budgets) and [doc/interface.rst](doc/interface.rst)
@@ -55,11 +55,14 @@ SIGNOFF PASS with all 28 checks (`runs/cluster_eco.rst`). Both levels were
 built again from synthesis with `make` on the flow of 9a13ce6 as `cluster-rebuild`
 and `tile-rebuild` (`runs/tile_rebuild.rst`): the cluster came out with the same
 sign-off figures as `cluster-keep` and passes all 28 checks again, and the tile
-routed as `tile-pins` had. On the current RTL, with activity gates in the link
-ends, the cluster was built as `cluster-activity` and signed off at 0cff895, and
-the tile built on it as `tile-activity` was taken through three ECO rounds
-(the third at 36d24fb) and `signoff run` (`runs/tile_activity.rst`), which leaves
-only the two tool rows open. Figures that name
+routed as `tile-pins` had. With activity gates in the link ends, the cluster
+was built as `cluster-activity` and signed off at 0cff895, and the tile built on
+it as `tile-activity` was taken through three ECO rounds (the third at 36d24fb)
+and `signoff run` (`runs/tile_activity.rst`), which leaves only the two tool
+rows open. Both are on the RTL before 0f8b091. On the current RTL the cluster
+was built from synthesis as `cluster-fixes` and passes all 28 checks, and the
+tile built on it as `tile-fixes` had reached detailed routing when these
+records were written (`runs/rtl_fixes.rst`). Figures that name
 `tile-rebuild` are from the tile on the earlier RTL. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
@@ -76,25 +79,25 @@ fakeram macros (typical-only views) is an estimate.
 | Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | a010061, `make bench` |
 | Loader words per link cycle | 1 | 1.000 to four clusters and to one | cedfb65, `make bench`, loader |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the cluster root gate's test enable) | fd5a74b, `signoff` bench and mutants |
-| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (96.7% and 95.0% by the tile testbench alone) | 0cff895, `signoff` mutants on `cluster-activity` |
+| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants on `cluster-fixes` (30 of 30 and 20 of 20 on `cluster-activity`, 96.7% and 95.0% of them by the tile testbench alone) |
 | Line and branch coverage | 90% each | 98.9% of lines, 97.9% of branches | abcf5a9, `signoff` coverage in the CI run |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 46,192 routed with clock and hold buffers | 24fb24a synthesis, `cluster-strap` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 12,496 at synthesis with the loader relays and clock gate (9,805 before), 21,820 routed with clock, repair and hold buffers | 50c645e synthesis, `tile-rebuild` (`scripts/layout_targets`) |
 | Tile cells | about 123,000 | 147,465 at synthesis, 206,588 routed | 24fb24a, `cluster-rebuild`, `tile-rebuild` (`scripts/layout_targets`) |
 | Cluster utilization | 54% | 54.0% at floorplan, 58.9% routed | `cluster-strap`, `scripts/layout_targets` |
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
-| Setup at SS, cluster | met | +21.3 ps at SS, met in both modes at every corner (+31.4 ps on `cluster-activity`) | `cluster-clean` (clean rebuild, flow de1ccd7), `signoff` slack |
-| Hold, cluster | met at SS and FF | +12.0 ps at FF, in both modes (+9.4 ps on `cluster-activity`) | `cluster-clean`, `signoff` slack |
+| Setup at SS, cluster | met | +10.3 ps at SS, met in both modes at every corner (+21.3 ps on `cluster-clean`, on the RTL before 0f8b091) | `cluster-fixes` (RTL 0f8b091, flow d0e63df), `signoff` slack |
+| Hold, cluster | met at SS and FF | +12.0 ps at FF, in both modes | `cluster-fixes`, `signoff` slack |
 | Setup and hold, tile | met at SS and FF | setup +10.0 ps at SS, hold +4.4 ps at FF, met in both modes at every corner | `tile-activity` (three ECO rounds, 36d24fb), `signoff` slack |
-| Routing, DRC, LVS, cluster | clean | 0 router markers, and 0 after the ECO rerouted 33 nets; `signoff` routing, drc and lvs pass | `cluster-clean` |
+| Routing, DRC, LVS, cluster | clean | 0 router markers after eight passes, and 0 after the ECO rerouted 48 nets; `signoff` routing, drc and lvs pass | `cluster-fixes` |
 | Routing, DRC, LVS, tile | clean | 0 router markers after eight passes, 0 after the first ECO round's seven passes over 1,938 nets, the second round's six over 28 nets and the third round's six over 19 nets; `signoff` routing, LVS and DRC (0 markers) pass | `tile-activity` (three ECO rounds, 36d24fb) |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
-| Cluster insertion, skew | 295 ps, 70 ps from the pin as the tile drives it (split of the 595 ps in `doc/plan.rst`) | 258.6 ps and 62.9 ps at SS, 163.4 ps and 41.8 ps at FF on `cluster-clean` (293.7 ps and 62.2 ps at SS with the constraints' input driving cell; 297.0 ps and 67.6 ps on `cluster-activity`, measured that way) | `cluster-clean`, `scripts/clock_report` at 004cd90 with sign-off's parasitics |
+| Cluster insertion, skew | 295 ps, 70 ps from the pin as the tile drives it (split of the 595 ps in `doc/plan.rst`) | 260.5 ps and 67.8 ps at SS, 169.9 ps and 50.2 ps at FF | `cluster-fixes`, `scripts/clock_report` with sign-off's parasitics |
 | Top insertion, matching | 300 ps, 30 ps (split in `doc/plan.rst`) | 272.2 ps to the latest cluster pin at SS (174.1 ps at FF), pins matched within 29.8 ps (10.8 ps at FF), routed before the ECO stage, flow's extraction; 221.8 ps and 16.6 ps on `tile-activity` | `tile-centre` at 0328e3e, `scripts/clock_report` at 004cd90 |
 | Tile insertion, skew | 595 ps, 100 ps | 530.9 ps and 111.1 ps of skew at SS (miss: staging memory 1's clock 18 ps ahead of the clusters' earliest register, and the cluster pins spread over 29.8 ps), 341.3 ps and 78.0 ps at FF, routed before the ECO stage with the flow's extraction, not signed off; 595.9 ps and 161.5 ps at SS, 132.6 ps at FF on the signed-off `tile-activity` | `tile-centre` at 0328e3e with `cluster-clean`, `scripts/clock_report` at 004cd90 |
-| Hold buffers | under 10% of cell area | top's own 15.18% on `tile-activity` after three ECO rounds (miss; 13.78% on `tile-rebuild`); 12.34% on `tile-centre` routed before its ECO stage; cluster 9.72% (`cluster-activity`) | `tile-activity` (three ECO rounds, 36d24fb), `tile-centre`, `scripts/layout_targets` |
-| SLVT share | at most 28% | cluster 0.5%, top 13.2%, tile 1.9% | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 1.0014% on VDD (miss by 0.0014 points, listed in `signoff/pending`) and 0.909% on VSS over the workload (0.997% and 0.905% on `cluster-activity`); tile 1.81% and 1.76% | `cluster-clean`, `tile-activity` (three ECO rounds, 36d24fb), `signoff` ir |
+| Hold buffers | under 10% of cell area | top's own 15.18% on `tile-activity` after three ECO rounds (miss; 13.78% on `tile-rebuild`); 12.34% on `tile-centre` routed before its ECO stage; cluster 10.28% on `cluster-fixes` (miss; 9.72% on `cluster-activity`) | `tile-activity` (three ECO rounds, 36d24fb), `tile-centre`, `cluster-fixes`, `scripts/layout_targets` |
+| SLVT share | at most 28% | cluster 0.4% (`cluster-fixes`), top 13.2%, tile 1.9% | `cluster-fixes`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.682% on VDD and 0.650% on VSS over the workload (1.0014% on VDD on `cluster-clean`); tile 1.81% and 1.76% | `cluster-fixes`, `tile-activity` (three ECO rounds, 36d24fb), `signoff` ir |
 | Idle power ratio | at most 15% | 13.3% at SS (6.96 of 52.20 mW of standard cells), 9.8% at TT, on the final netlists of both levels with sign-off's parasitics | `tile-activity` (three ECO rounds, 36d24fb) with `cluster-activity`, `scripts/idle_power_ratio` |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/scan_shift_sim` |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
@@ -113,16 +116,17 @@ Closed:
   testbenches of the tile (twelve runs) and the cluster (two runs), which
   pass, with line and branch coverage and the mutant bars met. The cluster
   draw now leaves no survivor.
-- The cluster signed off on the current RTL: `cluster-activity`, with activity
-  gates on its link ends and switch buffers and its low-Vt cells with setup slack
-  to spare swapped to regular Vt, passes every one of the 28 checks of `signoff
-  run signoff/dpc_cluster.toml` (`runs/cluster_activity.rst`), among them setup
-  and hold in both modes at every corner, the static drop (0.997% and 0.905%
-  against its 1% share, with 0.02 mV to spare on VDD), clock slew, electrical,
-  LVS, DRC, routing, equivalence, gate-level runs and crossings. Before it,
-  `cluster-keep` and `cluster-rebuild` passed all 28 on the earlier RTL. The ECO
-  stage reroutes only what it changes and leaves the clock tree's feeds as they
-  were routed (`runs/cluster_eco.rst`).
+- The cluster signed off on the current RTL: `cluster-fixes`, built from
+  synthesis on the RTL of 0f8b091 and the flow of d0e63df, passes every one of
+  the 28 checks of `signoff run signoff/dpc_cluster.toml` (`runs/rtl_fixes.rst`),
+  among them setup (+10.3 ps at SS) and hold (+12.0 ps at FF) in both modes at
+  every corner, the static drop (0.682% and 0.650% against its 1% share), clock
+  slew (48.5 ps at TT), electrical, LVS, DRC, routing, equivalence, gate-level
+  runs, mutants (30 of 30, 20 of 20) and crossings. Before it, `cluster-activity`
+  passed all 28 on the RTL before 0f8b091, and `cluster-keep` and
+  `cluster-rebuild` on the earlier RTL. The ECO stage reroutes only what it
+  changes and leaves the clock tree's feeds as they were routed
+  (`runs/cluster_eco.rst`).
 - The tile replanned within its outline (`runs/tile_floorplan.rst`): the
   clusters against the west and east edges, a 36 um spine whose logic lanes face
   the staging memories' pins, a power grid drawn for its strips and lanes, and
@@ -175,11 +179,18 @@ Open:
   the flat mean clock arrival, which the port budgets count from, lies about
   60 ps ahead of sign-off's. The abutted mesh ports (`scripts/mesh_ports`) and
   the scan shift simulation pass, and the idle ratio passes on final netlists.
-- The cluster rebuilt from a clean checkout, `cluster-clean`, fails sign-off
-  on one item: the static drop on VDD reads 1.0014% against its 1% share, at a
-  clock buffer between two M6 supply bars (`cluster-activity` passed it at
-  0.997%). It is listed in `signoff/pending`; the tile-centre run above uses its
-  views.
+- The tile on the RTL of 0f8b091, which corrects three faults (see RTL
+  freeze), is not built to the end: `tile-fixes` ends global routing with no
+  overflow, setup met and hold +4.3 ps (the flow's estimate), and its detailed
+  route had not finished when these records were written (`runs/rtl_fixes.rst`).
+  Every tile figure above, the tile's sign-off and the hand-off views in
+  `views/` are from `tile-activity`, on the RTL before 0f8b091. On the global
+  route of `tile-fixes` the 43 access registers, whose hold check in shift mode
+  is restored, miss it by 19.6 ps at FF in shift, because the function session
+  that repairs them starts `pclk` at its port, 21 ps later than the shift clock
+  reaches the APB branch (estimate; `runs/rtl_fixes.rst`).
+- The cluster's hold cells cover 10.28% of its logic area on `cluster-fixes`
+  against 10% (9.72% on `cluster-activity`).
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
   macro, so the 592 west and east mesh ports, whose tile pins lie on the
   cluster's own buffered pins with no wire, show no port buffer and no
