@@ -211,9 +211,13 @@ changes the program so that they never occur.
 Runs
 ----
 
-Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints ``FIGURE cycles``. Together the runs
-take about 14 s on RTL and about 22 s on the netlist that the mutant check builds, measured by the
-sign-off command on a loaded machine, inside the 40 s that sign-off allows. The two runs of the
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and prints ``FIGURE cycles``. Together the
+twelve tile runs took 29 s on RTL, run one after another from the built bench on a machine busy with
+a detailed route on twelve threads (a010061), against the 40 s that sign-off allows. Before the
+three parts of ``loader``, ``sleep`` and ``stalls`` were added they took about 14 s on RTL and about
+22 s on the netlist that the mutant check builds, measured by the sign-off command. The netlist time
+with those parts has not been measured on its own, and the cluster's gate-level and mutant checks
+passed with them. The two runs of the
 cluster testbench (see `Cluster testbench`_) take well under a second.
 
 ==============  ============================================================  ===========================
