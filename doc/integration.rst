@@ -235,9 +235,9 @@ Whole bench run, tile                        123.76 mW at TT, mostly     ``tile-
 Workload, standard cells of the tile         52.20 mW at SS, 63.20 mW    ``tile-activity`` with
                                              at TT                       ``cluster-activity``, idle ratio
                                                                          check
-Idle, standard cells of the tile             6.96 mW at SS, 13.3% of     ``tile-activity`` with
-                                             the workload (limit 15%),   ``cluster-activity``, idle ratio
-                                             6.22 mW and 9.8% at TT      check
+Idle, standard cells of the tile, word       6.96 mW at SS, 13.3% of     ``tile-activity`` with
+switches at 0.5 words a cycle (half the      the workload (limit 15%),   ``cluster-activity``, idle ratio
+target's load)                               6.22 mW and 9.8% at TT      check
 Asleep with no traffic                       Not measured                None
 ===========================================  ==========================  ===================================
 

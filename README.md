@@ -98,7 +98,7 @@ fakeram macros (typical-only views) is an estimate.
 | Hold buffers | under 10% of cell area | top's own 15.18% on `tile-activity` after three ECO rounds (miss; 13.78% on `tile-rebuild`); 12.34% on `tile-centre` routed before its ECO stage; cluster 10.28% on `cluster-fixes` (miss; 9.72% on `cluster-activity`) | `tile-activity` (three ECO rounds, 36d24fb), `tile-centre`, `cluster-fixes`, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.4% (`cluster-fixes`), top 13.2%, tile 1.9% | `cluster-fixes`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.682% on VDD and 0.650% on VSS over the workload (1.0014% on VDD on `cluster-clean`); tile 1.81% and 1.76% | `cluster-fixes`, `tile-activity` (three ECO rounds, 36d24fb), `signoff` ir |
-| Idle power ratio | at most 15% | 13.3% at SS (6.96 of 52.20 mW of standard cells), 9.8% at TT, on the final netlists of both levels with sign-off's parasitics | `tile-activity` (three ECO rounds, 36d24fb) with `cluster-activity`, `scripts/idle_power_ratio` |
+| Idle power ratio | at most 15%, all clusters asleep, word switches at a quarter of capacity | 13.3% at SS (6.96 of 52.20 mW of standard cells), 9.8% at TT, on the final netlists of both levels with sign-off's parasitics, at half the specified load (each word switch forwarding 0.5 words a cycle); the idle run now drives one word a cycle through every word switch (bc3b3f4), and the ratio has not been measured at that load, which needs a routed tile on the current RTL | `tile-activity` (three ECO rounds, 36d24fb) with `cluster-activity`, `scripts/idle_power_ratio` |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/scan_shift_sim` |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -10.3 ps at SS from `core_rst_n` into cluster 0's reset register; hold -19.2 ps at SS and -17.9 ps at FF from AXI read data into `u_r_station`, -28.1 ps in `shift` (miss); the tile-edge hops meet | `tile-activity` (three ECO rounds, 36d24fb), `scripts/flat_timing` |
