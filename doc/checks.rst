@@ -512,8 +512,8 @@ Edge hop (flat)         Setup at least +360.8 ps (S to N, SS), hold at least +79
 Abstract at the hop     Up to 9.9 ps of setup and 26.7 ps of hold at SS off flat             Miss
 Mesh ports              592 of 592 on one buffered cluster pin, no wire; every other port    Pass
                         buffered, tied, unused, a clock source or held
-Idle ratio              13.3% at SS (6.96 of 52.20 mW), 9.8% at TT, at half the specified    Pass at half
-                        load; not measured at the idle run's current load                    the load
+Idle ratio              13.3% at SS (6.96 of 52.20 mW), 9.8% at TT, at half the specified    Open
+                        load; not measured at the idle run's current load
 ======================  ===================================================================  ======
 
 The tile's nine latest registers are all behind split buffers that the first ECO round added a
@@ -531,7 +531,8 @@ Idle power by unit, on the final netlists
 (22 min, most of it the testbench's build) gave 6.955 mW idle against 52.200 mW under the workload
 at SS, or 13.3%, and 9.8% at TT. The idle run then drove four through streams, so each word switch
 forwarded 0.5 words a cycle, half the load of the idle target. The run now drives one word a cycle
-through every word switch, and the ratio has not been measured again. Figures are in mW at SS, with the same rows as above:
+through every word switch, and the ratio has not been measured again. Figures are in mW at SS, with
+the same rows as above:
 
 =========================  =====  =========  =====  =======  =====  =====  =======  ========
 Row                        Clock  Registers  Logic  Leakage  Total  Pins   Ungated  Workload

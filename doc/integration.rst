@@ -17,8 +17,9 @@ checks, and the tile built on it has not yet been taken to sign-off, so the
 views in ``views/`` still describe the RTL before 0f8b091. The cluster run
 ``cluster-activity`` gives SIGNOFF PASS with 28 checks. The tile run
 ``tile-activity`` is built on that cluster's views and was taken through three
-ECO rounds, and its sign-off gives SIGNOFF OPEN with 28 checks passed. Only two items stay open, the port-buffer and parasitics rows on
-the 592 abutted west and east mesh ports, which are listed as faults of the
+ECO rounds, and its sign-off gives SIGNOFF OPEN with 28 checks passed. Only two
+items stay open, the port-buffer and parasitics rows on the 592 abutted west and
+east mesh ports, which are listed as faults of the
 sign-off tool. The project's own checks on the same two databases still miss
 the tile's clock insertion and skew, flat timing, the top's hold-buffer area,
 the plain strip in the spine and the abstract's accuracy at the edge hop.

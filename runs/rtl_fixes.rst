@@ -61,8 +61,10 @@ and the flow of d0e63df, then ``make abstract`` and ``signoff run
 signoff/dpc_cluster.toml -j 3 --record``. The longer restart decision shows at
 the clock tree stage, where the stall register's copies were the worst
 endpoint (``u_stall.g_copy[4].advance_copy``, -23.2 ps, repaired to +11.6 ps
-by 27 resizes), and on the routed cluster before its ECO (-6.8 ps, the same
-copies, repaired with one resize). The detailed route took twelve passes
+by 27 resizes). The routed cluster read -6.8 ps before its ECO stage, whose
+worst endpoint after it swapped cells with setup to spare to regular Vt was a
+stall copy (``u_stall.g_copy[5]``, +7.3 ps), and one resize took the repair to
++10.2 ps. The detailed route took twelve passes
 (15,787, 2,501, 2,066, 143, 24, 6, 6, 1, 1, 1, 1, 0 markers) in 1 h 6 min beside
 the CI run and the tile's synthesis, and the ECO rerouted 48 nets to 0 markers.
 

@@ -79,7 +79,7 @@ fakeram macros (typical-only views) is an estimate.
 | Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | a010061, `make bench` |
 | Loader words per link cycle | 1 | 1.000 to four clusters and to one | cedfb65, `make bench`, loader |
 | Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the cluster root gate's test enable) | fd5a74b, `signoff` bench and mutants |
-| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff` mutants on `cluster-fixes` (30 of 30 and 20 of 20 on `cluster-activity`, 96.7% and 95.0% of them by the tile testbench alone) |
+| Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 026a560, `signoff` mutants on `cluster-fixes` (30 of 30 and 20 of 20 on `cluster-activity`, 96.7% and 95.0% of them by the tile testbench alone) |
 | Line and branch coverage | 90% each | 98.9% of lines, 97.9% of branches | abcf5a9, `signoff` coverage in the CI run |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 46,192 routed with clock and hold buffers | 24fb24a synthesis, `cluster-strap` |
 | Top's own cells | about 15,000 (ceiling 30,000) | 12,496 at synthesis with the loader relays and clock gate (9,805 before), 21,820 routed with clock, repair and hold buffers | 50c645e synthesis, `tile-rebuild` (`scripts/layout_targets`) |
@@ -89,7 +89,7 @@ fakeram macros (typical-only views) is an estimate.
 | Setup at SS, cluster | met | +10.3 ps at SS, met in both modes at every corner (+21.3 ps on `cluster-clean`, on the RTL before 0f8b091) | `cluster-fixes` (RTL 0f8b091, flow d0e63df), `signoff` slack |
 | Hold, cluster | met at SS and FF | +12.0 ps at FF, in both modes | `cluster-fixes`, `signoff` slack |
 | Setup and hold, tile | met at SS and FF | setup +10.0 ps at SS, hold +4.4 ps at FF, met in both modes at every corner | `tile-activity` (three ECO rounds, 36d24fb), `signoff` slack |
-| Routing, DRC, LVS, cluster | clean | 0 router markers after eight passes, and 0 after the ECO rerouted 48 nets; `signoff` routing, drc and lvs pass | `cluster-fixes` |
+| Routing, DRC, LVS, cluster | clean | 0 router markers after twelve passes, and 0 after the ECO rerouted 48 nets; `signoff` routing, drc and lvs pass | `cluster-fixes` |
 | Routing, DRC, LVS, tile | clean | 0 router markers after eight passes, 0 after the first ECO round's seven passes over 1,938 nets, the second round's six over 28 nets and the third round's six over 19 nets; `signoff` routing, LVS and DRC (0 markers) pass | `tile-activity` (three ECO rounds, 36d24fb) |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
 | Cluster insertion, skew | 295 ps, 70 ps from the pin as the tile drives it (split of the 595 ps in `doc/plan.rst`) | 260.5 ps and 67.8 ps at SS, 169.9 ps and 50.2 ps at FF | `cluster-fixes`, `scripts/clock_report` with sign-off's parasitics |
@@ -178,7 +178,8 @@ Open:
   into cluster 0, and hold by 17.9 ps at FF at the AXI read data inputs, where
   the flat mean clock arrival, which the port budgets count from, lies about
   60 ps ahead of sign-off's. The abutted mesh ports (`scripts/mesh_ports`) and
-  the scan shift simulation pass, and the idle ratio passes on final netlists.
+  the scan shift simulation pass, and the idle ratio passes on final netlists at
+  half the specified load (not measured at the load that the idle run now drives).
 - The tile on the RTL of 0f8b091, which corrects three faults (see RTL
   freeze), is not built to the end: `tile-fixes` ends global routing with no
   overflow, setup met and hold +4.3 ps (the flow's estimate), and its detailed
