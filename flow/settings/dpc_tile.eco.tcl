@@ -62,3 +62,11 @@ set eco_rounds 3
 # 1,114 neighbours, took the reroute to 2,957 nets and left 1,073 markers after two
 # passes. A pin that loses its access point is handled by the reroute's restart on DRT-1231 instead.
 set eco_free_neighbours 0
+
+# Shift times the crossing from the APB request registers to the access registers on one clock, and
+# the repair session times it from pclk to clk, whose roots differ. On tile-fixes' global route at FF
+# the shift clock reached the request register 5.7 ps earlier and the access register 27.6 ps later
+# than pclk and clk do, less 2.4 ps of reconvergence credit, so shift's hold slack was 30.9 ps below
+# function's (-19.6 against +11.3 ps). The crossing's hold uncertainty is the clocks' 8 ps plus that
+# difference, rounded up, so that repair in function leaves shift's hold met at FF.
+set_clock_uncertainty -hold -from [get_clocks pclk] -to [get_clocks clk] 40
