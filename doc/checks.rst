@@ -512,8 +512,9 @@ Edge hop (flat)         Setup at least +360.8 ps (S to N, SS), hold at least +79
 Abstract at the hop     Up to 9.9 ps of setup and 26.7 ps of hold at SS off flat             Miss
 Mesh ports              592 of 592 on one buffered cluster pin, no wire; every other port    Pass
                         buffered, tied, unused, a clock source or held
-Idle ratio              13.3% at SS (6.96 of 52.20 mW), 9.8% at TT, at half the specified    Open
-                        load; not measured at the idle run's current load
+Idle ratio              13.3% at SS (6.96 of 52.20 mW), 9.8% at TT, at half the specified    Miss
+                        load; 16.3% at SS at the specified load on the global route of
+                        ``tile-fixes`` with parasitics from placement (estimate)
 ======================  ===================================================================  ======
 
 The tile's nine latest registers are all behind split buffers that the first ECO round added a
@@ -531,8 +532,11 @@ Idle power by unit, on the final netlists
 (22 min, most of it the testbench's build) gave 6.955 mW idle against 52.200 mW under the workload
 at SS, or 13.3%, and 9.8% at TT. The idle run then drove four through streams, so each word switch
 forwarded 0.5 words a cycle, half the load of the idle target. The run now drives one word a cycle
-through every word switch, and the ratio has not been measured again. Figures are in mW at SS, with
-the same rows as above:
+through every word switch. At that load the global route of ``tile-fixes`` with the final
+cluster netlist of ``cluster-fixes``, both with parasitics from placement, reads 8.49 mW idle against
+52.18 mW, 16.3% at SS (13.4% at TT), a miss of the 15% limit; the word switches draw 3.22 mW of it
+against 1.68 mW below (``runs/rtl_fixes.rst``). Figures are in mW at SS, at half the load, with the
+same rows as above:
 
 =========================  =====  =========  =====  =======  =====  =====  =======  ========
 Row                        Clock  Registers  Logic  Leakage  Total  Pins   Ungated  Workload

@@ -239,6 +239,9 @@ Workload, standard cells of the tile         52.20 mW at SS, 63.20 mW    ``tile-
 Idle, standard cells of the tile, word       6.96 mW at SS, 13.3% of     ``tile-activity`` with
 switches at 0.5 words a cycle (half the      the workload (limit 15%),   ``cluster-activity``, idle ratio
 target's load)                               6.22 mW and 9.8% at TT      check
+Idle, standard cells of the tile, word       8.49 mW at SS, 16.3% of     ``tile-fixes`` global route with
+switches at one word a cycle (the target's   the workload (limit 15%,    ``cluster-fixes``, parasitics from
+load)                                        miss), 13.4% at TT          placement, idle ratio check
 Asleep with no traffic                       Not measured                None
 ===========================================  ==========================  ===================================
 
@@ -250,9 +253,10 @@ top's own cells, about 1.5 mW, from the tile's activity. Both sign-off figures
 leave out glitch power, and their memory power is an estimate.
 
 Idle is all four clusters asleep while the word switches forward mesh traffic at
-a quarter of the link rate. The standard-cell figures are taken on the final
-netlists of both levels with sign-off's parasitics (``scripts/idle_power_ratio``)
-and leave out the memories, which that check puts at 4.38 mW idle and 81.90 mW
+a quarter of the link rate. The standard-cell figures at half that load are
+taken on the final netlists of both levels with sign-off's parasitics, and those
+at the target's load on the tile's global route with parasitics from placement,
+an estimate (``scripts/idle_power_ratio``). Both leave out the memories, which that check puts at 4.38 mW idle and 81.90 mW
 under the workload. Of the idle power at SS, the clusters' free-running clock
 branches take 2.42 mW and the top's clock tree 1.41 mW.
 

@@ -134,3 +134,38 @@ global-route parasitics). The repair session needs a hold uncertainty on the
 crossing, or edges that coincide at the test muxes rather than at the ports,
 before the tile's ECO stage. That change touches ``flow/backend.tcl``, an
 input of every stage of both levels, and was not made while the tile routed.
+
+Idle ratio at the specified load
+--------------------------------
+
+``THREADS=1 scripts/idle_power_ratio`` with no final tile netlist written the
+global route of ``tile-fixes`` out as Verilog and simulated it with the final
+netlist of ``cluster-fixes``, both with parasitics estimated from placement
+(45 min beside the tile's detailed route). The check fails, as it must on a
+netlist that is not final, and the ratio misses too:
+
+::
+
+   idle_power_ratio: SS: standard cells 8.500 mW idle, 52.200 mW under the workload (macros 4.380 and 81.900 mW, left out)
+   idle_power_ratio: idle ratio SS: MISS, 16.3% of full load, limit 15%
+   idle_power_ratio: TT: ratio 13.4%, for reference
+
+At SS, by row (mW):
+
+=========================  =====  =========  =====  =======  =====  ========
+Row                        Clock  Registers  Logic  Leakage  Total  Workload
+=========================  =====  =========  =====  =======  =====  ========
+Top clock tree             0.962  0.000      0.000  0.403    1.365  1.365
+Free-running clock branch  2.467  0.000      0.000  0.043    2.509  2.773
+Word switch                0.383  0.461      2.303  0.075    3.223  5.484
+Gated logic                0.000  0.000      0.002  0.643    0.645  31.276
+Other rows                 0.072  0.012      0.066  0.599    0.749  11.285
+Standard cells             3.884  0.473      2.371  1.763    8.491  52.183
+=========================  =====  =========  =====  =======  =====  ========
+
+Against ``tile-activity`` at half the load (6.950 mW, 13.3%), the word switches
+take 1.545 mW more (1.678 to 3.223 mW, most of it the logic that the words
+toggle, 1.147 to 2.303 mW) and the rest of the tile about the same. The 15%
+limit allows 7.83 mW against this workload, 0.66 mW less than the idle run
+draws. The figure is an estimate of the global route; the final netlists with
+sign-off's parasitics give the measurement.

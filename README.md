@@ -98,7 +98,7 @@ fakeram macros (typical-only views) is an estimate.
 | Hold buffers | under 10% of cell area | top's own 15.18% on `tile-activity` after three ECO rounds (miss; 13.78% on `tile-rebuild`); 12.34% on `tile-centre` routed before its ECO stage; cluster 10.28% on `cluster-fixes` (miss; 9.72% on `cluster-activity`) | `tile-activity` (three ECO rounds, 36d24fb), `tile-centre`, `cluster-fixes`, `scripts/layout_targets` |
 | SLVT share | at most 28% | cluster 0.4% (`cluster-fixes`), top 13.2%, tile 1.9% | `cluster-fixes`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
 | Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.682% on VDD and 0.650% on VSS over the workload (1.0014% on VDD on `cluster-clean`); tile 1.81% and 1.76% | `cluster-fixes`, `tile-activity` (three ECO rounds, 36d24fb), `signoff` ir |
-| Idle power ratio | at most 15%, all clusters asleep, word switches at a quarter of capacity | 13.3% at SS (6.96 of 52.20 mW of standard cells), 9.8% at TT, on the final netlists of both levels with sign-off's parasitics, at half the specified load (each word switch forwarding 0.5 words a cycle); the idle run now drives one word a cycle through every word switch (bc3b3f4), and the ratio has not been measured at that load, which needs a routed tile on the current RTL | `tile-activity` (three ECO rounds, 36d24fb) with `cluster-activity`, `scripts/idle_power_ratio` |
+| Idle power ratio | at most 15%, all clusters asleep, word switches at a quarter of capacity | 16.3% at SS (8.49 of 52.18 mW of standard cells), 13.4% at TT, at the specified load (every word switch forwarding one word a cycle, bc3b3f4), on the global route of `tile-fixes` with the final cluster netlist, both with parasitics estimated from placement (miss, estimate; the final tile on the current RTL is not measured yet); 13.3% at SS on the final netlists of `tile-activity` at half that load | `tile-fixes` global route with `cluster-fixes`, `scripts/idle_power_ratio` at 4b31274; `tile-activity` (three ECO rounds, 36d24fb) |
 | Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/scan_shift_sim` |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
 | Flat timing across both levels | met at SS and FF | setup -10.3 ps at SS from `core_rst_n` into cluster 0's reset register; hold -19.2 ps at SS and -17.9 ps at FF from AXI read data into `u_r_station`, -28.1 ps in `shift` (miss); the tile-edge hops meet | `tile-activity` (three ECO rounds, 36d24fb), `scripts/flat_timing` |
@@ -178,8 +178,8 @@ Open:
   into cluster 0, and hold by 17.9 ps at FF at the AXI read data inputs, where
   the flat mean clock arrival, which the port budgets count from, lies about
   60 ps ahead of sign-off's. The abutted mesh ports (`scripts/mesh_ports`) and
-  the scan shift simulation pass, and the idle ratio passes on final netlists at
-  half the specified load (not measured at the load that the idle run now drives).
+  the scan shift simulation pass. The idle ratio passed on its final netlists
+  (13.3% at SS), at half the specified load.
 - The tile on the RTL of 0f8b091, which corrects three faults (see RTL
   freeze), is not built to the end: `tile-fixes` ends global routing with no
   overflow, setup met and hold +4.3 ps (the flow's estimate), and its detailed
@@ -189,7 +189,11 @@ Open:
   route of `tile-fixes` the 43 access registers, whose hold check in shift mode
   is restored, miss it by 19.6 ps at FF in shift, because the function session
   that repairs them starts `pclk` at its port, 21 ps later than the shift clock
-  reaches the APB branch (estimate; `runs/rtl_fixes.rst`).
+  reaches the APB branch (estimate; `runs/rtl_fixes.rst`). At the specified
+  idle load, which the idle run drives since bc3b3f4, the idle ratio of the
+  global route of `tile-fixes` with the final cluster is 16.3% at SS against
+  15% (miss; estimate with parasitics from placement): the word switches draw
+  1.55 mW more than at half the load.
 - The cluster's hold cells cover 10.28% of its logic area on `cluster-fixes`
   against 10% (9.72% on `cluster-activity`).
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
