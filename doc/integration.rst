@@ -360,8 +360,9 @@ the test muxes, which runs 280 to 300 ps ahead. The delivered tile
 (``tile-activity``) was timed with no hold check on these paths, so they can
 capture the value launched by the same edge. The check is restored in the
 constraints, and on the global route of ``tile-fixes`` it still misses by 19.6
-ps at FF (estimate). Mask these flops in capture until a signed-off tile meets
-the check.
+ps at FF (estimate). The tile's ECO stage now repairs it with a 40 ps hold
+uncertainty on the crossing, but no tile repaired that way is signed off yet.
+Mask these flops in capture until a signed-off tile meets the check.
 
 Sleep and wake
 --------------

@@ -101,9 +101,33 @@ estimates). Global routing ended with no overflow, setup met and hold at +4.3
 ps, with 3,343 hold buffers at the tree and 436 at global routing (3,076 and
 1,831 on ``tile-centre``). The flow's clock report at global routing reads
 399.0 ps (``u_loader.fifo_row``, early derate) to 532.8 ps (``u_cluster3``,
-late derate, 248.1 ps of it inside the cluster's view). The detailed route had
-not finished when this record was written, so no routed figure of the tile on
-the corrected RTL exists yet.
+late derate, 248.1 ps of it inside the cluster's view).
+
+A first detailed route on twelve threads, beside the CI run and the cluster's
+sign-off, was stopped in its third pass. ``make LEVEL=dpc_tile THREADS=14
+ROUTE_THREADS=14 gds`` started again from the global route (the ECO settings
+of 4b31274 were committed while it routed, before its ECO stage began). The
+detailed route took its eight passes in 3 h 16 min and left one marker, a
+metal spacing on M3 between net ``_03977_`` and ``u_cluster0``, which the ECO
+stage's reroute takes up:
+
+======  ======  =====  =====  ===  ==  =  =  =
+Pass    1       2      3      4    5   6  7  8
+======  ======  =====  =====  ===  ==  =  =  =
+Markers 13,604  2,935  2,395  118  19  8  8  1
+Minutes 33      49     30     21   9   20 11 23
+======  ======  =====  =====  ===  ==  =  =  =
+
+The ECO stage's extraction of the routed tile read setup at -74.4 ps (TNS
+-1,986 ps) and hold at -3.6 ps, and 103 slew and 24 capacitance misses, the
+worst at the test muxes' scan clock input and ``scan_mode`` (507.5 and 425.9
+ps against 320 ps). Its first round resized 22 cells and added 154 buffers in
+106 nets for slew and capacitance; repaired setup from -74.1 ps
+(``_19461_/ENA``, a clock gate's enable) to its 25 ps margin with 44 resizes
+(34 of them to a lower Vt), 6 clones, 9 pin swaps and one buffer; and added
+653 hold buffers, the worst endpoint before them being
+``u_apb_regs.access_data[15]`` at -21.1 ps with the crossing's 40 ps hold
+uncertainty. It changed 845 cells and routes 1,628 nets again.
 
 Shift crossing
 --------------
@@ -117,10 +141,11 @@ the request synchronizer's first stage, on no chain, keeps the exception. The
 repair sessions time the crossing from ``pclk`` to ``clk`` with both clocks'
 edges at their ports.
 
-On the tile's global route the function session and shift mode disagree by
-the time that the ``pclk`` port's driving cell and wire take (``pclk (in)``
-21.6 ps at FF against 0.8 ps for ``clk``), so the repair left the paths short in
-shift:
+On the tile's global route the function session and shift mode disagree: at
+FF the shift clock reaches the request register 5.7 ps earlier and the access
+register 27.6 ps later than ``pclk`` and ``clk`` do (``pclk (in)`` alone is
+21.6 ps, against 0.8 ps for ``clk``), less 2.4 ps of reconvergence credit, so
+the repair left the paths 30.9 ps short in shift:
 
 ======================  ======================  ======================
 Worst access register   Repair session (func)   Shift mode
@@ -130,15 +155,18 @@ Hold at FF              +11.3 ps                -19.6 ps
 ======================  ======================  ======================
 
 These are estimates from global routing (``tile-fixes``, placement and
-global-route parasitics). The repair session needs a hold uncertainty on the
-crossing, or edges that coincide at the test muxes rather than at the ports,
-before the tile's ECO stage. That change touches ``flow/backend.tcl``, an
-input of every stage of both levels, and was not made while the tile routed.
+global-route parasitics). The tile's ECO settings (4b31274) give the crossing
+from ``pclk`` to ``clk`` a hold uncertainty of 40 ps, the clocks' 8 ps plus
+that difference rounded up, so that the ECO stage's repair in function leaves
+shift's hold met at FF. On the same global route the function session with it
+reads -20.7 ps at FF, against shift's -19.6 ps. The change stays in the tile's
+ECO settings, an input of the tile's ECO stage alone; the earlier repair
+sessions (clock tree, global routing) still time the crossing with 8 ps.
 
 Idle ratio at the specified load
 --------------------------------
 
-``THREADS=1 scripts/idle_power_ratio`` with no final tile netlist written the
+With no final tile netlist, ``THREADS=1 scripts/idle_power_ratio`` wrote the
 global route of ``tile-fixes`` out as Verilog and simulated it with the final
 netlist of ``cluster-fixes``, both with parasitics estimated from placement
 (45 min beside the tile's detailed route). The check fails, as it must on a
