@@ -663,11 +663,11 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
    * - tile-fixes
      - tile
      - 0f8b091
-     - built from synthesis on the views of cluster-fixes (flow d0e63df, ten threads): global route with 0 overflow, 3,343 hold buffers at the tree and 436 at global routing; shift hold of the access registers -19.6 ps at FF (estimate); detailed route on twelve threads unfinished when recorded
-     - 0.0 (flow's estimate, global route)
+     - built from synthesis on the views of cluster-fixes (flow d0e63df, ten threads): global route with 0 overflow, 3,343 hold buffers at the tree and 436 at global routing; shift hold of the access registers -19.6 ps at FF (estimate); detailed route again on fourteen threads: one marker after eight passes (3 h 16 min); ECO stage (settings of 4b31274) unfinished when recorded, not signed off
+     - -74.4 (ECO stage's extraction, routed)
+     - -1,986.0
+     - -3.6
      - 0
-     - +4.3
-     - 0
-     - n/a
+     - 1 after eight passes
      - 110,323 (86%, with the clusters)
      - rtl_fixes
