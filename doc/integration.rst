@@ -256,9 +256,10 @@ Idle is all four clusters asleep while the word switches forward mesh traffic at
 a quarter of the link rate. The standard-cell figures at half that load are
 taken on the final netlists of both levels with sign-off's parasitics, and those
 at the target's load on the tile's global route with parasitics from placement,
-an estimate (``scripts/idle_power_ratio``). Both leave out the memories, which that check puts at 4.38 mW idle and 81.90 mW
-under the workload. Of the idle power at SS, the clusters' free-running clock
-branches take 2.42 mW and the top's clock tree 1.41 mW.
+an estimate (``scripts/idle_power_ratio``). Both leave out the memories, which
+that check puts at 4.38 mW idle and 81.90 mW under the workload. Of the idle
+power at SS, the clusters' free-running clock branches take 2.42 mW and the
+top's clock tree 1.41 mW.
 
 Resets, AXI4 and APB
 --------------------

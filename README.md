@@ -180,24 +180,23 @@ Open:
   60 ps ahead of sign-off's. The abutted mesh ports (`scripts/mesh_ports`) and
   the scan shift simulation pass. The idle ratio passed on its final netlists
   (13.3% at SS), at half the specified load.
-- The tile on the RTL of 0f8b091, which corrects three faults (see RTL
-  freeze), is not built to the end: `tile-fixes` ends global routing with no
-  overflow, setup met and hold +4.3 ps (the flow's estimate), its detailed
-  route took eight passes to one marker in 3 h 16 min, and its ECO stage (three
-  rounds) had not finished when these records were written
-  (`runs/rtl_fixes.rst`). Every tile figure above, the tile's sign-off and the
-  hand-off views in `views/` are from `tile-activity`, on the RTL before
-  0f8b091. On the global route of `tile-fixes` the 43 access registers, whose
-  hold check in shift mode is restored, miss it by 19.6 ps at FF in shift,
-  because the function session that repairs them times the crossing from
-  `pclk` to `clk`, whose roots differ from the shift clock's (estimate). The
-  tile's ECO settings now give that crossing a 40 ps hold uncertainty (4b31274),
-  and the ECO stage's first round added its hold buffers; no tile repaired
-  that way is signed off yet. At the specified
+- The tile on the RTL of 0f8b091, which corrects three faults (see RTL freeze),
+  is not built to the end: `tile-fixes` ends global routing with no overflow,
+  setup met and hold +4.3 ps (the flow's estimate), its detailed route took
+  eight passes to one marker in 3 h 16 min, and its ECO stage (three rounds) had
+  not finished when these records were written (`runs/rtl_fixes.rst`). Every
+  tile figure above, the tile's sign-off and the hand-off views in `views/` are
+  from `tile-activity`, on the RTL before 0f8b091. On the global route of
+  `tile-fixes` the 43 access registers, whose hold check in shift mode is
+  restored, miss it by 19.6 ps at FF in shift, because the function session that
+  repairs them times the crossing from `pclk` to `clk`, whose roots differ from
+  the shift clock's (estimate). The tile's ECO settings now give that crossing a
+  40 ps hold uncertainty (4b31274), and the ECO stage's first round added its
+  hold buffers; no tile repaired that way is signed off yet. At the specified
   idle load, which the idle run drives since bc3b3f4, the idle ratio of the
-  global route of `tile-fixes` with the final cluster is 16.3% at SS against
-  15% (miss; estimate with parasitics from placement): the word switches draw
-  1.55 mW more than at half the load.
+  global route of `tile-fixes` with the final cluster is 16.3% at SS against 15%
+  (miss; estimate with parasitics from placement): the word switches draw 1.55
+  mW more than at half the load.
 - The cluster's hold cells cover 10.28% of its logic area on `cluster-fixes`
   against 10% (9.72% on `cluster-activity`).
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
