@@ -129,6 +129,16 @@ ps against 320 ps). Its first round resized 22 cells and added 154 buffers in
 ``u_apb_regs.access_data[15]`` at -21.1 ps with the crossing's 40 ps hold
 uncertainty. It changed 845 cells and routes 1,628 nets again.
 
+The first round's reroute on fourteen threads left 6,584 markers after its
+first pass (36 min) and 748 after its second (37 min; ``tile-activity``'s
+first round: 6,007 and 546). At the start of the third pass the router stopped
+with DRT-1231 on ``u_loader.g_port[1].u_tx.out_data[13]$_DFFE_PP_/D``, a pin
+that had lost its access point beside a new cell. The stage destroyed the
+wires of that pin's net (``net1738``) and started the reroute again, as it is
+written to do, and that second attempt was in its first pass when this record
+was written. No ECO database of ``tile-fixes`` exists yet; the routed database
+is kept in the build folder, and the stage starts again from it.
+
 Shift crossing
 --------------
 
