@@ -120,8 +120,9 @@ Minutes 33      49     30     21   9   20 11 23
 
 The ECO stage's extraction of the routed tile read setup at -74.4 ps (TNS
 -1,986 ps) and hold at -3.6 ps, and 103 slew and 24 capacitance misses, the
-worst at the test muxes' scan clock input and ``scan_mode`` (507.5 and 425.9
-ps against 320 ps). Its first round resized 22 cells and added 154 buffers in
+worst on ``scan_mode``: 507.5 ps at the core test mux's select input
+(``u_clock_root.u_core_mux.u_mux/B2``) and 425.9 ps at the port, against 320
+ps. Its first round resized 22 cells and added 154 buffers in
 106 nets for slew and capacitance; repaired setup from -74.1 ps
 (``_19461_/ENA``, a clock gate's enable) to its 25 ps margin with 44 resizes
 (34 of them to a lower Vt), 6 clones, 9 pin swaps and one buffer; and added
@@ -169,7 +170,18 @@ global-route parasitics). The tile's ECO settings (4b31274) give the crossing
 from ``pclk`` to ``clk`` a hold uncertainty of 40 ps, the clocks' 8 ps plus
 that difference rounded up, so that the ECO stage's repair in function leaves
 shift's hold met at FF. On the same global route the function session with it
-reads -20.7 ps at FF, against shift's -19.6 ps. The change stays in the tile's
+reads -20.7 ps at FF, against shift's -19.6 ps. Both figures come from a probe
+session outside the flow that loads the global route as the repair does
+(``flow/load.tcl``, ``flow/backend.tcl``, ``shift_hold_budgets`` and, for the
+first line, the uncertainty; ``MODE=shift CORNER=fast`` for the second) and
+reports the hold checks into the access registers:
+
+::
+
+   u_apb_regs.access_address[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  347.7  327.1  -20.7 (VIOLATED)
+   u_apb_regs.access_address[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  340.9  321.4  -19.6 (VIOLATED)
+
+The probe scripts are not in the tree. The change stays in the tile's
 ECO settings, an input of the tile's ECO stage alone; the earlier repair
 sessions (clock tree, global routing) still time the crossing with 8 ps.
 

@@ -88,7 +88,7 @@ fakeram macros (typical-only views) is an estimate.
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
 | Setup at SS, cluster | met | +10.3 ps at SS, met in both modes at every corner (+21.3 ps on `cluster-clean`, on the RTL before 0f8b091) | `cluster-fixes` (RTL 0f8b091, flow d0e63df), `signoff` slack |
 | Hold, cluster | met at SS and FF | +12.0 ps at FF, in both modes | `cluster-fixes`, `signoff` slack |
-| Setup and hold, tile | met at SS and FF | setup +10.0 ps at SS, hold +4.4 ps at FF, met in both modes at every corner | `tile-activity` (three ECO rounds, 36d24fb), `signoff` slack |
+| Setup and hold, tile | met at SS and FF | setup +10.0 ps at SS, hold +4.4 ps at FF, met in both modes at every corner, on the RTL before 0f8b091, whose shift constraints left out the hold check into the 43 access registers; with that check restored, those registers miss shift hold by 19.6 ps at FF on the global route of `tile-fixes` (estimate; miss until a tile repaired with the ECO settings of 4b31274 is signed off) | `tile-activity` (three ECO rounds, 36d24fb), `signoff` slack; `tile-fixes` global route, probe in `runs/rtl_fixes.rst` |
 | Routing, DRC, LVS, cluster | clean | 0 router markers after twelve passes, and 0 after the ECO rerouted 48 nets; `signoff` routing, drc and lvs pass | `cluster-fixes` |
 | Routing, DRC, LVS, tile | clean | 0 router markers after eight passes, 0 after the first ECO round's seven passes over 1,938 nets, the second round's six over 28 nets and the third round's six over 19 nets; `signoff` routing, LVS and DRC (0 markers) pass | `tile-activity` (three ECO rounds, 36d24fb) |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
