@@ -133,12 +133,32 @@ uncertainty. It changed 845 cells and routes 1,628 nets again.
 The first round's reroute on fourteen threads left 6,584 markers after its
 first pass (36 min) and 748 after its second (37 min; ``tile-activity``'s
 first round: 6,007 and 546). At the start of the third pass the router stopped
-with DRT-1231 on ``u_loader.g_port[1].u_tx.out_data[13]$_DFFE_PP_/D``, a pin
-that had lost its access point beside a new cell. The stage destroyed the
+with DRT-1231 on ``u_loader.g_port[1].u_tx.out_data[13]$_DFFE_PP_/D`` (no
+access point, see below). The stage destroyed the
 wires of that pin's net (``net1738``) and started the reroute again, as it is
-written to do, and that second attempt was in its first pass when this record
-was written. No ECO database of ``tile-fixes`` exists yet; the routed database
-is kept in the build folder, and the stage starts again from it.
+written to do. That run was stopped there, and the stage ran again from the
+routed database with the same settings and thread count. It repeated the
+first round to the figure: the same repair (845 cells, 1,628 nets), the same
+two passes and the same DRT-1231 on the same pin. Each attempt routes from the
+repaired database again (markers after each pass):
+
+=======  ===========  ===========  =========================================================
+Attempt  Pass 1       Pass 2       End
+=======  ===========  ===========  =========================================================
+1        6,584        748          DRT-1231, ``u_loader.g_port[1].u_tx.out_data[13]$_DFFE_PP_/D``
+2        7,240        1,367        DRT-1231, ``u_apb_regs.prdata_q[2]$_SDFF_PP0_/SE``
+3        7,865        1,962        past the start of its third pass when recorded
+=======  ===========  ===========  =========================================================
+
+The first two passes took 74 and 81 min in the first two attempts, and each left more
+markers than the one before. In the router's source, DRT-1231 is raised when
+none of a pin's access points, found again at the start of each run, lies
+inside the box of the worker that takes up a net reaching that pin; here it
+came each time as the third pass began. Both pins belong to scan flops
+(``SDFHx1``) in rows next to the south edge, at y = 9.72 and 6.48 um in the
+routed database. The stage allows four attempts. No ECO
+database of ``tile-fixes`` existed when this record was written; the routed
+database is kept in the build folder.
 
 Shift crossing
 --------------
