@@ -147,7 +147,7 @@ Attempt  Pass 1       Pass 2       End
 =======  ===========  ===========  =========================================================
 1        6,584        748          DRT-1231, ``u_loader.g_port[1].u_tx.out_data[13]$_DFFE_PP_/D``
 2        7,240        1,367        DRT-1231, ``u_apb_regs.prdata_q[2]$_SDFF_PP0_/SE``
-3        7,865        1,962        past the start of its third pass when recorded
+3        7,865        1,962        1,730, 1,278 and 1,230 after passes 3 to 5; stopped
 =======  ===========  ===========  =========================================================
 
 The first two passes took 74 and 81 min in the first two attempts, and each left more
@@ -156,9 +156,17 @@ none of a pin's access points, found again at the start of each run, lies
 inside the box of the worker that takes up a net reaching that pin; here it
 came each time as the third pass began. Both pins belong to scan flops
 (``SDFHx1``) in rows next to the south edge, at y = 9.72 and 6.48 um in the
-routed database. The stage allows four attempts. No ECO
-database of ``tile-fixes`` existed when this record was written; the routed
-database is kept in the build folder.
+routed database. The stage allows four attempts.
+
+The third attempt passed the start of its third pass but did not converge: its
+markers fell only from 1,962 to 1,230 in three passes (``tile-activity``'s first
+round reached 0 in seven), the fifth pass kept about three of the fourteen
+threads busy (21.6 min of processor time in 7.8 min), which points to markers
+left in few router boxes; they are mostly shorts on M2 (214) and M3
+(198). The run was stopped in its sixth pass, 5 h 27 min after the stage began.
+Where those boxes lie is not known: the router writes its marker report only at
+the end. No ECO database of ``tile-fixes`` exists; the routed database is kept
+in the build folder.
 
 Shift crossing
 --------------

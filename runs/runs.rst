@@ -663,7 +663,7 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
    * - tile-fixes
      - tile
      - 0f8b091
-     - built from synthesis on the views of cluster-fixes (flow d0e63df, ten threads): global route with 0 overflow, 3,343 hold buffers at the tree and 436 at global routing; shift hold of the access registers -19.6 ps at FF (estimate); detailed route again on fourteen threads: one marker after eight passes (3 h 16 min); ECO stage (settings of 4b31274) run twice from the routed database: its first round's reroute stopped on DRT-1231 twice and was in its third attempt when recorded, not signed off
+     - built from synthesis on the views of cluster-fixes (flow d0e63df, ten threads): global route with 0 overflow, 3,343 hold buffers at the tree and 436 at global routing; shift hold of the access registers -19.6 ps at FF (estimate); detailed route again on fourteen threads: one marker after eight passes (3 h 16 min); ECO stage (settings of 4b31274) run twice from the routed database: its first round's reroute stopped on DRT-1231 twice, and its third attempt fell only to 1,230 markers after five passes and was stopped; no ECO database, not signed off
      - -74.4 (ECO stage's extraction, routed)
      - -1,986.0
      - -3.6

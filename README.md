@@ -61,8 +61,8 @@ it as `tile-activity` was taken through three ECO rounds (the third at 36d24fb)
 and `signoff run` (`runs/tile_activity.rst`), which leaves only the two tool
 rows open. Both are on the RTL before 0f8b091. On the current RTL the cluster
 was built from synthesis as `cluster-fixes` and passes all 28 checks, and the
-tile built on it as `tile-fixes` was in its ECO stage when these records
-were written (`runs/rtl_fixes.rst`). Figures that name
+tile built on it as `tile-fixes` is routed, but its ECO stage has not
+finished (`runs/rtl_fixes.rst`). Figures that name
 `tile-rebuild` are from the tile on the earlier RTL. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
@@ -184,9 +184,10 @@ Open:
   is not built to the end: `tile-fixes` ends global routing with no overflow,
   setup met and hold +4.3 ps (the flow's estimate), its detailed route took
   eight passes to one marker in 3 h 16 min, and its ECO stage (three rounds) had
-  not finished when these records were written: the first round's reroute
-  stopped twice on DRT-1231, a pin with no access point in the router's box,
-  and starts again from the repaired database each time (`runs/rtl_fixes.rst`). Every
+  not finished: the first round's reroute stopped twice on DRT-1231, a pin
+  with no access point in the router's box, starting again from the repaired
+  database each time, and its third attempt did not converge (1,230 markers
+  after five passes) and was stopped (`runs/rtl_fixes.rst`). Every
   tile figure above, the tile's sign-off and the hand-off views in `views/` are
   from `tile-activity`, on the RTL before 0f8b091. On the global route of
   `tile-fixes` the 43 access registers, whose hold check in shift mode is
