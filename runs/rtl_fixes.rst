@@ -168,6 +168,16 @@ Where those boxes lie is not known: the router writes its marker report only at
 the end. No ECO database of ``tile-fixes`` exists; the routed database is kept
 in the build folder.
 
+A probe outside the tree ran the stage's first round on the routed database up
+to legalisation (the stage's script cut before the reroute, fourteen threads,
+13 min) and wrote out where the 845 changed cells lie: 806 of them are
+``BUFx2`` (hold and slew buffers), and 340 lie less than 12 um from the south
+edge, 238 of those between x = 100 and 160 um (87 in the 10 um bin at x = 150
+um, 71 at x = 110 um), in the rows where the south-edge pins fan out.
+Legalisation moved cells by at most 34.9 um. The reroute's markers are
+therefore most likely in that strip; the router's report, which would show it,
+was not written.
+
 Shift crossing
 --------------
 
