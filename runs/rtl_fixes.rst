@@ -173,7 +173,7 @@ to legalisation (the stage's script cut before the reroute, fourteen threads,
 13 min) and wrote out where the 845 changed cells lie: 806 of them are
 ``BUFx2`` (hold and slew buffers), and 340 lie less than 12 um from the south
 edge, 238 of those between x = 100 and 160 um (87 in the 10 um bin at x = 150
-um, 71 at x = 110 um), in the rows where the south-edge pins fan out.
+um, 71 at x = 110 um), in the rows along the south edge.
 Legalisation moved cells by at most 34.9 um. The reroute's markers are
 therefore most likely in that strip; the router's report, which would show it,
 was not written.
