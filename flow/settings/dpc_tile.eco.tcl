@@ -3,15 +3,15 @@
 set eco_repair 1
 
 # Repair margins on the extracted wires, setup and hold for each round. The repair times its new cells
-# without wires, and on tile-rebuild the reroute took setup from +10.9 to -13.5 ps and hold from +10.1
-# to -3.6 ps. A first-round hold margin of 18 ps inserted 2,327 hold buffers on tile-activity, which
-# legalisation could not place (DPL-0036), so hold keeps a smaller margin and setup, whose repair adds
-# few cells, a larger one. The second round repairs hold only where it misses, since the first round's
-# margin covers the reroute of every cell that round added, and in a later round it buffers hundreds
-# of paths that meet. Its reroute left one endpoint at -0.9 ps of hold at FF and setup at +9.1 ps at SS
-# in sign-off, so the third round repairs both with small margins, which leave the paths that meet
-# with room alone.
-set eco_round_margins {1 {25 12} 2 {25 0} 3 {10 4}}
+# without wires, and on tile-rebuild the reroute took setup from +10.9 to -13.5 ps, so setup, whose
+# repair adds few cells, keeps a large margin in the first round. Hold keeps a small one: on tile-fixes'
+# routed database only 9 endpoints missed hold, all at the crossing into the access registers, but 595
+# lay under 12 ps, 427 of them scan inputs between 8 and 12 ps, and a first-round hold margin of 12 ps
+# put 653 hold buffers into them, 340 of the changed cells in the rows along the south edge, where the
+# reroute stopped on DRT-1231 twice and then did not converge. A margin of 4 ps mends the crossing and
+# the 27 endpoints under it and leaves the scan inputs that meet alone. The second round repairs what
+# the first round's reroute left, with the same small hold margin and a smaller setup margin.
+set eco_round_margins {1 {25 4} 2 {10 4}}
 lassign [dict get $eco_round_margins $eco_round] eco_setup_margin eco_hold_margin
 set eco_slew_margin 15
 
@@ -54,8 +54,7 @@ set eco_stack_free {161.4 0.0 176.0 10.0}
 # Repair a second time on the extraction of the first round's wires. The first round times its new
 # repair buffers without wires, and on tile-activity the reroute gave two of them on the core reset's
 # net 68 and 70 ps of wire delay, so setup fell from +25.0 to -33.9 ps at five clock gates' enables.
-# A third round repairs what the second round's reroute left (margins above).
-set eco_rounds 3
+set eco_rounds 2
 
 # Route again only the nets of new, resized and moved cells. Rerouting the pins of every cell that abuts
 # a new one as well (tried on tile-activity against the three DRT-1231 restarts of tile-rounds) added
