@@ -94,8 +94,10 @@ for name in sorted(set(empty) - set(missing)):
 if missing:
     sys.exit(f"gds: no layout for {', '.join(sorted(missing))}")
 
-# Name the format, since the flow writes to a temporary name first
+# Name the format, since the flow writes to a temporary name first, and write no timestamps, so that
+# the same database gives the same stream, which sign-off's level check compares with the block's run
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 result.write(arguments.out, save)
 print(f"gds: wrote {arguments.out}, {result.cells()} cells")
