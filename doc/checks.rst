@@ -483,59 +483,56 @@ Input                 Expected misses
 Last results
 ------------
 
-The last runs read the routed cluster of ``cluster-activity`` (after its ECO of 0cff895) and the
-routed tile of ``tile-activity`` after its third ECO round (36d24fb): ``final.odb``, their netlists
-and sign-off's parasitics of each level, each check run on its own with the scripts as at 36d24fb.
-Both levels' routing, DRC and LVS pass in sign-off. The four-state reset simulation runs in CI and
-passed in the CI dry run named in the README.
+The last runs read the routed cluster of ``cluster-fixes`` and the routed tile of ``tile-fixes``
+after its two ECO rounds (426d353): ``final.odb``, their netlists and sign-off's parasitics of each
+level, each check run on its own with the scripts as at 527cf6a. The cluster's routing, DRC and LVS
+pass in sign-off; the tile's DRC and LVS pass, and its routing fails on one router marker. The
+four-state reset simulation runs in CI and passed in the CI dry run named in the README.
 
 ======================  ===================================================================  ======
 Check                   Figure                                                               Result
 ======================  ===================================================================  ======
-Cluster utilization     53.9% at floorplan, 58.8% routed, 161.46 um square                   Pass
+Cluster utilization     53.9% at floorplan, 58.9% routed, 161.46 um square                   Pass
 Plain strips            35.96 um square with no logic cell at (161.46, 322.33) um, in the    Miss
                         spine above staging memory 1
-Hold buffers            Cluster 9.72% of its logic area, the top's own 15.18%                Miss
-SLVT share              0.5% of the cluster's cells, 13.2% of the top's, 1.9% of the tile's  Pass
+Hold buffers            Cluster 10.28% of its logic area, the top's own 13.35%               Miss
+SLVT share              0.4% of the cluster's cells, 8.2% of the top's, 1.2% of the tile's   Pass
 Cluster scan chains     1607, 1606, 1606 and 1606 flops, each shifting in exactly its        Pass
                         length, in agreement with the flow's description
 Tile scan chains        7400, 7396, 7396 and 7396 flops, the clusters' chains and then the   Pass
                         top's, each shifting in exactly its length through both routed
                         netlists
-Clock tree              Cluster 297.0 ps, skew 67.6 ps at SS. Cluster pins at 221.8 ps,      Miss
-                        matched within 16.6 ps. Tile 595.9 ps, skew 161.5 ps at SS and
-                        132.6 ps at FF
-Flat timing             Setup -10.3 ps at SS and met at FF; hold -19.2 ps at SS and -17.9    Miss
-                        ps at FF in ``func``, -28.1 ps at SS in ``shift``
-Edge hop (flat)         Setup at least +360.8 ps (S to N, SS), hold at least +79.7 ps (E to  Pass
-                        W, FF)
-Abstract at the hop     Up to 9.9 ps of setup and 26.7 ps of hold at SS off flat             Miss
+Clock tree              Cluster 260.5 ps, skew 67.8 ps at SS. Cluster pins at 257.0 ps,      Pass
+                        matched within 20.1 ps. Tile 517.5 ps, skew 90.3 ps at SS and
+                        74.7 ps at FF
+Flat timing             Setup -3.9 ps at SS and met at FF; hold met at SS and FF in both     Miss
+                        modes (+3.9 ps at FF)
+Edge hop (flat)         Setup at least +308.3 ps (N to S, SS), hold at least +53.5 ps (W to  Pass
+                        E, FF)
+Abstract at the hop     Up to 11.6 ps of setup and 28.4 ps of hold at SS off flat            Miss
 Mesh ports              592 of 592 on one buffered cluster pin, no wire; every other port    Pass
                         buffered, tied, unused, a clock source or held
-Idle ratio              13.3% at SS (6.96 of 52.20 mW), 9.8% at TT, at half the specified    Miss
-                        load; 16.3% at SS at the specified load on the global route of
-                        ``tile-fixes`` with parasitics from placement (estimate)
+Idle ratio              16.1% at SS (8.41 of 52.10 mW), 13.2% at TT, at the specified load   Miss
 ======================  ===================================================================  ======
 
-The tile's nine latest registers are all behind split buffers that the first ECO round added a
-buffer stage below their leaf buffers (568 to 596 ps at SS); the top's other registers reach 558
-ps, and the clusters' earliest 434 ps. The flat setup miss runs from ``core_rst_n``, one of those
-nine, into cluster 0's reset register. The flat hold misses lie at the AXI read data inputs:
-flat, the mean clock arrival that the port budgets count from takes in the clusters' registers and
-lies about 60 ps ahead of the mean that sign-off reads with the cluster's timing view (254.4 ps
-against 313.7 ps at FF).
+The flat setup miss runs from the input ``m_axi_arready`` into ``u_ar_station.out_data[24]``,
+which sign-off meets by 15.5 ps: flat, the mean clock arrival that the port budgets count from
+takes in the clusters' registers, and the path is launched at 481.5 ps at SS, the clock arrival of
+a cluster register, later than the mean that sign-off reads with the cluster's timing view. On
+``tile-activity``, on the RTL before 0f8b091, flat timing missed setup by 10.3 ps at SS and hold by
+17.9 ps at FF, and the tile's skew was 161.5 ps at SS.
 
 Idle power by unit, on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``THREADS=3 scripts/idle_power_ratio`` on the same two final netlists with sign-off's parasitics
-(22 min, most of it the testbench's build) gave 6.955 mW idle against 52.200 mW under the workload
+On ``tile-activity`` and ``cluster-activity``, ``THREADS=3 scripts/idle_power_ratio`` on the two
+final netlists with sign-off's parasitics (22 min, most of it the testbench's build) gave 6.955 mW idle against 52.200 mW under the workload
 at SS, or 13.3%, and 9.8% at TT. The idle run then drove four through streams, so each word switch
 forwarded 0.5 words a cycle, half the load of the idle target. The run now drives one word a cycle
-through every word switch. At that load the global route of ``tile-fixes`` with the final
-cluster netlist of ``cluster-fixes``, both with parasitics from placement, reads 8.49 mW idle against
-52.18 mW, 16.3% at SS (13.4% at TT), a miss of the 15% limit; the word switches draw 3.22 mW of it
-against 1.68 mW below (``runs/rtl_fixes.rst``). Figures are in mW at SS, at half the load, with the
+through every word switch. At that load the final netlists of ``tile-fixes`` and
+``cluster-fixes`` with sign-off's parasitics read 8.41 mW idle against 52.10 mW, 16.1% at SS (13.2%
+at TT), a miss of the 15% limit; the word switches draw 3.20 mW of it against 1.68 mW below
+(``runs/rtl_fixes.rst``). Figures are in mW at SS, at half the load, with the
 same rows as above:
 
 =========================  =====  =========  =====  =======  =====  =====  =======  ========

@@ -8,21 +8,18 @@ places 256 times, abutted in a 16x16 mesh and clocked by one 900 MHz clock
 8 KB staging buffer, the sleep controller, the APB register block and the clock
 and reset roots.
 
-The tile is not signed off. Most figures below come from the delivered tile
-``tile-activity`` and its cluster ``cluster-activity``, on the RTL before
-0f8b091, which corrects three faults that the ports show (a load behind a
-store, restarts on a byte for a halted quad, and a lost cycle at each restart).
-On the current RTL the cluster run ``cluster-fixes`` gives SIGNOFF PASS with 28
-checks, and the tile built on it has not yet been taken to sign-off, so the
-views in ``views/`` still describe the RTL before 0f8b091. The cluster run
-``cluster-activity`` gives SIGNOFF PASS with 28 checks. The tile run
-``tile-activity`` is built on that cluster's views and was taken through three
-ECO rounds, and its sign-off gives SIGNOFF OPEN with 28 checks passed. Only two
-items stay open, the port-buffer and parasitics rows on the 592 abutted west and
-east mesh ports, which are listed as faults of the
-sign-off tool. The project's own checks on the same two databases still miss
-the tile's clock insertion and skew, flat timing, the top's hold-buffer area,
-the plain strip in the spine and the abstract's accuracy at the edge hop.
+The tile is not signed off. The delivered views in ``views/`` and most figures
+below come from the tile ``tile-fixes`` and its cluster ``cluster-fixes``, on
+the RTL of 0f8b091. The cluster run gives SIGNOFF PASS with 28 checks. The tile
+run was taken through two ECO rounds, and its sign-off passes 26 checks, among
+them setup, hold in both modes (with the hold check into the APB access
+registers in shift), clocks, drop, LVS and DRC. It fails routing on one router
+marker at the south edge of cluster 0 and its level check on a cluster GDS
+written again with new timestamps, and the two items on the 592 abutted west
+and east mesh ports, the port-buffer and parasitics rows, stay open as faults
+of the sign-off tool. The project's own checks on the same two databases miss
+the top's hold-buffer area and the plain strip in the spine. Figures that name
+``tile-activity`` or ``cluster-activity`` are from the RTL before 0f8b091.
 
 Each figure names the run that measured it, and the section `Runs`_ gives the
 commit and command of each run. A figure that names an older run was not
@@ -111,16 +108,16 @@ Mesh output delay          688 ps, min 0   1111 - 390 - 33, so an output reaches
                                            within 390 ps
 Left for setup, wire and   331 ps          1111 - 390 - 390
 uncertainty
-Worst edge hop, setup      +360.8 ps       S to N at SS, flat, ``tile-activity`` with
-                                           ``cluster-activity`` (``scripts/flat_timing``)
-Worst edge hop, hold       +79.7 ps        E to W at FF, flat, same runs
+Worst edge hop, setup      +308.3 ps       N to S at SS, flat, ``tile-fixes`` with
+                                           ``cluster-fixes`` (``scripts/flat_timing``)
+Worst edge hop, hold       +53.5 ps        W to E at FF, flat, same runs
 =========================  ==============  ===============================================
 
 The hop is timed flat through the netlists and parasitics of both levels, with
 the path to each mesh output joined to the path from its mirror input on an
 abutted copy of the tile. The tile's own Liberty view is optimistic against
-flat timing by up to 9.9 ps of setup and 26.7 ps of hold at SS (6.5 ps and
-16.0 ps at FF) on ``tile-activity`` (``scripts/edge_hop``), because its check
+flat timing by up to 11.6 ps of setup and 28.4 ps of hold at SS (7.5 ps and
+17.0 ps at FF) on ``tile-fixes`` (``scripts/edge_hop``), because its check
 arcs carry the capturing tile's clock insertion with no derate and one
 clock-to-output arc serves setup and hold. Keep that margin when you time the
 hop with the abstract. Any skew between the ``clk`` pins of two neighbours also
@@ -155,33 +152,27 @@ Level       Budget                                Measured (SS)                 
 ==========  ====================================  ==================================  ===========================
 Cluster     295 ps from its clock pin, driven     260.5 ps, skew 67.8 ps (169.9 ps    ``cluster-fixes``
             as the tile drives it, skew 70 ps     and 50.2 ps at FF)
-Top         300 ps from the tile pin to the four  221.8 ps to the latest pin,         ``tile-activity`` (the
-            cluster pins, matched within 30 ps    matched within 16.6 ps (144.9 ps    delivered views)
-                                                  and 7.0 ps at FF)
-Tile        595 ps to any register or memory      595.9 ps, skew 161.5 ps (401.9 ps   ``tile-activity`` with
-            clock pin, skew 100 ps                and 132.6 ps at FF). Insertion      ``cluster-activity``
-                                                  misses at SS, skew at SS and FF
+Top         300 ps from the tile pin to the four  257.0 ps to the latest pin,         ``tile-fixes`` (the
+            cluster pins, matched within 30 ps    matched within 20.1 ps (163.6 ps    delivered views)
+                                                  and 2.4 ps at FF)
+Tile        595 ps to any register or memory      517.5 ps, skew 90.3 ps (337.2 ps    ``tile-fixes`` with
+            clock pin, skew 100 ps                and 74.7 ps at FF)                  ``cluster-fixes``
 ==========  ====================================  ==================================  ===========================
 
-The delivered views are those of ``tile-activity``, whose figures above count
-the cluster's registers with its input driving cell, as the clock report did
-then. On that tile the nine latest registers (568 to 596 ps at SS) hang on
-split buffers that the first ECO round added one buffer stage below their leaf
-buffers, far from the rest of their branch. The clock tree stage has since been
-rebuilt for such registers (``runs/clean_rebuild.rst``): on ``tile-centre``,
-routed but before its ECO stage and not signed off, the tile reads 530.9 ps
-and 111.1 ps of skew at SS and 78.0 ps of skew at FF with the flow's
-extraction. Until then, allow for this skew between neighbouring tiles. The replanned tile
-on the earlier RTL read 544.8 ps and 96.1 ps of skew at SS, and 100.7 ps of
-skew at FF (``tile-rebuild``). The last routed tile on the earlier floorplan
-read 783.3 ps and 176.4 ps of skew at SS (``tile-route``).
+The figures above are from ``scripts/clock_report`` with sign-off's parasitics.
+The tile on the RTL before 0f8b091 (``tile-activity``) read 595.9 ps and 161.5
+ps of skew at SS, because its first ECO round hung nine registers on split
+buffers a stage below their leaves; the clock tree stage now buffers such
+registers where they stand (``runs/clean_rebuild.rst``). The last routed tile
+on the earlier floorplan read 783.3 ps and 176.4 ps of skew at SS
+(``tile-route``).
 
 No run has reported the insertion of ``pclk`` or of ``scan_clk``. Sign-off gives
-only their mean arrival at the registers at SS, 192.1 ps for ``pclk`` in
-function and 536.3 ps for ``scan_clk`` in shift (``tile-activity``). In shift
-the APB outputs and ``irq`` are held against that mean, 227 ps at FF to 346 ps
+only their mean arrival at the registers at SS, 194.7 ps for ``pclk`` in
+function and 466.1 ps for ``scan_clk`` in shift (``tile-fixes``). In shift
+the APB outputs and ``irq`` are held against that mean, 185 ps at FF to 279 ps
 at SS after the APB branch's own clock, by hold buffers that the flow adds for
-shift (``tile-activity``, sign-off's port skew in shift).
+shift (``tile-fixes``, sign-off's port skew in shift).
 
 Power
 -----
@@ -211,15 +202,17 @@ comes ahead of it.
 =======  ========  ==========================================  ============================
 Level    Share     Latest measured, VDD and VSS                Run
 =======  ========  ==========================================  ============================
-Cluster  1%        0.997% and 0.905% over the workload         ``cluster-activity``,
-                                                               sign-off at 0cff895
-Top      2%        1.81% and 1.76% over the workload, worst    ``tile-activity``, sign-off
-                   at cluster 3's and cluster 1's supply pins  at 36d24fb
-Tile     3%        2.81% and 2.67%, the sum of the two         Both runs above
+Cluster  1%        0.682% and 0.650% over the workload         ``cluster-fixes``, sign-off
+                                                               at d0e63df
+Top      2%        0.816% and 0.921% over the workload, worst  ``tile-fixes``, sign-off
+                   at two clock delay buffers at (176.0, 89.9  at 426d353
+                   and 90.2) um in the spine
+Tile     3%        1.50% and 1.57%, the sum of the two         Both runs above
 =======  ========  ==========================================  ============================
 
-The cluster's worst VDD drop is 6.98 mV, 0.02 mV inside its share, at a clock
-buffer beside quad 2's instruction memory.
+On ``cluster-activity``, on the RTL before 0f8b091, the cluster's worst VDD
+drop was 6.98 mV, 0.02 mV inside its share, at a clock buffer beside quad 2's
+instruction memory.
 
 Power by mode:
 
@@ -239,9 +232,9 @@ Workload, standard cells of the tile         52.20 mW at SS, 63.20 mW    ``tile-
 Idle, standard cells of the tile, word       6.96 mW at SS, 13.3% of     ``tile-activity`` with
 switches at 0.5 words a cycle (half the      the workload (limit 15%),   ``cluster-activity``, idle ratio
 target's load)                               6.22 mW and 9.8% at TT      check
-Idle, standard cells of the tile, word       8.49 mW at SS, 16.3% of     ``tile-fixes`` global route with
-switches at one word a cycle (the target's   the workload (limit 15%,    ``cluster-fixes``, parasitics from
-load)                                        miss), 13.4% at TT          placement, idle ratio check
+Idle, standard cells of the tile, word       8.41 mW at SS, 16.1% of     ``tile-fixes`` with
+switches at one word a cycle (the target's   the workload (limit 15%,    ``cluster-fixes``, final netlists,
+load)                                        miss), 13.2% at TT          idle ratio check
 Asleep with no traffic                       Not measured                None
 ===========================================  ==========================  ===================================
 
@@ -344,9 +337,9 @@ the top's core and APB branches. The reset synchronizers are on no chain.
 =============  ==========================  =====================  =====================
 Level          Chain lengths (flops)       Shift simulation       Run
 =============  ==========================  =====================  =====================
-Cluster        1,607, 1,606, 1,606, 1,606  Each in its length     ``cluster-activity``
-Top segment    972 on each chain           Within the tile chain  ``tile-activity``
-Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-activity``
+Cluster        1,607, 1,606, 1,606, 1,606  Each in its length     ``cluster-fixes``
+Top segment    972 on each chain           Within the tile chain  ``tile-fixes``
+Tile           7,400, 7,396, 7,396, 7,396  Each in its length     ``tile-fixes``
 =============  ==========================  =====================  =====================
 
 In function ``scan_mode`` and ``scan_en`` must be 0. In shift the constraints
@@ -354,16 +347,17 @@ hold ``scan_mode`` at 1 and leave ``scan_en`` free, so shift and capture are
 timed at the 10 ns period, and each port has 4 ns outside. Hold ``rst_n`` and
 ``presetn`` deasserted while the chains shift.
 
-Capture is not safe into 43 scan flops of the top: ``u_apb_regs.access_address``
-(10), ``u_apb_regs.access_data`` (32) and ``u_apb_regs.access_write`` (1). A
-capture cycle loads them from the APB request registers on the other branch of
-the test muxes, which runs 280 to 300 ps ahead. The delivered tile
-(``tile-activity``) was timed with no hold check on these paths, so they can
-capture the value launched by the same edge. The check is restored in the
-constraints, and on the global route of ``tile-fixes`` it still misses by 19.6
-ps at FF (estimate). The tile's ECO stage now repairs it with a 40 ps hold
-uncertainty on the crossing, but no tile repaired that way is signed off yet.
-Mask these flops in capture until a signed-off tile meets the check.
+Capture into the 43 scan flops ``u_apb_regs.access_address`` (10),
+``u_apb_regs.access_data`` (32) and ``u_apb_regs.access_write`` (1) loads them
+from the APB request registers on the other branch of the test muxes. Shift
+mode keeps the hold check on these paths, and the tile's ECO stage repairs them
+with a 40 ps hold uncertainty on the crossing from ``pclk`` to ``clk``, because
+in shift one clock reaches both branches while function times them from two
+roots. On ``tile-fixes`` sign-off's hold in shift is met at every corner (worst
++3.9 ps at FF, on another path), and the access registers hold by +12.9 ps at
+FF in shift with the flow's extraction. The tile on the RTL before 0f8b091
+(``tile-activity``) was timed with no hold check on these paths; do not use its
+views for capture patterns.
 
 Sleep and wake
 --------------

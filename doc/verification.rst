@@ -723,6 +723,12 @@ stops on an APB poll of its first load. In the sign-off command's tile draw the 
 caught by ``core_reset``, which leaves 29 of 30 caught and 20 of 20 in control logic, with the
 test enable of cluster 0's root clock gate as the only survivor.
 
+On the RTL of 0f8b091 the sign-off command's tile draw (``tile-fixes``) catches 28 of 30, with one
+more proved equivalent, and 20 of 20 in control logic. Beside the root clock gate's test enable,
+it leaves ``execute`` stuck at 1 in ``execute && data_pointer`` (``rtl/cluster/dpc_quad.sv``), in
+the logic of an element's pointer in quad 1 of cluster 0. No bench part shows that mutant yet; it
+is a listed miss, and its test is still to be written.
+
 A later draw at the cluster level left eight more survivors. Six now fail the ``isa`` run, in
 its directed part.
 

@@ -165,8 +165,8 @@ threads busy (21.6 min of processor time in 7.8 min), which points to markers
 left in few router boxes; they are mostly shorts on M2 (214) and M3
 (198). The run was stopped in its sixth pass, 5 h 27 min after the stage began.
 Where those boxes lie is not known: the router writes its marker report only at
-the end. No ECO database of ``tile-fixes`` exists; the routed database is kept
-in the build folder.
+the end. That run wrote no ECO database; the routed database was kept in the
+build folder.
 
 A probe outside the tree ran the stage's first round on the routed database up
 to legalisation (the stage's script cut before the reroute, fourteen threads,
@@ -177,6 +177,142 @@ um, 71 at x = 110 um), in the rows along the south edge.
 Legalisation moved cells by at most 34.9 um. The reroute's markers are
 therefore most likely in that strip; the router's report, which would show it,
 was not written.
+
+A second probe outside the tree ran the same first round up to its report on
+the routed database's extraction and wrote out every hold endpoint under 15 ps.
+Only 9 endpoints missed hold, all at the crossing into the access registers,
+but 595 lay under the round's 12 ps margin, 427 of them scan inputs between 8
+and 12 ps:
+
+=========================  ===  ===  ===  ===  ===  ===  ===
+Hold slack under (ps)      0    2    4    6    8    10   12
+=========================  ===  ===  ===  ===  ===  ===  ===
+Endpoints                  9    15   27   36   64   211  595
+Of them scan inputs        0    0    0    0    19   148  427
+=========================  ===  ===  ===  ===  ===  ===  ===
+
+Followed to their ends, most of the 653 hold buffers fed scan inputs of the
+loader ports' and loader relays' receive buffers and the APB registers, whose
+rows lie along the south edge. The tile's ECO settings now give the first
+round 4 ps of hold margin and the stage two rounds, the second with 10 ps of
+setup and 4 ps of hold margin (426d353).
+
+ECO stage with 4 ps of hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=dpc_tile THREADS=14 ROUTE_THREADS=14 gds`` on 426d353 reran only
+the ECO stage onward (every earlier stage hash matched) and took 4 h 55 min to
+the ECO database. The first round made the same slew repair (22 resizes, 154
+buffers in 106 nets) and setup repair (-74.1 to +27.3 ps), and repaired hold at
+54 endpoints under 4 ps (worst ``u_apb_regs.access_data[15]``, -21.1 ps) with
+117 hold buffers, against 653 at 12 ps. It changed 309 cells and routed 568
+nets again:
+
+=======  ===========================================================  ============================================
+Attempt  Markers after each pass                                      End
+=======  ===========================================================  ============================================
+1        5,058, 462                                                   DRT-1231, ``u_apb_regs.prdata_q[2]$_SDFF_PP0_/SE``, in pass 3
+2        5,410, 809, 626, 378, 360, 354, 354, 354, 354, 354           ten passes, 354 markers
+=======  ===========================================================  ============================================
+
+The pin that stopped the first attempt had stopped the second attempt of the
+run before; the stage destroyed the wires of its net (``net2520``, 23
+scan-enable pins of the APB registers) and routed again. The first passes took
+37 and 41 min, the second attempt 1 h 49 min. Of its 354 markers, 241 lay in the
+spine's west lane (x = 155 to 185 um, above y = 15 um), mostly shorts and
+end-of-line keep-outs on M2 and M3 among the nets of the first round's slew
+buffers, 94 along the south edge and 19 elsewhere; passes 5 to 10 took half a
+minute to four minutes each and did not lower them.
+
+The second round's extraction read no setup miss and hold at -1.9 ps
+(``u_apb_regs.access_data[17]/SI``). It added 10 buffers in 9 nets for slew,
+found no setup endpoint under its 10 ps margin, and added 11 hold buffers, 21
+cells and 40 nets in all. Its reroute took up the 354 markers with them:
+
+======  ===  ==  ==  =  =  =  =  =
+Pass    1    2   3   4  5  6  7  8
+======  ===  ==  ==  =  =  =  =  =
+Markers 445  30  16  2  2  1  1  1
+======  ===  ==  ==  =  =  =  =  =
+
+in 1 h 24 min. The marker left is the detailed route's own: a metal spacing on
+M3 between net ``_03977_`` and the obstruction of ``u_cluster0`` at (156.56,
+12.08) um. The flow's report on the extraction of the final wires gives no
+setup miss and hold at +3.95 ps. A probe outside the tree (``MODE=shift
+CORNER=fast`` on the final database and the flow's extraction) reads the 43
+access registers at +12.9 ps of hold in shift at FF (``access_data[0]``),
+against -19.6 ps on the global route before the 40 ps uncertainty, and the
+worst shift hold endpoint at +3.9 ps (``u_staging_buffer.read_data[117]/SI``)::
+
+   u_apb_regs.access_data[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  331.4  344.3   12.9 (MET)
+
+Sign-off of tile-fixes
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` wrote the tile's LEF (unchanged) and its six Liberty views from
+the final database, one mode and corner a session, and ``signoff run
+signoff/dpc_tile.toml -j 14 --record`` (29 min) gave SIGNOFF FAIL with 26
+checks passed::
+
+    OPEN  parasitics   0 of 3 items passed, 102 s
+    OPEN  electrical   12 of 13 items passed, 104 s
+    PASS  slack        42 of 42 items passed, 108 s
+    PASS  clocks       13 of 13 items passed, 566 s
+    PASS  ir           2 of 2 items passed, 680 s
+    PASS  mutants      2 of 2 items passed, 771 s
+    FAIL  routing      5 of 6 items passed, 852 s
+            fail rules/Metal_Spacing/M3: 1 in .../signoff/dpc_tile/routing/violations.txt: _03977_ and inst:u_cluster0 at 156.573 12.090 um
+    PASS  lvs          7 of 7 items passed, 852 s
+    PASS  drc          3 of 3 items passed, 1761 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dpc_cluster: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL dpc_tile (not signed off): 26 passed; failed: routing, levels; open: parasitics, electrical; not applicable: frozen, antenna, faults, record
+
+The two open checks are the tool rows of the abutted mesh ports, as on
+``tile-activity``. The routing failure is the one marker that the router left
+(above): the M2 wire of ``_03977_`` runs along the south edge of ``u_cluster0``
+with its centre line at y = 12.069 um, 27 nm below the cluster's edge, and the
+M3 of its via at x = 156.573 um stops 13 nm short of the cluster's M3
+obstruction.
+The level check failed because the tile's ``make`` had written the cluster's
+GDS again from the same final database (the GDS rule follows file dates, and
+the checkout is laid anew) with new timestamps, so its hash was no longer the
+one that the cluster's sign-off had judged. With its timestamps zeroed, the new
+stream equals the old one byte for byte, for the cluster and the tile alike
+(a probe outside the tree). The GDS is now written without timestamps
+(527cf6a), both streams were written again, and ``signoff run
+signoff/dpc_cluster.toml -j 8 --record`` on the cluster's new stream gave
+SIGNOFF PASS with 28 checks and the same figures as before (setup +10.3 ps at
+SS, hold +12.0 ps at FF, drop 0.682% and 0.650%, mutants 30 of 30 and 20 of
+20). Because the level check failed, the tile's sign-off counted no cluster
+power: its power figure in ``runs/signoff.csv`` (6.73 mW) is the top's alone.
+The tile's sign-off has not run again since.
+
+The figures of the passing checks:
+
+=========================  ==================================================================
+Check                      tile-fixes
+=========================  ==================================================================
+Setup                      +15.5 ps at SS (``m_axi_arready`` to ``u_ar_station``), +142.8 ps at TT, +199.1 ps at FF
+Hold                       +3.9 ps at FF (``u_staging_buffer.read_data[117]/SI``), +9.6 ps at TT, +12.5 ps at SS, the same in shift
+Clock slew at TT           44.8 ps (limit 60)
+Static drop                0.816% on VDD, 0.921% on VSS (the top's share 2%)
+Mutants                    28 of 30 caught (one more proved equivalent), 20 of 20 control
+DRC                        0 markers in the rules judged
+=========================  ==================================================================
+
+The mutant draw has a second survivor beside the known one (the cluster root
+gate's test enable): ``rtl/cluster/dpc_quad.sv:312``, ``execute`` stuck at 1 in
+``execute && data_pointer``, in the logic of the element's pointer. No bench
+part yet shows it.
+
+The project's own checks on the final database: ``scripts/clock_report`` passes
+all 12 items (tile insertion 517.5 ps and skew 90.3 ps at SS, 337.2 ps and 74.7
+ps at FF; the top's cluster pins at 257.0 ps, matched within 20.1 ps, at SS);
+``scripts/layout_targets`` gives the top's hold cells 13.35% of its logic area
+(5,772 cells, 420.8 of 3,151.1 um2; miss, limit 10%), SLVT 8.2% at the top and
+1.2% over the tile, and the four chains of 7,400, 7,396, 7,396 and 7,396
+flops; ``scripts/mesh_ports`` passes.
 
 Shift crossing
 --------------
@@ -257,3 +393,39 @@ toggle, 1.147 to 2.303 mW) and the rest of the tile about the same. The 15%
 limit allows 7.83 mW against this workload, 0.66 mW less than the idle run
 draws. The figure is an estimate of the global route; the final netlists with
 sign-off's parasitics give the measurement.
+
+On the final netlists of ``tile-fixes`` and ``cluster-fixes`` with sign-off's
+parasitics, ``THREADS=4 scripts/idle_power_ratio`` (33 min) measures the miss::
+
+   idle_power_ratio: SS: standard cells 8.410 mW idle, 52.100 mW under the workload (macros 4.380 and 81.900 mW, left out)
+   idle_power_ratio: idle ratio SS: MISS, 16.1% of full load, limit 15%
+   idle_power_ratio: TT: ratio 13.2%, for reference
+
+The rows are within 0.1 mW of the global route's estimate: the word switches
+draw 3.204 mW idle and the clusters' free-running clock branches 2.509 mW.
+
+Flat timing
+-----------
+
+``THREADS=4 scripts/flat_timing`` on the final netlists of ``tile-fixes`` and
+``cluster-fixes`` with sign-off's parasitics misses setup by 3.9 ps at SS, from
+``m_axi_arready`` into ``u_ar_station.out_data[24]`` (sign-off: +15.5 ps on the
+same path). Flat, the input budget counts from a mean clock arrival over every
+register, the clusters' among them, and the path launches at 481.5 ps, the
+clock arrival of a cluster register; sign-off reads the clusters through their
+timing view. Hold is met flat in both modes (+3.9 ps at FF, +12.5 ps at SS),
+against -17.9 ps at FF on ``tile-activity``, and the tile-edge hops meet::
+
+   flat_timing: func SS setup: MISS, worst slack -3.9 ps, total negative -5.4 ps, paths in build/checks/flat/func.SS/setup.txt
+   flat_timing: func FF hold: ok, worst slack 3.9 ps, total negative 0.0 ps, paths in build/checks/flat/func.FF/hold.txt
+
+``scripts/edge_hop`` finds the tile's new timing abstract optimistic against
+flat timing on every hop net, by up to 11.6 ps of setup and 28.4 ps of hold at
+SS and 7.5 ps and 17.0 ps at FF (limit 5 ps; 9.9 and 26.7 ps at SS on
+``tile-activity``); flat, the hops meet with +308.3 ps of setup at SS and
++53.5 ps of hold at FF at worst.
+
+``scripts/scan_shift_sim`` passes its 20 items on the two final netlists: each
+of the tile's four chains shifts exactly its length (7,400, 7,396, 7,396 and
+7,396 cycles).
+

@@ -663,11 +663,11 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
    * - tile-fixes
      - tile
      - 0f8b091
-     - built from synthesis on the views of cluster-fixes (flow d0e63df, ten threads): global route with 0 overflow, 3,343 hold buffers at the tree and 436 at global routing; shift hold of the access registers -19.6 ps at FF (estimate); detailed route again on fourteen threads: one marker after eight passes (3 h 16 min); ECO stage (settings of 4b31274) run twice from the routed database: its first round's reroute stopped on DRT-1231 twice, and its third attempt fell only to 1,230 markers after five passes and was stopped; no ECO database, not signed off
-     - -74.4 (ECO stage's extraction, routed)
-     - -1,986.0
-     - -3.6
+     - built from synthesis on the views of cluster-fixes (flow d0e63df, ten threads): global route with 0 overflow, 3,343 hold buffers at the tree and 436 at global routing; detailed route again on fourteen threads: one marker after eight passes (3 h 16 min); ECO stage with the settings of 4b31274 stopped twice (DRT-1231, then no convergence); with those of 426d353 (4 ps of first-round hold margin, two rounds, fourteen threads, 4 h 55 min): 117 hold buffers in the first round, one DRT-1231 restart, 354 markers after its ten passes, 1 after the second round's eight; signoff 26 passed, failed routing (that marker) and levels (cluster GDS rewritten with new timestamps); tool rows open; hold cells 13.35% (miss)
+     - +15.5 (sign-off)
      - 0
-     - 1 after eight passes
-     - 110,323 (86%, with the clusters)
+     - +3.9 (FF)
+     - 0
+     - 1 (signoff routing fails); signoff drc 0
+     - 110,346 (86%, with the clusters)
      - rtl_fixes

@@ -14,8 +14,8 @@ The picture is the replanned tile at global routing (`runs/dpc_tile_relay_densit
 drawn by `scripts/cell_density.py` from the database of the run `tile-relay`, flow
 9103b4a, with the loader relays and the final cluster views). The last routed tile, on the earlier
 floorplan, was run `tile-route`. The routed replanned tile is `runs/dpc_tile.png`
-(run `tile-activity` after its third ECO round, drawn by `flow/picture.py` from its
-GDS with the cluster of `cluster-activity`; the wide M8 and M9 straps cover most of
+(run `tile-fixes` after its two ECO rounds, drawn by `flow/picture.py` from its
+GDS with the cluster of `cluster-fixes`; the wide M8 and M9 straps cover most of
 it), and the routed cluster is `runs/dpc_cluster.png` (run `cluster-fixes`, drawn
 by `flow/picture.py` from its GDS).
 
@@ -61,8 +61,11 @@ it as `tile-activity` was taken through three ECO rounds (the third at 36d24fb)
 and `signoff run` (`runs/tile_activity.rst`), which leaves only the two tool
 rows open. Both are on the RTL before 0f8b091. On the current RTL the cluster
 was built from synthesis as `cluster-fixes` and passes all 28 checks, and the
-tile built on it as `tile-fixes` is routed, but its ECO stage has not
-finished (`runs/rtl_fixes.rst`). Figures that name
+tile built on it as `tile-fixes` was taken through two ECO rounds (settings of
+426d353) and `signoff run`, which passes 26 checks and fails routing, on one
+router marker at cluster 0's south edge, and the level check, on a cluster GDS
+that the tile's `make` had written again with new timestamps
+(`runs/rtl_fixes.rst`). Figures that name
 `tile-rebuild` are from the tile on the earlier RTL. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
@@ -78,31 +81,31 @@ fakeram macros (typical-only views) is an estimate.
 | Words per link cycle | 1 | 1.0 | d9e29a5, workload |
 | Testbench runs | all pass | 14 of 14 (12 tile, 2 cluster) | a010061, `make bench` |
 | Loader words per link cycle | 1 | 1.000 to four clusters and to one | cedfb65, `make bench`, loader |
-| Mutants caught, tile draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (survivor: the cluster root gate's test enable) | fd5a74b, `signoff` bench and mutants |
+| Mutants caught, tile draw | 26 of 30, 14 of 20 | 28 of 30 (one more proved equivalent), 20 of 20; survivors: the cluster root gate's test enable, and `execute` stuck at 1 in `execute && data_pointer` (`rtl/cluster/dpc_quad.sv`, the element's pointer), which no bench part shows yet | `tile-fixes` (RTL 0f8b091), `signoff` mutants; 29 of 30 at fd5a74b on the RTL before it |
 | Mutants caught, cluster draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 026a560, `signoff` mutants on `cluster-fixes` (30 of 30 and 20 of 20 on `cluster-activity`, 96.7% and 95.0% of them by the tile testbench alone) |
 | Line and branch coverage | 90% each | 98.9% of lines, 97.9% of branches | abcf5a9, `signoff` coverage in the CI run |
 | Cluster cells | about 27,000 (ceiling 54,000) | 34,415 at synthesis, 46,192 routed with clock and hold buffers | 24fb24a synthesis, `cluster-strap` |
-| Top's own cells | about 15,000 (ceiling 30,000) | 12,496 at synthesis with the loader relays and clock gate (9,805 before), 21,820 routed with clock, repair and hold buffers | 50c645e synthesis, `tile-rebuild` (`scripts/layout_targets`) |
-| Tile cells | about 123,000 | 147,465 at synthesis, 206,588 routed | 24fb24a, `cluster-rebuild`, `tile-rebuild` (`scripts/layout_targets`) |
+| Top's own cells | about 15,000 (ceiling 30,000) | 12,491 at synthesis with the loader relays and clock gate (9,805 before), 21,573 routed with clock, repair and hold buffers | `tile-fixes` (RTL 0f8b091), `signoff` synth_cells and `scripts/layout_targets` |
+| Tile cells | about 123,000 | 147,465 at synthesis, 206,661 routed | 24fb24a synthesis, `tile-fixes` (`scripts/layout_targets`) |
 | Cluster utilization | 54% | 54.0% at floorplan, 58.9% routed | `cluster-strap`, `scripts/layout_targets` |
 | Cluster side P, tile side | square, 2P + 36 um | 161.46 um, 358.92 um | 24fb24a, flow floorplan |
 | Setup at SS, cluster | met | +10.3 ps at SS, met in both modes at every corner (+21.3 ps on `cluster-clean`, on the RTL before 0f8b091) | `cluster-fixes` (RTL 0f8b091, flow d0e63df), `signoff` slack |
 | Hold, cluster | met at SS and FF | +12.0 ps at FF, in both modes | `cluster-fixes`, `signoff` slack |
-| Setup and hold, tile | met at SS and FF | setup +10.0 ps at SS, hold +4.4 ps at FF, met in both modes at every corner, on the RTL before 0f8b091, whose shift constraints left out the hold check into the 43 access registers; with that check restored, those registers miss shift hold by 19.6 ps at FF on the global route of `tile-fixes` (estimate; miss until a tile repaired with the ECO settings of 4b31274 is signed off) | `tile-activity` (three ECO rounds, 36d24fb), `signoff` slack; `tile-fixes` global route, probe in `runs/rtl_fixes.rst` |
+| Setup and hold, tile | met at SS and FF | setup +15.5 ps at SS, hold +3.9 ps at FF, met in both modes at every corner, with the hold check into the 43 access registers restored in shift (+12.9 ps there at FF in shift, probe on the flow's extraction) | `tile-fixes` (RTL 0f8b091, ECO settings 426d353), `signoff` slack; probe in `runs/rtl_fixes.rst` |
 | Routing, DRC, LVS, cluster | clean | 0 router markers after twelve passes, and 0 after the ECO rerouted 48 nets; `signoff` routing, drc and lvs pass | `cluster-fixes` |
-| Routing, DRC, LVS, tile | clean | 0 router markers after eight passes, 0 after the first ECO round's seven passes over 1,938 nets, the second round's six over 28 nets and the third round's six over 19 nets; `signoff` routing, LVS and DRC (0 markers) pass | `tile-activity` (three ECO rounds, 36d24fb) |
+| Routing, DRC, LVS, tile | clean | 1 router marker (miss): an M3 spacing of net `_03977_` to the obstruction of cluster 0 at its south edge, left by the detailed route and not taken up by the ECO stage's reroutes (10 and 8 passes); `signoff` routing fails on it; LVS and DRC (0 markers) pass | `tile-fixes` (ECO settings 426d353), `signoff` routing, lvs, drc |
 | Link depth | 4 to 8, nearest 27,000 cells | 4 (35,541 cells; 8 gives 40,938) | b116fd0, first synthesis |
 | Cluster insertion, skew | 295 ps, 70 ps from the pin as the tile drives it (split of the 595 ps in `doc/plan.rst`) | 260.5 ps and 67.8 ps at SS, 169.9 ps and 50.2 ps at FF | `cluster-fixes`, `scripts/clock_report` with sign-off's parasitics |
-| Top insertion, matching | 300 ps, 30 ps (split in `doc/plan.rst`) | 272.2 ps to the latest cluster pin at SS (174.1 ps at FF), pins matched within 29.8 ps (10.8 ps at FF), routed before the ECO stage, flow's extraction; 221.8 ps and 16.6 ps on `tile-activity` | `tile-centre` at 0328e3e, `scripts/clock_report` at 004cd90 |
-| Tile insertion, skew | 595 ps, 100 ps | 530.9 ps and 111.1 ps of skew at SS (miss: staging memory 1's clock 18 ps ahead of the clusters' earliest register, and the cluster pins spread over 29.8 ps), 341.3 ps and 78.0 ps at FF, routed before the ECO stage with the flow's extraction, not signed off; 595.9 ps and 161.5 ps at SS, 132.6 ps at FF on the signed-off `tile-activity` | `tile-centre` at 0328e3e with `cluster-clean`, `scripts/clock_report` at 004cd90 |
-| Hold buffers | under 10% of cell area | top's own 15.18% on `tile-activity` after three ECO rounds (miss; 13.78% on `tile-rebuild`); 12.34% on `tile-centre` routed before its ECO stage; cluster 10.28% on `cluster-fixes` (miss; 9.72% on `cluster-activity`) | `tile-activity` (three ECO rounds, 36d24fb), `tile-centre`, `cluster-fixes`, `scripts/layout_targets` |
-| SLVT share | at most 28% | cluster 0.4% (`cluster-fixes`), top 13.2%, tile 1.9% | `cluster-fixes`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/layout_targets` |
-| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.682% on VDD and 0.650% on VSS over the workload (1.0014% on VDD on `cluster-clean`); tile 1.81% and 1.76% | `cluster-fixes`, `tile-activity` (three ECO rounds, 36d24fb), `signoff` ir |
-| Idle power ratio | at most 15%, all clusters asleep, word switches at a quarter of capacity | 16.3% at SS (8.49 of 52.18 mW of standard cells), 13.4% at TT, at the specified load (every word switch forwarding one word a cycle, bc3b3f4), on the global route of `tile-fixes` with the final cluster netlist, both with parasitics estimated from placement (miss, estimate; the final tile on the current RTL is not measured yet); 13.3% at SS on the final netlists of `tile-activity` at half that load | `tile-fixes` global route with `cluster-fixes`, `scripts/idle_power_ratio` at 4b31274; `tile-activity` (three ECO rounds, 36d24fb) |
-| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-activity`, `tile-activity` (three ECO rounds, 36d24fb), `scripts/scan_shift_sim` |
+| Top insertion, matching | 300 ps, 30 ps (split in `doc/plan.rst`) | 257.0 ps to the latest cluster pin at SS (163.6 ps at FF), pins matched within 20.1 ps (2.4 ps at FF) | `tile-fixes`, `scripts/clock_report` with sign-off's parasitics |
+| Tile insertion, skew | 595 ps, 100 ps | 517.5 ps and 90.3 ps of skew at SS, 337.2 ps and 74.7 ps at FF; 595.9 ps and 161.5 ps at SS on the earlier `tile-activity` | `tile-fixes`, `scripts/clock_report` with sign-off's parasitics |
+| Hold buffers | under 10% of cell area | top's own 13.35% on `tile-fixes` (miss; 15.18% on `tile-activity`); cluster 10.28% on `cluster-fixes` (miss; 9.72% on `cluster-activity`) | `tile-fixes`, `cluster-fixes`, `scripts/layout_targets` |
+| SLVT share | at most 28% | cluster 0.4% (`cluster-fixes`), top 8.2%, tile 1.2% | `cluster-fixes`, `tile-fixes`, `scripts/layout_targets` |
+| Static IR drop | 3% per rail (1% cluster, 2% tile) | cluster 0.682% on VDD and 0.650% on VSS over the workload (1.0014% on VDD on `cluster-clean`); tile 0.816% and 0.921% | `cluster-fixes`, `tile-fixes`, `signoff` ir |
+| Idle power ratio | at most 15%, all clusters asleep, word switches at a quarter of capacity | 16.1% at SS (8.41 of 52.10 mW of standard cells), 13.2% at TT, at the specified load (every word switch forwarding one word a cycle, bc3b3f4), on the final netlists with sign-off's parasitics (miss); 13.3% at SS on `tile-activity` at half that load | `tile-fixes` with `cluster-fixes`, `scripts/idle_power_ratio` |
+| Scan | four balanced chains per partition, four at the top | cluster 1,607, 1,606, 1,606, 1,606 flops; tile 7,400, 7,396, 7,396, 7,396 from `scan_in` through the four clusters and then the top's 972 flops each; every chain shifts exactly its length in both routed netlists | `cluster-fixes`, `tile-fixes`, `scripts/layout_targets`, `scripts/scan_shift_sim` |
 | Plain strips at the top | 12 um at most | 35.96 um: the spine above staging memory 1 holds no logic on the replanned tile, which no placement of the memories on the data flow avoids within the outline (miss); 14.13 um on the earlier floorplan | `tile-fp4` at 389d091 and `tile-route`, `scripts/layout_targets` |
-| Flat timing across both levels | met at SS and FF | setup -10.3 ps at SS from `core_rst_n` into cluster 0's reset register; hold -19.2 ps at SS and -17.9 ps at FF from AXI read data into `u_r_station`, -28.1 ps in `shift` (miss); the tile-edge hops meet | `tile-activity` (three ECO rounds, 36d24fb), `scripts/flat_timing` |
-| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 9.9 ps of setup and 26.7 ps of hold at SS and 16.0 ps of hold at FF (miss); the hops meet setup and hold flat | `tile-activity` (three ECO rounds, 36d24fb), `scripts/edge_hop` |
+| Flat timing across both levels | met at SS and FF | setup -3.9 ps at SS from `m_axi_arready` into `u_ar_station` (miss; +15.5 ps in sign-off), hold +3.9 ps at FF and met in `shift`; the tile-edge hops meet | `tile-fixes` with `cluster-fixes`, `scripts/flat_timing` |
+| Tile abstract at the tile-edge hop | within 5 ps of flat | optimistic on every hop net, by up to 11.6 ps of setup and 28.4 ps of hold at SS and 17.0 ps of hold at FF (miss); the hops meet setup and hold flat (worst +308.3 ps of setup at SS and +53.5 ps of hold at FF) | `tile-fixes` with `cluster-fixes`, `scripts/edge_hop`, `scripts/flat_timing` |
 
 ## What is closed and what is open
 
@@ -146,78 +149,57 @@ Closed:
 
 Open:
 
-- The tile on the current RTL, `tile-activity` (`runs/tile_activity.rst`), is
-  not signed off. After three ECO rounds, `signoff run signoff/dpc_tile.toml -j
-  14 --record` gives SIGNOFF OPEN, open only on the two tool rows below, with 28
-  checks passed, among them setup (+10.0 ps at SS) and hold (+4.4 ps at FF) in both
-  modes at every corner, clock slew (52.7 ps at TT), routing, DRC, LVS, the drop
-  (1.81% and 1.76% against 2%), gate-level runs, equivalence, both mutant draws
-  and the hand-off views' comparison. The third round gave a far load of a
-  resized clock pad a copy of the pad (clock slew 64.6 ps before), put
-  `scan_en`'s last unbuffered load behind its port buffer, and repaired hold
-  with 4 ps of margin (-0.9 ps before).
-- The project's own checks on that tile: the tile's skew is 161.5 ps at SS and
-  132.6 ps at FF against 100 ps and its insertion 595.9 ps at SS against 595
-  ps. The nine latest registers (568 to 596 ps) are those that the first ECO
-  round hung on split buffers a stage below their leaves, and the top's other
-  registers reach 558 ps against the clusters' earliest at 434 ps. A clock
-  balance ECO round (`tile-balance`, c180430, not signed off and taken back)
-  put the four cluster pins at 243.9 to 244.9 ps at SS as derived, but feeding
-  the far splits from higher up their branch slowed the pads that took their
-  wires, and the latest register rose to 597.4 ps (`runs/tile_activity.rst`).
-  The clock tree stage now buffers far registers where they stand, pads only a
-  leaf's early registers and centres the top's registers on the clusters'
-  (0328e3e). Built again on it from synthesis, `tile-centre` routed to 0
-  markers and reads 111.1 ps of skew at SS and 78.0 ps at FF before its ECO
-  stage, with the flow's extraction (`runs/clean_rebuild.rst`); its ECO stage
-  had not finished when these records were written, so it is not signed off, and the
-  hand-off views stay those of `tile-activity`. The top's hold cells cover
-  15.18% of its logic area against 10% on `tile-activity` (12.34% on
-  `tile-centre` before its ECO stage). Flat timing misses
-  setup by 10.3 ps from the core reset register, which is one of those nine,
-  into cluster 0, and hold by 17.9 ps at FF at the AXI read data inputs, where
-  the flat mean clock arrival, which the port budgets count from, lies about
-  60 ps ahead of sign-off's. The abutted mesh ports (`scripts/mesh_ports`) and
-  the scan shift simulation pass. The idle ratio passed on its final netlists
-  (13.3% at SS), at half the specified load.
-- The tile on the RTL of 0f8b091, which corrects three faults (see RTL freeze),
-  is not built to the end: `tile-fixes` ends global routing with no overflow,
-  setup met and hold +4.3 ps (the flow's estimate), its detailed route took
-  eight passes to one marker in 3 h 16 min, and its ECO stage (three rounds) had
-  not finished: the first round's reroute stopped twice on DRT-1231, a pin
-  with no access point in the router's box, starting again from the repaired
-  database each time, and its third attempt did not converge (1,230 markers
-  after five passes) and was stopped (`runs/rtl_fixes.rst`). Every
-  tile figure above, the tile's sign-off and the hand-off views in `views/` are
-  from `tile-activity`, on the RTL before 0f8b091. On the global route of
-  `tile-fixes` the 43 access registers, whose hold check in shift mode is
-  restored, miss it by 19.6 ps at FF in shift, because the function session that
-  repairs them times the crossing from `pclk` to `clk`, whose roots differ from
-  the shift clock's (estimate). The tile's ECO settings now give that crossing a
-  40 ps hold uncertainty (4b31274), and the ECO stage's first round added its
-  hold buffers; no tile repaired that way is signed off yet. At the specified
-  idle load, which the idle run drives since bc3b3f4, the idle ratio of the
-  global route of `tile-fixes` with the final cluster is 16.3% at SS against 15%
-  (miss; estimate with parasitics from placement): the word switches draw 1.55
-  mW more than at half the load.
+- The tile on the current RTL, `tile-fixes` (`runs/rtl_fixes.rst`), is not
+  signed off. After two ECO rounds, `signoff run signoff/dpc_tile.toml -j 14
+  --record` passes 26 checks, among them setup (+15.5 ps at SS) and hold
+  (+3.9 ps at FF) in both modes at every corner, with the hold check into the
+  43 access registers kept in shift, clock slew (44.8 ps at TT), LVS, DRC, the
+  drop (0.816% and 0.921% against 2%), gate-level runs, equivalence, both
+  mutant draws and the hand-off views' comparison. It fails routing on one
+  router marker: the M2 wire of net `_03977_` runs along the south edge of
+  cluster 0, and the M3 of its via stops 13 nm short of the cluster's
+  obstruction; the detailed route left it, and neither ECO round's reroute took
+  it up. It fails the level check because the tile's `make` had written the
+  cluster's GDS again, from the same database, with new timestamps; the GDS is
+  now written without them (527cf6a), and the cluster's sign-off ran again on
+  its new stream. The two tool rows below stay open. The ECO stage's first
+  round now repairs hold with 4 ps of margin (426d353): with 12 ps it had put
+  653 hold buffers into scan inputs that met hold, along the south edge, and
+  its reroute did not converge; with 4 ps it added 117, its reroute (after one
+  DRT-1231 restart) left 354 markers in the spine's west lane and along the
+  south edge, and the second round's reroute took them to the one above.
+- The tile's mutant draw has a second survivor on the current RTL: `execute`
+  stuck at 1 in `execute && data_pointer` (`rtl/cluster/dpc_quad.sv`), in the
+  logic of an element's pointer; no bench part shows it yet. The draw still
+  meets its bar (28 of 30).
+- The project's own checks on `tile-fixes`: `scripts/clock_report` passes
+  (tile insertion 517.5 ps and skew 90.3 ps at SS, 74.7 ps at FF; cluster pins
+  matched within 20.1 ps), `scripts/mesh_ports` and the scan shift simulation
+  pass, and the top's hold cells cover 13.35% of its logic area against 10%
+  (15.18% on `tile-activity`).
+  Flat timing misses setup by 3.9 ps at SS from `m_axi_arready` into
+  `u_ar_station` (+15.5 ps in sign-off), because flat the input budgets count
+  from a mean clock arrival over every register, the clusters' among them; hold
+  is met flat in both modes. At the specified idle load the idle ratio is
+  16.1% at SS against 15% (13.2% at TT) on the final netlists: the word
+  switches draw 3.20 mW idle and the clusters' free-running branches 2.51 mW.
 - The cluster's hold cells cover 10.28% of its logic area on `cluster-fixes`
   against 10% (9.72% on `cluster-activity`).
 - Two sign-off items are open for the tool: sign-off sees the cluster as a
   macro, so the 592 west and east mesh ports, whose tile pins lie on the
   cluster's own buffered pins with no wire, show no port buffer and no
-  parasitics (tried again with signoff 1.6d on `tile-activity` after three ECO
-  rounds: the same 592 ports and nets). `scripts/mesh_ports` stands in for both and passes
+  parasitics (tried again with signoff 1.6d on `tile-fixes`: the same 592
+  ports and nets). `scripts/mesh_ports` stands in for both and passes
   (`doc/checks.rst`).
 - The spine above staging memory 1 is a plain region 36 um wide, which the
   outline cannot avoid with the memories on the data flow (`doc/plan.rst`).
-- The tile's timing abstract is optimistic at the tile-edge hop by up to 9.9 ps
-  of setup and 26.7 ps of hold at SS against flat timing (`tile-activity` after
-  three ECO rounds), because its check arcs hold the capturing tile's clock
+- The tile's timing abstract is optimistic at the tile-edge hop by up to 11.6 ps
+  of setup and 28.4 ps of hold at SS against flat timing (`tile-fixes`), because its check arcs hold the capturing tile's clock
   insertion without derate and its one clock-to-output arc per output serves
   hold as well (`doc/checks.rst`).
 - `signoff/pending` lists every sign-off check that does not pass yet, with its
   figure, and the project's own checks that miss.
-- Survivor of the tile's mutant draw: the cluster root gate's test enable,
+- The other survivor of the tile's mutant draw: the cluster root gate's test enable,
   which only scan shift can show and which the scan shift simulation covers on
   the netlist (`doc/verification.rst`).
 - Known weaknesses: the switch buffer repeats most of the link receive buffer,
