@@ -18,7 +18,8 @@ marker at the south edge of cluster 0 and its level check on a cluster GDS
 written again with new timestamps, and the two items on the 592 abutted west
 and east mesh ports, the port-buffer and parasitics rows, stay open as faults
 of the sign-off tool. The project's own checks on the same two databases miss
-the top's hold-buffer area and the plain strip in the spine. Figures that name
+the top's hold-buffer area, the plain strip in the spine, setup in flat timing
+(by 3.9 ps at SS), the abstract's accuracy at the edge hop and the idle ratio. Figures that name
 ``tile-activity`` or ``cluster-activity`` are from the RTL before 0f8b091.
 
 Each figure names the run that measured it, and the section `Runs`_ gives the

@@ -205,7 +205,9 @@ the ECO stage onward (every earlier stage hash matched) and took 4 h 55 min to
 the ECO database. The first round made the same slew repair (22 resizes, 154
 buffers in 106 nets) and setup repair (-74.1 to +27.3 ps), and repaired hold at
 54 endpoints under 4 ps (worst ``u_apb_regs.access_data[15]``, -21.1 ps) with
-117 hold buffers, against 653 at 12 ps. It changed 309 cells and routed 568
+117 hold buffers, against 653 at 12 ps. The probe above counted 27 endpoints
+under 4 ps; it stopped ahead of the slew and setup repair, which run before
+the hold repair and change the paths it times. It changed 309 cells and routed 568
 nets again:
 
 =======  ===========================================================  ============================================

@@ -162,7 +162,7 @@ Open:
   it up. It fails the level check because the tile's `make` had written the
   cluster's GDS again, from the same database, with new timestamps; the GDS is
   now written without them (527cf6a), and the cluster's sign-off ran again on
-  its new stream. The two tool rows below stay open. The ECO stage's first
+  its new stream (SIGNOFF PASS, 28 checks, the same figures). The two tool rows below stay open. The ECO stage's first
   round now repairs hold with 4 ps of margin (426d353): with 12 ps it had put
   653 hold buffers into scan inputs that met hold, along the south edge, and
   its reroute did not converge; with 4 ps it added 117, its reroute (after one
