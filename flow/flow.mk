@@ -9,8 +9,18 @@ SHELL = /bin/bash
 RTL_dpc_cluster = $(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv))
 RTL_dpc_tile = $(sort $(wildcard rtl/common/*.sv rtl/cluster/*.sv rtl/top/*.sv))
 BLOCKS_dpc_cluster =
-BLOCKS_dpc_tile = build/dpc_cluster/dpc_cluster.lef build/dpc_cluster/dpc_cluster.slow.lib \
-  build/dpc_cluster/dpc_cluster.fast.lib
+# The cluster's views that the tile's stages read: its LEF and its Liberty at every corner that the
+# tile's settings list, since the ECO stage times clock slew at the typical corner
+BLOCKS_dpc_tile = build/dpc_cluster/dpc_cluster.lef \
+  $(foreach corner,slow typical fast,build/dpc_cluster/dpc_cluster.$(corner).lib)
+
+# Thread counts of the recorded layout of each level. The detailed router's result depends on its
+# thread count, so a layout repeats only at the counts that made it. THREADS= or ROUTE_THREADS= on
+# the command line still sets them, and gives another layout.
+build/dpc_cluster/%: THREADS = 8
+build/dpc_cluster/%: ROUTE_THREADS = 10
+build/dpc_tile/%: THREADS = 10
+build/dpc_tile/%: ROUTE_THREADS = 14
 
 SETTINGS = flow/flow.mk flow/platform.tcl flow/settings/$$*.tcl
 OPENROAD_SCRIPTS = flow/load.tcl constraints/$$*.func.sdc

@@ -18,9 +18,8 @@ has_insertion = grep -q "timing_type : max_clock_tree_path" $(1) && grep -q "tim
   { echo "handoff: $(1) gives no min_clock_tree_path and max_clock_tree_path"; false; }
 
 # Tile views from the final database, one mode and corner per session
-build/dpc_tile/views.hash: build/dpc_tile/final.odb build/dpc_tile/final.spef $(BLOCKS_dpc_tile) \
-    build/dpc_cluster/dpc_cluster.typical.lib flow/abstract.tcl flow/load.tcl flow/rc.tcl \
-    $(foreach mode,$(HANDOFF_MODES),constraints/dpc_tile.$(mode).sdc) flow/flow.mk flow/platform.tcl \
+build/dpc_tile/views.hash: build/dpc_tile/final.odb build/dpc_tile/final.spef $(BLOCKS_dpc_tile) flow/abstract.tcl \
+    flow/load.tcl flow/rc.tcl $(foreach mode,$(HANDOFF_MODES),constraints/dpc_tile.$(mode).sdc) flow/flow.mk flow/platform.tcl \
     flow/settings/dpc_tile.tcl FORCE
 	$(stamp)
 
@@ -93,8 +92,7 @@ check-handoff-bad: $(HANDOFF_DIR)/dpc_tile.func.slow.lib
 # built first, since sign-off compares them with the committed ones.
 STATUS_DIR = build/signoff-status
 
-signoff: build/dpc_cluster/final.gds build/dpc_tile/final.gds $(BLOCKS_dpc_tile) build/dpc_cluster/dpc_cluster.typical.lib \
-    $(TILE_VIEWS)
+signoff: build/dpc_cluster/final.gds build/dpc_tile/final.gds $(BLOCKS_dpc_tile) $(TILE_VIEWS)
 	mkdir -p $(STATUS_DIR)
 	signoff run signoff/dpc_cluster.toml; echo $$? > $(STATUS_DIR)/dpc_cluster
 	signoff run signoff/dpc_tile.toml; echo $$? > $(STATUS_DIR)/dpc_tile
