@@ -457,7 +457,7 @@ Bad inputs
 ----------
 
 ``make check-cases`` runs each script on a small input under ``tests/cases/`` that it must reject,
-and ends with ``10 bad inputs rejected, 0 accepted``.
+and ends with ``11 bad inputs rejected, 0 accepted``.
 
 ====================  ==========================================================================
 Input                 Expected misses
@@ -478,6 +478,8 @@ Input                 Expected misses
                       output driven by a register, another read by the cluster's own logic, a tile
                       net that also feeds a gate, a wired net, a pin 0.5 um off its cluster pin,
                       and an interrupt output driven by a register with no port buffer
+``block_views``       Tile settings that read the cluster's Liberty at a fourth corner, which no
+                      make rule builds before the tile's stages
 ====================  ==========================================================================
 
 Last results

@@ -6,7 +6,11 @@ CHECKS := xprop layout scan-shift clock flat-timing edge-hop idle-power mesh-por
 CHECK_LOGS := build/checks/logs
 CASES := tests/cases
 
-.PHONY: checks check-cases $(addprefix check-,$(CHECKS))
+.PHONY: checks check-cases check-block-views $(addprefix check-,$(CHECKS))
+
+# The flow's own check: every view of the hardened block that the tile's stages read is built before them
+check-block-views:
+	scripts/block_views
 
 check-xprop:
 	scripts/xprop_sim
@@ -78,5 +82,6 @@ check-cases:
 	expect_failure idle-power scripts/idle_power_ratio --power $(CASES)/power/idle.json $(CASES)/power/workload.json; \
 	expect_failure mesh-ports scripts/mesh_ports --tile $(CASES)/mesh_ports/tile.v --cluster $(CASES)/mesh_ports/cluster.v \
 	  --database $(CASES)/mesh_ports/tile.def --lef $(CASES)/mesh_ports/cluster.lef --sdc $(CASES)/mesh_ports/case.sdc; \
+	expect_failure block-views scripts/block_views --settings $(CASES)/block_views/dpc_tile.tcl; \
 	echo "$$rejected bad inputs rejected, $$accepted accepted"; \
 	test $$accepted -eq 0

@@ -255,7 +255,8 @@ Open:
 | `make check-floorplan` | Holds the placed cluster to the floorplan and scan targets |
 | `make scan cts grt route eco final gds LEVEL=...` | The back-end stages: scan chains, clock tree, global and detailed routing, the ECO stage, final database and GDS; `make abstract` writes the cluster's views for the tile |
 | `make checks` | The project's own checks beyond sign-off: scan shift, reset four-state simulation, floorplan and cell-mix targets, clock report, flat timing, the tile-edge hop with the tile's abstract against flat, idle power ratio, and the abutted mesh ports (about 30 minutes) |
-| `make signoff` | The whole sign-off of the cluster, then of the tile (`signoff run signoff/dpc_cluster.toml`, then `signoff/dpc_tile.toml`), then `make checks`; fails if any of the three fails |
+| `make signoff` | Builds both levels from synthesis where `build/` does not hold them, then the whole sign-off of the cluster, then of the tile (`signoff run signoff/dpc_cluster.toml`, then `signoff/dpc_tile.toml`), then `make checks`; fails if any of the three fails |
+| `make check-block-views` | Holds the tile's stages to the cluster views that its settings read: each must be a prerequisite of every tile stage (`BLOCKS_dpc_tile`), so that a clean build writes it first |
 | `make handoff` | Writes the tile's GDS, its LEF and its Liberty at three corners in both modes, both levels' netlists, parasitics and constraints, and the clock report into `build/handoff`; `make views` copies the LEF and Liberty to `views/` |
 | `bash .ci/run` | Everything that CI runs, ending with `N passed, N failed` |
 
