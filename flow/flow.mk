@@ -14,9 +14,10 @@ BLOCKS_dpc_cluster =
 BLOCKS_dpc_tile = build/dpc_cluster/dpc_cluster.lef \
   $(foreach corner,slow typical fast,build/dpc_cluster/dpc_cluster.$(corner).lib)
 
-# Thread counts of the recorded layout of each level. The detailed router's result depends on its
-# thread count, so a layout repeats only at the counts that made it. THREADS= or ROUTE_THREADS= on
-# the command line still sets them, and gives another layout.
+# Thread counts of the recorded layout of each level. The placer and the detailed router share their
+# work among threads, and their results are not known to be the same at another count, so a layout
+# is known to repeat only at the counts that made it. THREADS= or ROUTE_THREADS= on the command line
+# still sets them.
 build/dpc_cluster/%: THREADS = 8
 build/dpc_cluster/%: ROUTE_THREADS = 10
 build/dpc_tile/%: THREADS = 10
