@@ -431,3 +431,30 @@ SS and 7.5 ps and 17.0 ps at FF (limit 5 ps; 9.9 and 26.7 ps at SS on
 of the tile's four chains shifts exactly its length (7,400, 7,396, 7,396 and
 7,396 cycles).
 
+
+Build from an empty build folder
+--------------------------------
+
+``make signoff`` on a clean checkout of 9db8072 with an empty ``build/``
+builds both levels from synthesis, each at the thread counts that
+``flow/flow.mk`` pins for it: the cluster on eight threads, with detailed
+routing and the ECO stage on ten, and the tile on ten, with those two on
+fourteen. The cluster's Liberty at all three corners is a prerequisite of every
+tile stage, since the tile's ECO stage times clock slew at the typical corner,
+and ``scripts/block_views`` (``make check-block-views``, in CI) holds the
+views that the tile's settings read to that list.
+
+The cluster took 1 h 31 min from synthesis to its views, with no other job
+beside it but the CI dry run, and came out as ``cluster-fixes`` had. The clock
+tree stage's worst endpoint was the stall copy at -23.2 ps again, the detailed
+route left the same markers after each of its twelve passes (15,787, 2,501,
+2,066, 143, 24, 6, 6, 1, 1, 1, 1, 0; 32 min), and the ECO stage the same cell
+area (15,143 um2) and hold slack (+11.95 ps on the flow's extraction).
+``signoff run signoff/dpc_cluster.toml -j 4 --record`` gave SIGNOFF PASS with
+28 checks in 19 min, and wrote the same 24 figures to ``runs/signoff.csv``,
+which is unchanged (setup +10.3 ps, hold +12.0 ps, power 53.2 mW).
+
+The tile's clock tree stage again padded 122, 15 and 3 leaves and added 3,343
+hold buffers, and global routing added 436 hold buffers and ended with hold at
++4.3 ps and 110,323 um2 of cells, all as on ``tile-fixes``; the tile took
+22 min from the cluster's views to its global route.

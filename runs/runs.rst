@@ -671,3 +671,14 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 1 (signoff routing fails); signoff drc 0
      - 110,346 (86%, with the clusters)
      - rtl_fixes
+   * - cluster-fixes-clean
+     - cluster
+     - 0f8b091
+     - ``make signoff`` from an empty build folder at flow 9db8072 (eight threads, detailed route and ECO on ten; synthesis to views in 1 h 31 min): the same markers after each of the twelve passes and the same ECO result as cluster-fixes; SIGNOFF PASS with 28 checks and the same 24 figures in runs/signoff.csv
+     - +10.3 (sign-off)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0; signoff drc 0
+     - 15,143 (59%)
+     - rtl_fixes

@@ -65,7 +65,9 @@ tile built on it as `tile-fixes` was taken through two ECO rounds (settings of
 426d353) and `signoff run`, which passes 26 checks and fails routing, on one
 router marker at cluster 0's south edge, and the level check, on a cluster GDS
 that the tile's `make` had written again with new timestamps
-(`runs/rtl_fixes.rst`). Figures that name
+(`runs/rtl_fixes.rst`). From an empty build folder, `make signoff` at
+9db8072 built the cluster again as `cluster-fixes-clean`, which passes all 28
+checks with the same figures as `cluster-fixes`. Figures that name
 `tile-rebuild` are from the tile on the earlier RTL. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
@@ -149,6 +151,14 @@ Closed:
 
 Open:
 
+- `make signoff` from an empty build folder has not yet run to its end on the
+  current flow. Started at 9db8072, it built the cluster again with the same
+  sign-off figures and the tile through global routing with the figures of
+  `tile-fixes` (`runs/rtl_fixes.rst`); the tile's detailed route, ECO stage
+  (about 5 h on fourteen threads), final stage and views, its sign-off and
+  `make checks` are still to run. It exits with a failure while the misses
+  listed here stand: the tile's sign-off fails routing on its one marker, and
+  `make checks` misses the targets below.
 - The tile on the current RTL, `tile-fixes` (`runs/rtl_fixes.rst`), is not
   signed off. After two ECO rounds, `signoff run signoff/dpc_tile.toml -j 14
   --record` passes 26 checks, among them setup (+15.5 ps at SS) and hold
@@ -262,7 +272,13 @@ Open:
 
 `build/` holds every result and is never committed. Each flow stage writes its
 database and reports under `build/<level>/` and reruns only when the content of
-its inputs changes.
+its inputs changes. Each level's stages run at the thread counts that made its
+recorded layout (`flow/flow.mk`): the cluster's on eight threads, with detailed
+routing and the ECO stage on ten, and the tile's on ten, with those two on
+fourteen. The placer and the detailed router share their work among threads,
+and their results are not known to be the same at another count, so a layout
+is known to repeat only at the counts that made it; `THREADS=` or
+`ROUTE_THREADS=` given to `make` on the command line still sets them.
 
 The project needs these tools where the machine installs them: Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3.11,
