@@ -18,9 +18,9 @@ has_insertion = grep -q "timing_type : max_clock_tree_path" $(1) && grep -q "tim
   { echo "handoff: $(1) gives no min_clock_tree_path and max_clock_tree_path"; false; }
 
 # Tile views from the final database, one mode and corner per session
-build/dpc_tile/views.hash: build/dpc_tile/final.odb build/dpc_tile/final.spef $(BLOCKS_dpc_tile) flow/abstract.tcl \
-    flow/load.tcl flow/rc.tcl $(foreach mode,$(HANDOFF_MODES),constraints/dpc_tile.$(mode).sdc) flow/flow.mk flow/platform.tcl \
-    flow/settings/dpc_tile.tcl FORCE
+build/dpc_tile/views.hash: build/dpc_tile/final.odb build/dpc_tile/final.spef $(BLOCKS_dpc_tile) \
+    flow/abstract.tcl flow/load.tcl flow/rc.tcl $(foreach mode,$(HANDOFF_MODES),constraints/dpc_tile.$(mode).sdc) \
+    flow/flow.mk flow/platform.tcl flow/settings/dpc_tile.tcl FORCE
 	$(stamp)
 
 $(HANDOFF_DIR)/dpc_tile.lef: build/dpc_tile/views.hash
