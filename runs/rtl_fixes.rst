@@ -457,4 +457,18 @@ which is unchanged (setup +10.3 ps, hold +12.0 ps, power 53.2 mW).
 The tile's clock tree stage again padded 122, 15 and 3 leaves and added 3,343
 hold buffers, and global routing added 436 hold buffers and ended with hold at
 +4.3 ps and 110,323 um2 of cells, all as on ``tile-fixes``; the tile took
-22 min from the cluster's views to its global route.
+22 min from the cluster's views to its global route. The detailed route on
+fourteen threads left the same markers after each of its eight passes
+(13,604, 2,935, 2,395, 118, 19, 8, 8, 1) in 3 h 14 min, and its one marker is
+again the M3 spacing of net ``_03977_`` to ``u_cluster0``, at (156.636,
+12.083) um in the router's report. The ECO stage's extraction of it read setup at -74.35 ps (TNS
+-1,986.02 ps) and hold at -3.58 ps, as before. The ECO stage was then stopped
+in its first round; the final stage, the views, the tile's sign-off and
+``make checks`` have not run on this build.
+
+A probe outside the tree ran the ECO stage's typical-corner session, which its
+second round starts, on the routed database of this build: the stage's own
+extraction (``ECO_EXTRACT``, 22 s), then ``CORNER=typical CORNERS=typical
+ECO_CLOCK_SLEW=...`` (19 s, exit 0). It read the cluster's typical Liberty and
+gave the clock slew behind each of 856 clock buffers, at most 54.5 ps at TT
+(``clkbuf_leaf_5_loader_clk``) before any ECO repair.

@@ -682,3 +682,14 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
      - 0; signoff drc 0
      - 15,143 (59%)
      - rtl_fixes
+   * - tile-fixes-clean
+     - tile
+     - 0f8b091
+     - ``make signoff`` from an empty build folder at flow 9db8072 on the views of cluster-fixes-clean (ten threads, detailed route and ECO on fourteen): the same clock tree, hold buffers (3,343 and 436) and global route as tile-fixes, and the same markers after each of the eight detailed routing passes (3 h 14 min), ending with the same one; ECO stage stopped in its first round; not signed off
+     - -74.35 (flow's extraction, routed)
+     - -1,986.02
+     - -3.58
+     - 0
+     - 1 after eight passes
+     - 110,323 (86%, with the clusters)
+     - rtl_fixes
