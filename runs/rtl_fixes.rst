@@ -431,7 +431,6 @@ SS and 7.5 ps and 17.0 ps at FF (limit 5 ps; 9.9 and 26.7 ps at SS on
 of the tile's four chains shifts exactly its length (7,400, 7,396, 7,396 and
 7,396 cycles).
 
-
 Build from an empty build folder
 --------------------------------
 
@@ -445,11 +444,12 @@ and ``scripts/block_views`` (``make check-block-views``, in CI) holds the
 views that the tile's settings read to that list.
 
 The cluster took 1 h 31 min from synthesis to its views, with no other job
-beside it but the CI dry run, and came out as ``cluster-fixes`` had. The clock
-tree stage's worst endpoint was the stall copy at -23.2 ps again, the detailed
-route left the same markers after each of its twelve passes (15,787, 2,501,
-2,066, 143, 24, 6, 6, 1, 1, 1, 1, 0; 32 min), and the ECO stage the same cell
-area (15,143 um2) and hold slack (+11.95 ps on the flow's extraction).
+beside it but the CI dry run and the tile's synthesis, and gave the figures of
+``cluster-fixes``. The clock tree stage's worst endpoint was the stall copy at
+-23.2 ps again, the detailed route left the same markers after each of its
+twelve passes (15,787, 2,501, 2,066, 143, 24, 6, 6, 1, 1, 1, 1, 0; 32 min),
+and the ECO stage left the same cell area (15,143 um2), with hold at +11.95 ps
+on the flow's extraction.
 ``signoff run signoff/dpc_cluster.toml -j 4 --record`` gave SIGNOFF PASS with
 28 checks in 19 min, and wrote the same 24 figures to ``runs/signoff.csv``,
 which is unchanged (setup +10.3 ps, hold +12.0 ps, power 53.2 mW).
@@ -461,8 +461,9 @@ hold buffers, and global routing added 436 hold buffers and ended with hold at
 fourteen threads left the same markers after each of its eight passes
 (13,604, 2,935, 2,395, 118, 19, 8, 8, 1) in 3 h 14 min, and its one marker is
 again the M3 spacing of net ``_03977_`` to ``u_cluster0``, at (156.636,
-12.083) um in the router's report. The ECO stage's extraction of it read setup at -74.35 ps (TNS
--1,986.02 ps) and hold at -3.58 ps, as before. The ECO stage was then stopped
+12.083) um in the router's report. The ECO stage's extraction of it read setup
+at -74.35 ps (TNS -1,986.02 ps) and hold at -3.58 ps, as before, and its first
+round changed 309 cells, as on ``tile-fixes``. The ECO stage was then stopped
 in its first round; the final stage, the views, the tile's sign-off and
 ``make checks`` have not run on this build.
 

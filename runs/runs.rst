@@ -674,7 +674,7 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
    * - cluster-fixes-clean
      - cluster
      - 0f8b091
-     - ``make signoff`` from an empty build folder at flow 9db8072 (eight threads, detailed route and ECO on ten; synthesis to views in 1 h 31 min): the same markers after each of the twelve passes and the same ECO result as cluster-fixes; SIGNOFF PASS with 28 checks and the same 24 figures in runs/signoff.csv
+     - ``make signoff`` from an empty build folder at flow 9db8072 (eight threads, detailed route and ECO on ten; synthesis to views in 1 h 31 min): the same markers after each of the twelve passes and the same cell area after the ECO as cluster-fixes; SIGNOFF PASS with 28 checks and the same 24 figures in runs/signoff.csv
      - +10.3 (sign-off)
      - 0
      - +12.0 (FF)
