@@ -462,10 +462,22 @@ fourteen threads left the same markers after each of its eight passes
 (13,604, 2,935, 2,395, 118, 19, 8, 8, 1) in 3 h 14 min, and its one marker is
 again the M3 spacing of net ``_03977_`` to ``u_cluster0``, at (156.636,
 12.083) um in the router's report. The ECO stage's extraction of it read setup
-at -74.35 ps (TNS -1,986.02 ps) and hold at -3.58 ps, as before, and its first
-round changed 309 cells, as on ``tile-fixes``. The ECO stage was then stopped
-in its first round; the final stage, the views, the tile's sign-off and
-``make checks`` have not run on this build.
+at -74.35 ps (TNS -1,986.02 ps) and hold at -3.58 ps, as before. The stage
+then repeated both rounds of ``tile-fixes`` pass for pass: the first round's
+117 hold buffers and 309 changed cells, its reroute's 5,058 and 462 markers,
+DRT-1231 on ``u_apb_regs.prdata_q[2]$_SDFF_PP0_/SE`` at the third pass, and
+after the restart 5,410, 809, 626, 378, 360 and 354 five times; the second
+round's 11 hold buffers and 21 changed cells, and its reroute's 445, 30, 16, 2,
+2, 1, 1 and 1. The stage took 1 h 48 min (4 h 55 min on ``tile-fixes``, beside
+other jobs). The typical-corner session that the second round starts ran in
+it. The one marker left is again that of ``_03977_``, and the final stage read
+hold at +3.95 ps on the flow's extraction. The tile's LEF and its six Liberty
+views, written by ``make`` from this final database, are byte-identical to
+those in ``views/``, which were written from ``tile-fixes``. ``make signoff``
+then ran the cluster's sign-off (SIGNOFF PASS, 29 checks, its record check
+among them: all 26 items agree with ``runs/signoff.csv``) and was stopped in
+the tile's, so the tile's sign-off and ``make checks`` have not run on this
+build.
 
 A probe outside the tree ran the ECO stage's typical-corner session, which its
 second round starts, on the routed database of this build: the stage's own

@@ -685,11 +685,11 @@ run of each level, written by ``signoff run signoff/LEVEL.toml --record``.
    * - tile-fixes-clean
      - tile
      - 0f8b091
-     - ``make signoff`` from an empty build folder at flow 9db8072 on the views of cluster-fixes-clean (ten threads, detailed route and ECO on fourteen): the same clock tree, hold buffers (3,343 and 436) and global route as tile-fixes, and the same markers after each of the eight detailed routing passes (3 h 14 min), ending with the same one; ECO stage stopped in its first round; not signed off
-     - -74.35 (flow's extraction, routed)
-     - -1,986.02
-     - -3.58
+     - ``make signoff`` from an empty build folder at flow 9db8072 on the views of cluster-fixes-clean (ten threads, detailed route and ECO on fourteen): the same clock tree, hold buffers (3,343 and 436) and global route as tile-fixes, and the same markers after each of the eight detailed routing passes (3 h 14 min), ending with the same one; the ECO stage repeated both rounds pass for pass (1 h 48 min), with the same one marker left; views byte-identical to those in views/; stopped before its sign-off
+     - 0 (flow's extraction, final; -74.35 routed)
      - 0
-     - 1 after eight passes
-     - 110,323 (86%, with the clusters)
+     - +3.95 (flow's extraction, final)
+     - 0
+     - 1 after the ECO (not signed off)
+     - 110,346 (86%, with the clusters)
      - rtl_fixes

@@ -68,7 +68,8 @@ that the tile's `make` had written again with new timestamps
 (`runs/rtl_fixes.rst`). From an empty build folder, `make signoff` at
 9db8072 built the cluster again as `cluster-fixes-clean`, which passes all 28
 checks with the same figures as `cluster-fixes`, and routed the tile again as
-`tile-fixes-clean` with the same markers after every pass as `tile-fixes`. Figures that name
+`tile-fixes-clean` through its ECO stage and views, with the same markers after
+every pass as `tile-fixes` and the same views. Figures that name
 `tile-rebuild` are from the tile on the earlier RTL. The run `tile-route` is
 the last tile signed off whole, on the earlier floorplan (`runs/tile_route.rst`).
 The replanned top (`runs/tile_floorplan.rst`, `runs/tile_clock_tree.rst`) was
@@ -154,15 +155,14 @@ Open:
 
 - `make signoff` from an empty build folder has not yet run to its end on the
   current flow. Started at 9db8072, it built the cluster again with the same
-  sign-off figures (`cluster-fixes-clean`) and routed the tile with the same
-  markers after every pass as `tile-fixes` (`tile-fixes-clean`,
-  `runs/rtl_fixes.rst`), and was stopped in the tile's ECO stage (about 5 h on
-  fourteen threads). The ECO stage's typical-corner session, which its second
-  round starts, ran on that routed tile in a probe outside the tree. The
-  tile's final stage and views, its sign-off and `make checks` are still to
-  run on this build. It exits with a failure while the misses listed here
-  stand: the tile's sign-off fails routing on its one marker, and `make
-  checks` misses the targets below.
+  sign-off figures (`cluster-fixes-clean`), and the tile through its ECO
+  stage, final stage and views with the same markers after every routing pass
+  as `tile-fixes` and views byte-identical to those in `views/`
+  (`tile-fixes-clean`, `runs/rtl_fixes.rst`). It then signed off the cluster
+  (SIGNOFF PASS) and was stopped in the tile's sign-off, before `make
+  checks`. It exits with a failure while the misses
+  listed here stand: the tile's sign-off fails routing on its one marker, and
+  `make checks` misses the targets below.
 - The tile on the current RTL, `tile-fixes` (`runs/rtl_fixes.rst`), is not
   signed off. After two ECO rounds, `signoff run signoff/dpc_tile.toml -j 14
   --record` passes 26 checks, among them setup (+15.5 ps at SS) and hold
