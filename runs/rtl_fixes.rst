@@ -468,8 +468,8 @@ then repeated both rounds of ``tile-fixes`` pass for pass: the first round's
 DRT-1231 on ``u_apb_regs.prdata_q[2]$_SDFF_PP0_/SE`` at the third pass, and
 after the restart 5,410, 809, 626, 378, 360 and 354 five times; the second
 round's 11 hold buffers and 21 changed cells, and its reroute's 445, 30, 16, 2,
-2, 1, 1 and 1. The stage took 1 h 48 min (4 h 55 min on ``tile-fixes``, beside
-other jobs). The typical-corner session that the second round starts ran in
+2, 1, 1 and 1. The stage took 1 h 48 min (4 h 55 min on ``tile-fixes``). The
+typical-corner session that the second round starts ran in
 it. The one marker left is again that of ``_03977_``, and the final stage read
 hold at +3.95 ps on the flow's extraction. The tile's LEF and its six Liberty
 views, written by ``make`` from this final database, are byte-identical to

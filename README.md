@@ -160,9 +160,9 @@ Open:
   as `tile-fixes` and views byte-identical to those in `views/`
   (`tile-fixes-clean`, `runs/rtl_fixes.rst`). It then signed off the cluster
   (SIGNOFF PASS) and was stopped in the tile's sign-off, before `make
-  checks`. It exits with a failure while the misses
-  listed here stand: the tile's sign-off fails routing on its one marker, and
-  `make checks` misses the targets below.
+  checks`. It exits with a failure while the misses listed here stand: the
+  tile's sign-off fails routing on its one marker, and `make checks` misses
+  the targets below.
 - The tile on the current RTL, `tile-fixes` (`runs/rtl_fixes.rst`), is not
   signed off. After two ECO rounds, `signoff run signoff/dpc_tile.toml -j 14
   --record` passes 26 checks, among them setup (+15.5 ps at SS) and hold
